@@ -187,8 +187,8 @@ The registers are in the ring domain. Reset values apply at ring reset.
    * - 0x003
      - CONFIG
      - R/W
-     - 0x0000_0403
-     - [1:0] QAM code, [6:4] GRID shift, [11:8] GAIN (a written value
+     - 0x0000_0433
+     - [1:0] QAM code, [6:4] GRID exponent, [11:8] GAIN (a written value
        above 9 is stored as 9)
    * - 0x004 to 0x006
      - TAP1 to TAP3

@@ -1,0 +1,139 @@
+.. ============================================================================
+.. design_review.rst  Review findings and the tests that cover them
+.. ============================================================================
+
+========================
+Feltre-RSSE design review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. A second review of the plan added
+the cases R1 to R4. Every finding below was shown with a failing case,
+and every one is fixed in the specification. The table gives each case,
+its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - critical
+     - A synchronous reset with ``smp_valid`` low leaves the valid clock
+       gates closed, so transform counters keep their power-up X.
+     - Every clock gate's enable includes its domain's reset.
+     - Four-state run from all-X (``xcheck``), bench run ``resets_min``
+   * - D2
+     - major
+     - A commit swaps banks one block before the record of the block in
+       the buffer is taken, so one block is decided with the wrong
+       configuration.
+     - The record is taken at the prefilter in the swap cycle and follows
+       the block through the inverse transform in a two-entry queue.
+     - Bench run ``commit``
+   * - D3
+     - major
+     - A slot latches the next block's record while the last 64
+       decisions of its block are still in traceback.
+     - Two records per slot, selected by the block parity that travels
+       with every trellis step.
+     - Bench run ``commit``
+   * - D4
+     - major
+     - An 8-cycle pause after a block's first word lets a slot read
+       word 1 before it is written.
+     - A slot steps only when its next word is written, and otherwise
+       skips its turn.
+     - Bench run ``pauses`` (8, 64 and 2,000 cycles)
+   * - D5
+     - major
+     - A tap written during the commit window can be captured torn, and
+       coefficient words written while pending land in either bank.
+     - COMMIT_PENDING freezes the shadow registers and bank, writes are
+       dropped with ERROR, and the core samples only after the request
+       arrives.
+     - Bench run ``commit`` (offsets 1 to 50), crossing check
+   * - D6
+     - major
+     - A core reset released just before a ring edge leaves a handshake
+       half done, and every later shadow write is dropped as busy.
+     - Every reset has a synchronizer in every domain it clears, and
+       clears both ends of every crossing.
+     - Bench runs ``core_reset`` and ``resets_min`` (release phase swept)
+   * - D7
+     - major
+     - A sign-extended input loses so much to nine rounding stages that
+       SNR is capped near 34 dB.
+     - Input at the top of the word with four fraction bits, nominal
+       gain and grid shift from a model sweep.
+     - Model sweep (specification section 3)
+   * - D8
+     - critical
+     - A three-level compare tree in RVT overruns the four-stage loop at
+       SS by about 40%.
+     - Older ISI terms formed during the compare, one level of all-pairs
+       comparators, loop in LVT.
+     - Trial synthesis of the trellis at SS (runs/)
+   * - D9
+     - major
+     - Stacked survivor banks do not fit under the notch band, and a
+       quarter turn lays M4 pins across M4 tracks.
+     - Survivor banks in one row along the south edge as two facing pairs
+       with 25 um channels, no quarter turns.
+     - Macro placement and global route (runs/), floorplan check
+   * - D10
+     - major
+     - Reversal storage, ACS and SRAM hold buffers are missing from the
+       cell budget, so the outline is too small.
+     - Decisions alone reversed, samples re-read, outline set from the
+       placed and repaired design.
+     - Synthesis with cells per module, placement (runs/)
+   * - D11
+     - major
+     - The next copy's ring clock arrives later by the feedthrough delay,
+       so hold fails across the abutment at FF.
+     - ``ring_in`` and ``sync_in`` carry a minimum input delay of minus
+       the feedthrough delay less 20 ps.
+     - Flat hold in the pair at FF and SS
+   * - D12
+     - major
+     - Views written with a driving cell on the clock port fold 19 to
+       35 ps into every arc.
+     - Clock ports buffered at the pin, views written without a driving
+       cell, one corner per session.
+     - Flat-versus-view comparison in the pair
+   * - R1
+     - critical
+     - Gating a waiting slot's clock destroys its state, because the four
+       slots share the loop registers.
+     - The loop stays clocked while any slot holds a block, and a skipped
+       turn carries the state through a hold input on the final select.
+     - Bench run ``pauses``, trellis unit test with skipped turns
+   * - R2
+     - major
+     - An early ``smp_first`` has no defined recovery in the transforms.
+     - The ingress completes the short frame with the following samples,
+       marks it bad and drops input until the next ``smp_first``. The
+       blocks are dropped at the buffers.
+     - Bench run ``framing``
+   * - R3
+     - major
+     - A core reset alone clears the taps and bank select while the ring
+       still reports the committed configuration.
+     - Active configuration and bank select are reset by the ring reset
+       alone.
+     - Bench run ``core_reset``
+   * - R4
+     - major
+     - An armed commit can overtake a coefficient write accepted in the
+       same ring cycle as the ``sync_in`` pulse.
+     - COMMIT_PENDING sets at once, and the commit request is raised only
+       after the window handshake in progress completes.
+     - Bench run ``commit``, ring unit test

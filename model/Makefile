@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile  Reference model, case generator and gain sweep
+# ============================================================================
+
+CC          ?= cc
+CFLAGS      ?= -std=c99 -O2 -Wall -Wextra -pedantic -ffp-contract=off
+BUILD       ?= ../build/model
+CASES       ?= ../tests/cases
+CASE_NAMES  := basic workload commit framing qam16
+STATE_COUNTS := 8 4
+
+.PHONY: all check cases sweep clean
+
+all: $(BUILD)/rsse_gen $(BUILD)/rsse_sweep
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/rsse_gen: rsse_gen.c rsse_model.c rsse_model.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ rsse_gen.c rsse_model.c -lm
+
+$(BUILD)/rsse_sweep: rsse_sweep.c rsse_model.c rsse_model.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ rsse_sweep.c rsse_model.c -lm
+
+# ----------------------------------------------------------------------------
+# Self-check
+# ----------------------------------------------------------------------------
+
+# The second run negates one twiddle and must fail, so a check that passes on
+# anything is caught here.
+check: $(BUILD)/rsse_gen
+	timeout 60 $(BUILD)/rsse_gen --self-check
+	! timeout 60 $(BUILD)/rsse_gen --self-check --flip-twiddle 37 > $(BUILD)/flipped.log
+	grep -q '^FAIL  forward transform' $(BUILD)/flipped.log
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+
+cases: $(BUILD)/rsse_gen
+	set -e; for states in $(STATE_COUNTS); do \
+	  for name in $(CASE_NAMES); do \
+	    dir=$(CASES)/states$$states/$$name; \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir; \
+	    dumps=; \
+	    if [ $$name = basic ]; then dumps=--dumps; fi; \
+	    timeout 60 $(BUILD)/rsse_gen --case $$name --states $$states --out $$dir $$dumps; \
+	  done; \
+	done
+
+# ----------------------------------------------------------------------------
+# Gain and alignment sweep
+# ----------------------------------------------------------------------------
+
+sweep: $(BUILD)/rsse_sweep
+	set -e; for qam in 3 2 1 0; do \
+	  timeout 300 $(BUILD)/rsse_sweep --blocks 200 --qam $$qam --input-step $$((1 << (7 - qam))); \
+	done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,992 @@
+/* ============================================================================
+ * rsse_gen.c  Test case generator and model self-check
+ * ============================================================================ */
+
+#include "rsse_model.h"
+
+#include <math.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+/* ============================================================================
+ * Case definitions
+ * ========================================================================= */
+
+#define FLUSH_BLOCKS   3
+#define MAX_TX_BLOCKS  40
+#define TRUNCATED_LEN  100
+
+typedef struct {
+    int      qam;
+    int      channel;
+    uint64_t uw_seed;
+    int      gain;
+    double   snr_db;
+} scenario;
+
+typedef struct {
+    const char *name;
+    int         decided;
+    int         commit_block;
+    int         truncated_block;
+    int         lost_first_block;
+    scenario    cfg0;
+    scenario    cfg1;
+    uint64_t    seed;
+} case_def;
+
+static const case_def cases[] = {
+    /* name        decided commit cut lost  cfg0                     cfg1                     seed */
+    { "basic",     6,      -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  101 },
+    { "workload",  24,     -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  102 },
+    { "commit",    8,      4,     -1, -1,  { 3, 0, 11, 4, 40.0 },  { 2, 1, 12, 4, 40.0 },  103 },
+    { "framing",   6,      -1,    2,  6,   { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  104 },
+    { "qam16",     4,      -1,    -1, -1,  { 0, 0, 13, 4, 17.0 },  { 0, 0, 13, 4, 17.0 },  105 },
+};
+
+#define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
+
+static int find_case(const char *name)
+{
+    int c;
+
+    for (c = 0; c < CASE_COUNT; c++)
+        if (!strcmp(cases[c].name, name))
+            return c;
+    return -1;
+}
+
+/* ============================================================================
+ * Configuration from a scenario
+ * ========================================================================= */
+
+/* The host holds the input near 295 LSB rms per part, so the input grid step
+ * doubles for every step down in QAM order. */
+static int input_step(int qam)
+{
+    return 1 << (7 - qam);
+}
+
+static const rsse_double *channel_taps(int channel)
+{
+    return channel ? rsse_channel_b : rsse_channel_a;
+}
+
+/* Grid step of the prefiltered 16-bit sample with unit coefficient scale */
+static int prefiltered_step(const scenario *sc)
+{
+    return (16 * input_step(sc->qam)) >> (9 - sc->gain);
+}
+
+static int grid_exponent(const scenario *sc)
+{
+    int step = prefiltered_step(sc);
+    int exponent = 0;
+
+    while (exponent < 7 && (1 << (exponent + 1)) <= step)
+        exponent++;
+    return exponent;
+}
+
+static int trellis_step(const scenario *sc)
+{
+    int exponent = grid_exponent(sc);
+
+    if (exponent <= 6)
+        return prefiltered_step(sc) << (6 - exponent);
+    return prefiltered_step(sc) >> 1;
+}
+
+static int build_config(const scenario *sc, rsse_config *cfg)
+{
+    rsse_double target[4];
+    rsse_rng rng;
+    int m = rsse_levels(sc->qam);
+    int n;
+
+    memset(cfg, 0, sizeof *cfg);
+    rsse_minimum_phase(channel_taps(sc->channel), RSSE_CHANNEL_TAPS, target);
+    rsse_quantize_taps(target, &cfg->rec);
+    cfg->rec.qam = sc->qam;
+    cfg->rec.grid = grid_exponent(sc);
+    cfg->gain = sc->gain;
+
+    rsse_rng_seed(&rng, sc->uw_seed);
+    for (n = 0; n < RSSE_UW_LEN; n++)
+        cfg->rec.uw[n] = (uint16_t)((rsse_rng_below(&rng, m) << 5) | rsse_rng_below(&rng, m));
+
+    return rsse_coefficients(channel_taps(sc->channel), RSSE_CHANNEL_TAPS,
+                             &cfg->rec, 1.0, cfg->coef);
+}
+
+/* ============================================================================
+ * Transmitted and received stream
+ * ========================================================================= */
+
+typedef struct {
+    int      cfg;
+    int      length;
+    int      first;
+    uint16_t symbol[RSSE_N];
+} tx_block;
+
+typedef struct {
+    int       tx_count;
+    tx_block  tx[MAX_TX_BLOCKS];
+    long      samples;
+    int      *first;
+    rsse_cplx *smp;
+    int      *block_of;
+} stream;
+
+static rsse_double level(uint16_t symbol, int m)
+{
+    rsse_double l;
+
+    l.re = 2 * ((symbol >> 5) & 31) - (m - 1);
+    l.im = 2 * (symbol & 31) - (m - 1);
+    return l;
+}
+
+static void build_stream(const case_def *cd, const rsse_config cfg[2],
+                         const scenario *sc[2], stream *st)
+{
+    int dropped = (cd->truncated_block >= 0 ? 2 : 0) + (cd->lost_first_block >= 0 ? 1 : 0);
+    rsse_double *x;
+    rsse_rng rng;
+    long t;
+    int b, n, j;
+
+    /* blocks */
+    rsse_rng_seed(&rng, cd->seed);
+    st->tx_count = cd->decided + dropped + FLUSH_BLOCKS;
+    if (st->tx_count > MAX_TX_BLOCKS) {
+        fprintf(stderr, "rsse_gen: %s: too many blocks\n", cd->name);
+        exit(1);
+    }
+    for (b = 0; b < st->tx_count; b++) {
+        tx_block *tb = &st->tx[b];
+        int c = cd->commit_block >= 0 && b >= cd->commit_block ? 1 : 0;
+        int m = rsse_levels(cfg[c].rec.qam);
+
+        tb->cfg = c;
+        tb->length = b == cd->truncated_block ? TRUNCATED_LEN : RSSE_N;
+        tb->first = b != cd->lost_first_block;
+        for (n = 0; n < RSSE_DATA_LEN; n++)
+            tb->symbol[n] = (uint16_t)((rsse_rng_below(&rng, m) << 5) | rsse_rng_below(&rng, m));
+        for (n = 0; n < RSSE_UW_LEN; n++)
+            tb->symbol[RSSE_DATA_LEN + n] = cfg[c].rec.uw[n];
+    }
+
+    st->samples = RSSE_UW_LEN;
+    for (b = 0; b < st->tx_count; b++)
+        st->samples += st->tx[b].length;
+    st->first = calloc((size_t)st->samples, sizeof *st->first);
+    st->smp = calloc((size_t)st->samples, sizeof *st->smp);
+    st->block_of = calloc((size_t)st->samples, sizeof *st->block_of);
+    x = calloc((size_t)st->samples, sizeof *x);
+    if (!st->first || !st->smp || !st->block_of || !x) {
+        fprintf(stderr, "rsse_gen: out of memory\n");
+        exit(1);
+    }
+
+    /* transmitted levels, leading UW first */
+    t = 0;
+    for (n = 0; n < RSSE_UW_LEN; n++) {
+        rsse_double l = level(cfg[0].rec.uw[n], rsse_levels(cfg[0].rec.qam));
+
+        x[t].re = l.re * input_step(sc[0]->qam);
+        x[t].im = l.im * input_step(sc[0]->qam);
+        st->block_of[t] = -1;
+        t++;
+    }
+    for (b = 0; b < st->tx_count; b++) {
+        const tx_block *tb = &st->tx[b];
+        const scenario *s = sc[tb->cfg];
+
+        for (n = 0; n < tb->length; n++) {
+            rsse_double l = level(tb->symbol[n], rsse_levels(s->qam));
+
+            x[t].re = l.re * input_step(s->qam);
+            x[t].im = l.im * input_step(s->qam);
+            st->first[t] = n == 0 && tb->first;
+            st->block_of[t] = b;
+            t++;
+        }
+    }
+
+    /* channel of the receiving block, noise, 12-bit samples */
+    for (t = 0; t < st->samples; t++) {
+        int c = st->block_of[t] < 0 ? 0 : st->tx[st->block_of[t]].cfg;
+        const scenario *s = sc[c];
+        const rsse_double *h = channel_taps(s->channel);
+        int m = rsse_levels(s->qam);
+        double es = 2.0 * (m * m - 1) / 3.0;
+        double sigma = input_step(s->qam) * sqrt(es / 2.0 / pow(10.0, s->snr_db / 10.0));
+        double re = 0.0;
+        double im = 0.0;
+
+        for (j = 0; j < RSSE_CHANNEL_TAPS && j <= t; j++) {
+            re += h[j].re * x[t - j].re - h[j].im * x[t - j].im;
+            im += h[j].re * x[t - j].im + h[j].im * x[t - j].re;
+        }
+        re += sigma * rsse_rng_gauss(&rng);
+        im += sigma * rsse_rng_gauss(&rng);
+        st->smp[t].i = rsse_sat(lround(re), 12, 0);
+        st->smp[t].q = rsse_sat(lround(im), 12, 0);
+    }
+    free(x);
+}
+
+/* ============================================================================
+ * Hex files
+ * ========================================================================= */
+
+static FILE *open_file(const char *dir, const char *name)
+{
+    char path[1024];
+    FILE *f;
+
+    snprintf(path, sizeof path, "%s/%s", dir, name);
+    f = fopen(path, "w");
+    if (!f) {
+        fprintf(stderr, "rsse_gen: cannot write %s\n", path);
+        exit(1);
+    }
+    return f;
+}
+
+static void close_file(FILE *f)
+{
+    if (ferror(f) || fclose(f)) {
+        fprintf(stderr, "rsse_gen: write failed\n");
+        exit(1);
+    }
+}
+
+static uint32_t uw_word(const rsse_record *rec, int w)
+{
+    uint32_t word = 0;
+    int bit;
+
+    for (bit = 0; bit < 32; bit++) {
+        int b = 32 * w + bit;
+
+        word |= (uint32_t)((rec->uw[b / 10] >> (b % 10)) & 1) << bit;
+    }
+    return word;
+}
+
+static void write_config(const char *dir, int index, const rsse_config *cfg)
+{
+    char name[64];
+    FILE *f;
+    int j, a;
+
+    snprintf(name, sizeof name, "cfg%d_regs.hex", index);
+    f = open_file(dir, name);
+    fprintf(f, "%08x\n", (unsigned)(cfg->rec.qam | (cfg->rec.grid << 4) | (cfg->gain << 8)));
+    for (j = 0; j < 3; j++)
+        fprintf(f, "%08x\n", (unsigned)((cfg->rec.h_i[j] & 0x3ff) | ((cfg->rec.h_q[j] & 0x3ff) << 16)));
+    for (j = 0; j < 10; j++)
+        fprintf(f, "%08x\n", (unsigned)uw_word(&cfg->rec, j));
+    close_file(f);
+
+    snprintf(name, sizeof name, "cfg%d_coef.hex", index);
+    f = open_file(dir, name);
+    for (a = 0; a < 256; a++)
+        fprintf(f, "%016llx\n", (unsigned long long)rsse_coef_word(cfg->coef, a));
+    close_file(f);
+}
+
+static void write_stream_dump(FILE *f, const rsse_cplx v[RSSE_N])
+{
+    int n;
+
+    for (n = 0; n < RSSE_N; n++)
+        fprintf(f, "%04x%04x\n", (unsigned)(v[n].q & 0xffff), (unsigned)(v[n].i & 0xffff));
+}
+
+/* Entry of state x in bits 10x+9:10x, most significant digit first */
+static void write_entries(FILE *f, const uint16_t entry[RSSE_MAX_STATES], int states)
+{
+    int digits = (10 * states + 3) / 4;
+    int d;
+
+    for (d = digits - 1; d >= 0; d--) {
+        int nibble = 0;
+        int bit;
+
+        for (bit = 0; bit < 4; bit++) {
+            int b = 4 * d + bit;
+
+            if (b < 10 * states)
+                nibble |= ((entry[b / 10] >> (b % 10)) & 1) << bit;
+        }
+        fprintf(f, "%x", nibble);
+    }
+    fprintf(f, "\n");
+}
+
+/* ============================================================================
+ * One case
+ * ========================================================================= */
+
+typedef struct {
+    long errors;
+    long decisions;
+    long framing_events;
+    int  emitted;
+    int  decided;
+    int  bad;
+    rsse_sat_count sat;
+} case_result;
+
+static void generate_case(const case_def *cd, int states, const char *dir,
+                          int dumps, case_result *cr)
+{
+    static rsse_config cfg[2];
+    static stream st;
+    static rsse_block_result res;
+    const scenario *sc[2];
+    rsse_ingress ing;
+    FILE *samples, *expect, *info;
+    FILE *fft_out = 0, *pre_out = 0, *ifft_out = 0, *entries = 0;
+    int flush_start, total_emitted, emitted, c;
+    long t, dropped_blocks;
+
+    memset(cr, 0, sizeof *cr);
+    sc[0] = &cd->cfg0;
+    sc[1] = cd->commit_block >= 0 ? &cd->cfg1 : &cd->cfg0;
+    for (c = 0; c < 2; c++) {
+        if (build_config(sc[c], &cfg[c]) != 0) {
+            fprintf(stderr, "rsse_gen: %s: coefficients saturate\n", cd->name);
+            exit(1);
+        }
+    }
+    build_stream(cd, cfg, sc, &st);
+
+    /* samples */
+    samples = open_file(dir, "samples.hex");
+    for (t = 0; t < st.samples; t++)
+        fprintf(samples, "%07x\n", (unsigned)((st.first[t] << 24) |
+                                              ((st.smp[t].i & 0xfff) << 12) |
+                                              (st.smp[t].q & 0xfff)));
+    close_file(samples);
+
+    /* blocks that the ingress emits */
+    total_emitted = 0;
+    rsse_ingress_reset(&ing);
+    for (t = 0; t < st.samples; t++)
+        total_emitted += rsse_ingress_push(&ing, st.first[t], st.smp[t].i, st.smp[t].q);
+    flush_start = total_emitted - FLUSH_BLOCKS;
+
+    if (dumps) {
+        fft_out = open_file(dir, "fft_out.hex");
+        pre_out = open_file(dir, "pre_out.hex");
+        ifft_out = open_file(dir, "ifft_out.hex");
+        entries = open_file(dir, "tb_entries.hex");
+    }
+    expect = open_file(dir, "expect.hex");
+
+    /* model chain */
+    emitted = 0;
+    rsse_ingress_reset(&ing);
+    for (t = 0; t < st.samples; t++) {
+        const rsse_config *active;
+        int tx, k;
+
+        if (!rsse_ingress_push(&ing, st.first[t], st.smp[t].i, st.smp[t].q))
+            continue;
+        active = cd->commit_block >= 0 && emitted >= cd->commit_block ? &cfg[1] : &cfg[0];
+        rsse_filter_block(ing.block, active, &res, &cr->sat);
+        if (dumps) {
+            write_stream_dump(fft_out, res.fft_out);
+            write_stream_dump(pre_out, res.pre_out);
+            write_stream_dump(ifft_out, res.ifft_out);
+        }
+        tx = st.block_of[t - RSSE_N + 1];
+        if (ing.bad) {
+            cr->bad++;
+        } else if (emitted < flush_start) {
+            rsse_decide_block(&active->rec, states, &res, &cr->sat);
+            for (k = 0; k < RSSE_N; k++) {
+                fprintf(expect, "%09llx\n",
+                        (unsigned long long)(((uint64_t)res.decision[k] << 24) |
+                                             ((uint64_t)(res.z12[k].i & 0xfff) << 12) |
+                                             (uint64_t)(res.z12[k].q & 0xfff)));
+                cr->errors += res.decision[k] != st.tx[tx].symbol[k];
+            }
+            cr->decisions += RSSE_N;
+            if (dumps)
+                for (k = 0; k < RSSE_N; k++)
+                    write_entries(entries, res.entries[k], states);
+            cr->decided++;
+        }
+        emitted++;
+    }
+    cr->emitted = emitted;
+    cr->framing_events = ing.framing_events;
+    close_file(expect);
+    if (dumps) {
+        close_file(fft_out);
+        close_file(pre_out);
+        close_file(ifft_out);
+        close_file(entries);
+    }
+
+    /* header words */
+    dropped_blocks = st.tx_count - FLUSH_BLOCKS - cr->decided;
+    info = open_file(dir, "case.hex");
+    fprintf(info, "%08lx\n", st.samples);
+    fprintf(info, "%08x\n", (unsigned)cr->decided);
+    fprintf(info, "%08x\n", cd->commit_block >= 0 ? (unsigned)cd->commit_block : 0xffffffffu);
+    fprintf(info, "%08lx\n", dropped_blocks);
+    fprintf(info, "%08x\n", FLUSH_BLOCKS);
+    fprintf(info, "%08x\n", (unsigned)states);
+    fprintf(info, "%08lx\n", cr->errors);
+    close_file(info);
+
+    write_config(dir, 0, &cfg[0]);
+    write_config(dir, 1, &cfg[1]);
+
+    free(st.first);
+    free(st.smp);
+    free(st.block_of);
+}
+
+/* ============================================================================
+ * Self-check
+ * ========================================================================= */
+
+static int clamp(int x, int low, int high)
+{
+    return x < low ? low : x > high ? high : x;
+}
+
+static int check(const char *what, int pass, const char *detail)
+{
+    printf("%s  %-40s %s\n", pass ? "PASS" : "FAIL", what, detail);
+    return pass ? 0 : 1;
+}
+
+static void exact_dft(const rsse_cplx *in, int bit_reversed_in, int sign,
+                      rsse_double out[RSSE_N])
+{
+    const double pi = 3.14159265358979323846;
+    int k, n;
+
+    for (k = 0; k < RSSE_N; k++) {
+        double re = 0.0;
+        double im = 0.0;
+
+        for (n = 0; n < RSSE_N; n++) {
+            int bin = bit_reversed_in ? rsse_bitrev9(n) : n;
+            double angle = sign * 2.0 * pi * (double)bin * k / RSSE_N;
+
+            re += in[n].i * cos(angle) - in[n].q * sin(angle);
+            im += in[n].i * sin(angle) + in[n].q * cos(angle);
+        }
+        out[k].re = re / RSSE_N;
+        out[k].im = im / RSSE_N;
+    }
+}
+
+static int check_transforms(rsse_rng *rng)
+{
+    char detail[128];
+    double fft_error = 0.0;
+    double ifft_error = 0.0;
+    int failed = 0;
+    int b, n;
+
+    for (b = 0; b < 8; b++) {
+        rsse_cplx x[RSSE_N], y[RSSE_N];
+        rsse_double exact[RSSE_N];
+
+        for (n = 0; n < RSSE_N; n++) {
+            x[n].i = 16 * (rsse_rng_below(rng, 2881) - 1440);
+            x[n].q = 16 * (rsse_rng_below(rng, 2881) - 1440);
+        }
+        rsse_fft(x, y, 0);
+        exact_dft(x, 0, -1, exact);
+        for (n = 0; n < RSSE_N; n++) {
+            int bin = rsse_bitrev9(n);
+
+            fft_error = fmax(fft_error, fabs(y[n].i - exact[bin].re));
+            fft_error = fmax(fft_error, fabs(y[n].q - exact[bin].im));
+        }
+
+        for (n = 0; n < RSSE_N; n++) {
+            x[n].i = 16 * (rsse_rng_below(rng, 2001) - 1000);
+            x[n].q = 16 * (rsse_rng_below(rng, 2001) - 1000);
+        }
+        rsse_ifft(x, y, 0);
+        exact_dft(x, 1, 1, exact);
+        for (n = 0; n < RSSE_N; n++) {
+            ifft_error = fmax(ifft_error, fabs(y[n].i - exact[n].re));
+            ifft_error = fmax(ifft_error, fabs(y[n].q - exact[n].im));
+        }
+    }
+
+    snprintf(detail, sizeof detail, "max error %.2f LSB (limit 3)", fft_error);
+    failed += check("forward transform against DFT / 512", fft_error <= 3.0, detail);
+    snprintf(detail, sizeof detail, "max error %.2f LSB (limit 3)", ifft_error);
+    failed += check("inverse transform against IDFT / 512", ifft_error <= 3.0, detail);
+    return failed;
+}
+
+/* Small cases worked by hand from the formulas, one per rounding constant */
+static int check_known_answers(void)
+{
+    char detail[160];
+    rsse_cplx x[RSSE_N], y[RSSE_N], coef[RSSE_N];
+    rsse_record rec;
+    uint16_t hist[3];
+    int wrong = 0;
+    int z_i, z_q, n;
+
+    /* a unit impulse rounds up to one in every bin and sample */
+    memset(x, 0, sizeof x);
+    x[0].i = 1;
+    rsse_fft(x, y, 0);
+    for (n = 0; n < RSSE_N; n++)
+        wrong += y[n].i != 1 || y[n].q != 0;
+    rsse_ifft(x, y, 0);
+    for (n = 0; n < RSSE_N; n++)
+        wrong += y[n].i != 1 || y[n].q != 0;
+
+    /* prefilter rounding and saturation */
+    memset(coef, 0, sizeof coef);
+    coef[0].i = 1;
+    coef[rsse_bitrev9(1)].i = 2047;
+    x[0].i = 3;
+    x[0].q = -5;
+    x[1].i = 32767;
+    x[1].q = 0;
+    rsse_prefilter(x, coef, 9, y, 0);
+    wrong += y[0].i != 2 || y[0].q != -2 || y[1].i != 32767 || y[1].q != 0;
+
+    /* trellis sample scaling and rounding */
+    wrong += rsse_trellis_sample(3, 7, 0) != 2 || rsse_trellis_sample(-3, 7, 0) != -1;
+    wrong += rsse_trellis_sample(5000, 6, 0) != 4095 || rsse_trellis_sample(-5000, 6, 0) != -4096;
+    wrong += rsse_trellis_sample(-3, 3, 0) != -24 || rsse_trellis_sample(600, 3, 0) != 4095;
+
+    /* cancellation rounding: Ps = 4 + 4j gives z = -1 - 1j */
+    memset(&rec, 0, sizeof rec);
+    rec.qam = 0;
+    rec.h_i[0] = 4;
+    hist[0] = (2 << 5) | 2;
+    hist[1] = 0;
+    hist[2] = 0;
+    rsse_cancel(0, 0, &rec, hist, &z_i, &z_q);
+    wrong += z_i != -1 || z_q != -1;
+
+    /* branch metric tie: candidates 0 and 10 of subset 0 are equally far */
+    {
+        int bm[RSSE_MAX_STATES];
+        uint16_t decision[RSSE_MAX_STATES];
+
+        rsse_branch_metrics(-64, -64, 0, 3, bm, decision);
+        wrong += bm[0] != 512 || decision[0] != 0;
+    }
+
+    /* initial metrics, compare tie and UW forcing */
+    {
+        rsse_trellis tr;
+        uint16_t entries[RSSE_MAX_STATES];
+        int start, forced, least, s;
+
+        for (n = 0; n < RSSE_UW_LEN; n++)
+            rec.uw[n] = (uint16_t)(((n * 7) % 4) << 5 | ((n * 3) % 4));
+        rec.h_i[0] = 0;
+        rsse_trellis_init(&tr, 8, &rec);
+        start = rsse_subset(rec.uw[31], 3);
+        for (s = 0; s < 8; s++)
+            wrong += tr.pm[s] != (s == start ? 0 : 8191);
+
+        for (s = 0; s < 8; s++)
+            tr.pm[s] = 100;
+        rsse_trellis_step(&tr, &rec, 5, 0, 0, entries);
+        for (s = 0; s < 8; s++)
+            wrong += (entries[s] >> 7) != 0;
+
+        least = tr.pm[0];
+        for (s = 1; s < 8; s++)
+            least = tr.pm[s] < least ? tr.pm[s] : least;
+        rsse_trellis_step(&tr, &rec, RSSE_DATA_LEN + 3, 0, 0, entries);
+        forced = rsse_subset(rec.uw[3], 3);
+        for (s = 0; s < 8; s++)
+            wrong += (tr.pm[s] == least + 8191) == (s == forced);
+
+        /* predecessor 0 must win although its sum is the larger unsigned value */
+        tr.pm[0] = 65535 - 8191;
+        for (s = 1; s < 8; s++)
+            tr.pm[s] = 65535 - 8190;
+        rsse_trellis_step(&tr, &rec, RSSE_DATA_LEN + 4, 0, 0, entries);
+        forced = rsse_subset(rec.uw[4], 3);
+        for (s = 0; s < 8; s++)
+            wrong += s != forced && ((entries[s] >> 7) != 0 || tr.pm[s] != 65535);
+    }
+
+    snprintf(detail, sizeof detail, "%d wrong values", wrong);
+    return check("known answers of the rounding and tie rules", wrong == 0, detail);
+}
+
+/* Unit prefilter: the output is the input scaled by 2^(G-9). The limits are
+ * in output LSB. The forward transform's rounding noise, about 0.4 LSB rms,
+ * reaches the output scaled by 2^G / 22.6, and its round-half-up bias, about
+ * 0.5 LSB per bin, adds up to some 2^(G-1) at sample 0. */
+static int check_round_trip(rsse_rng *rng, int gain, int amplitude)
+{
+    char what[64], detail[192];
+    rsse_config cfg;
+    rsse_block_result res;
+    rsse_sat_count sat;
+    double scale = 16.0 * ldexp(1.0, gain - 9);
+    double rms_limit = ldexp(1.0, gain - 5) + 1.0;
+    double peak_limit = 0.75 * ldexp(1.0, gain) + 4.0;
+    double power = 0.0;
+    double worst = 0.0;
+    double edge = 0.0;
+    long values = 0;
+    int b, n;
+
+    memset(&cfg, 0, sizeof cfg);
+    memset(&sat, 0, sizeof sat);
+    for (n = 0; n < RSSE_N; n++)
+        cfg.coef[n].i = 1024;
+    cfg.gain = gain;
+
+    for (b = 0; b < 8; b++) {
+        rsse_cplx smp[RSSE_N];
+
+        for (n = 0; n < RSSE_N; n++) {
+            smp[n].i = rsse_rng_below(rng, 2 * amplitude + 1) - amplitude;
+            smp[n].q = rsse_rng_below(rng, 2 * amplitude + 1) - amplitude;
+        }
+        rsse_filter_block(smp, &cfg, &res, &sat);
+        for (n = 0; n < RSSE_N; n++) {
+            double e_i = res.ifft_out[n].i - scale * smp[n].i;
+            double e_q = res.ifft_out[n].q - scale * smp[n].q;
+
+            power += e_i * e_i + e_q * e_q;
+            values += 2;
+            worst = fmax(worst, fmax(fabs(e_i), fabs(e_q)));
+            if (n == 0)
+                edge = fmax(edge, fmax(fabs(e_i), fabs(e_q)));
+        }
+    }
+
+    snprintf(what, sizeof what, "round trip C = 1.0, G = %d, input +-%d", gain, amplitude);
+    snprintf(detail, sizeof detail,
+             "rms %.2f, peak %.1f (at sample 0 %.1f) output LSB, %ld saturations "
+             "(limits %.0f, %.0f, 0)",
+             sqrt(power / values), worst, edge, sat.fft + sat.prefilter + sat.ifft,
+             rms_limit, peak_limit);
+    return check(what, sqrt(power / values) <= rms_limit && worst <= peak_limit &&
+                       sat.fft + sat.prefilter + sat.ifft == 0, detail);
+}
+
+/* Early first 100 samples into the third block, sixth block without a first */
+static int check_ingress(void)
+{
+    static const int length[7] = { 512, 512, 100, 512, 512, 512, 512 };
+    static const int first[7] = { 1, 1, 1, 1, 1, 0, 1 };
+    char detail[128];
+    rsse_ingress ing;
+    int emitted = 0;
+    int bad = 0;
+    int starts[8];
+    int b, n, t;
+
+    rsse_ingress_reset(&ing);
+    t = 0;
+    for (n = 0; n < RSSE_UW_LEN; n++, t++)
+        rsse_ingress_push(&ing, 0, t, 0);
+    for (b = 0; b < 7; b++) {
+        for (n = 0; n < length[b]; n++, t++) {
+            if (rsse_ingress_push(&ing, n == 0 && first[b], t & 2047, b) && emitted < 8) {
+                starts[emitted] = ing.block[0].q * 1000 + ing.block[RSSE_N - 1].q;
+                bad += ing.bad;
+                emitted++;
+            }
+        }
+    }
+
+    snprintf(detail, sizeof detail, "%d blocks, %d bad, %ld framing events (expected 5, 1, 2)",
+             emitted, bad, ing.framing_events);
+    return check("ingress framing", emitted == 5 && bad == 1 && ing.framing_events == 2 &&
+                 starts[0] == 0 && starts[1] == 1001 && starts[2] == 2003 &&
+                 starts[3] == 4004 && starts[4] == 6006, detail);
+}
+
+/* Every branch metric is the least metric over all points of its subset */
+static int check_branch_metrics(rsse_rng *rng)
+{
+    char detail[128];
+    long tried = 0;
+    long wrong = 0;
+    int qam, l, trial;
+
+    for (qam = 0; qam < 4; qam++) {
+        int m = rsse_levels(qam);
+
+        for (l = 1; l <= 3; l++) {
+            for (trial = 0; trial < 2000; trial++) {
+                int span = 64 * m + 400;
+                int z_i = rsse_rng_below(rng, 2 * span + 1) - span;
+                int z_q = rsse_rng_below(rng, 2 * span + 1) - span;
+                int best[RSSE_MAX_STATES];
+                int bm[RSSE_MAX_STATES];
+                uint16_t decision[RSSE_MAX_STATES];
+                int u, v, x;
+
+                rsse_branch_metrics(z_i, z_q, qam, l, bm, decision);
+                for (x = 0; x < (1 << l); x++)
+                    best[x] = 1 << 30;
+                for (u = 0; u < m; u++) {
+                    for (v = 0; v < m; v++) {
+                        int e_i = clamp(z_i - 64 * (2 * u - (m - 1)), -512, 511);
+                        int e_q = clamp(z_q - 64 * (2 * v - (m - 1)), -512, 511);
+                        int d = (e_i * e_i >> 6 > 4095 ? 4095 : e_i * e_i >> 6) +
+                                (e_q * e_q >> 6 > 4095 ? 4095 : e_q * e_q >> 6);
+                        int sub = rsse_subset((u << 5) | v, l);
+
+                        if (d < best[sub])
+                            best[sub] = d;
+                    }
+                }
+                for (x = 0; x < (1 << l); x++) {
+                    tried++;
+                    wrong += bm[x] != best[x] || rsse_subset(decision[x], l) != x ||
+                             (decision[x] >> 5) >= m || (decision[x] & 31) >= m;
+                }
+            }
+        }
+    }
+
+    snprintf(detail, sizeof detail, "%ld of %ld metrics differ", wrong, tried);
+    return check("branch metrics against exhaustive search", wrong == 0, detail);
+}
+
+/* Trellis samples built from the taps, so every survivor can cancel exactly */
+static int check_trellis(rsse_rng *rng, int states)
+{
+    static rsse_block_result res;
+    char what[64], detail[128];
+    rsse_double target[4];
+    rsse_record rec;
+    long errors = 0;
+    long off = 0;
+    int qam, b, k, j;
+
+    memset(&rec, 0, sizeof rec);
+    rsse_minimum_phase(rsse_channel_a, RSSE_CHANNEL_TAPS, target);
+    rsse_quantize_taps(target, &rec);
+
+    for (qam = 0; qam < 4; qam++) {
+        int m = rsse_levels(qam);
+
+        rec.qam = qam;
+        rec.grid = 6;
+        for (k = 0; k < RSSE_UW_LEN; k++)
+            rec.uw[k] = (uint16_t)((rsse_rng_below(rng, m) << 5) | rsse_rng_below(rng, m));
+
+        for (b = 0; b < 4; b++) {
+            uint16_t symbol[RSSE_N];
+
+            for (k = 0; k < RSSE_DATA_LEN; k++)
+                symbol[k] = (uint16_t)((rsse_rng_below(rng, m) << 5) | rsse_rng_below(rng, m));
+            for (k = 0; k < RSSE_UW_LEN; k++)
+                symbol[RSSE_DATA_LEN + k] = rec.uw[k];
+
+            for (k = 0; k < RSSE_N; k++) {
+                int64_t ps_i = 0;
+                int64_t ps_q = 0;
+                int li = 2 * (symbol[k] >> 5) - (m - 1);
+                int lq = 2 * (symbol[k] & 31) - (m - 1);
+
+                for (j = 0; j < 3; j++) {
+                    uint16_t past = symbol[(k - 1 - j + RSSE_N) % RSSE_N];
+                    int pi = 2 * (past >> 5) - (m - 1);
+                    int pq = 2 * (past & 31) - (m - 1);
+
+                    ps_i += rec.h_i[j] * pi - rec.h_q[j] * pq;
+                    ps_q += rec.h_i[j] * pq + rec.h_q[j] * pi;
+                }
+                res.ifft_out[k].i = rsse_sat(64 * li + rsse_asr(ps_i + 4, 3), 13, 0);
+                res.ifft_out[k].q = rsse_sat(64 * lq + rsse_asr(ps_q + 4, 3), 13, 0);
+            }
+
+            rsse_decide_block(&rec, states, &res, 0);
+            for (k = 0; k < RSSE_N; k++) {
+                int li = 2 * (symbol[k] >> 5) - (m - 1);
+                int lq = 2 * (symbol[k] & 31) - (m - 1);
+
+                errors += res.decision[k] != symbol[k];
+                off += abs(res.z12[k].i - 64 * li) > 32 || abs(res.z12[k].q - 64 * lq) > 32;
+            }
+        }
+    }
+
+    snprintf(what, sizeof what, "trellis noise-free, STATES = %d", states);
+    snprintf(detail, sizeof detail,
+             "%ld symbol errors, %ld outputs off the grid, in 16 blocks of 16- to 1024-QAM",
+             errors, off);
+    return check(what, errors == 0 && off == 0, detail);
+}
+
+/* Whole chain at 16-QAM, the one order whose grid the nominal gain reaches */
+static int check_chain(int states)
+{
+    static rsse_block_result res;
+    case_def cd = cases[find_case("qam16")];
+    char what[64], detail[128];
+    rsse_config cfg[2];
+    const scenario *sc[2];
+    rsse_ingress ing;
+    stream st;
+    long errors = 0;
+    long decisions = 0;
+    long t;
+    int k;
+
+    cd.cfg0.snr_db = 200.0;
+    cd.cfg1.snr_db = 200.0;
+    sc[0] = &cd.cfg0;
+    sc[1] = &cd.cfg0;
+    build_config(sc[0], &cfg[0]);
+    cfg[1] = cfg[0];
+    build_stream(&cd, cfg, sc, &st);
+
+    rsse_ingress_reset(&ing);
+    for (t = 0; t < st.samples; t++) {
+        int tx;
+
+        if (!rsse_ingress_push(&ing, st.first[t], st.smp[t].i, st.smp[t].q))
+            continue;
+        tx = st.block_of[t - RSSE_N + 1];
+        rsse_filter_block(ing.block, &cfg[0], &res, 0);
+        rsse_decide_block(&cfg[0].rec, states, &res, 0);
+        for (k = 0; k < RSSE_N; k++)
+            errors += res.decision[k] != st.tx[tx].symbol[k];
+        decisions += RSSE_N;
+    }
+    free(st.first);
+    free(st.smp);
+    free(st.block_of);
+
+    snprintf(what, sizeof what, "chain noise-free 16-QAM, STATES = %d", states);
+    snprintf(detail, sizeof detail, "%ld symbol errors in %ld decisions", errors, decisions);
+    return check(what, errors == 0 && decisions > 0, detail);
+}
+
+static int self_check(int flip_twiddle)
+{
+    rsse_rng rng;
+    int failed = 0;
+    int states;
+
+    rsse_twiddle_init();
+    if (flip_twiddle >= 0) {
+        rsse_ts[flip_twiddle] = -rsse_ts[flip_twiddle];
+        printf("twiddle TS[%d] negated on purpose\n", flip_twiddle);
+    }
+    rsse_rng_seed(&rng, 1);
+
+    failed += check_ingress();
+    failed += check_known_answers();
+    failed += check_transforms(&rng);
+    failed += check_round_trip(&rng, 9, 20);
+    failed += check_round_trip(&rng, 4, 700);
+    failed += check_branch_metrics(&rng);
+    for (states = 2; states <= 8; states *= 2)
+        failed += check_trellis(&rng, states);
+    for (states = 2; states <= 8; states *= 2)
+        failed += check_chain(states);
+
+    printf("%d passed, %d failed\n", 13 - failed, failed);
+    return failed ? 1 : 0;
+}
+
+/* ============================================================================
+ * Main
+ * ========================================================================= */
+
+static void usage(void)
+{
+    fprintf(stderr,
+            "usage: rsse_gen --case NAME --states 2|4|8 --out DIR [--dumps]\n"
+            "       rsse_gen --self-check [--flip-twiddle M]\n"
+            "cases:");
+    {
+        int c;
+
+        for (c = 0; c < CASE_COUNT; c++)
+            fprintf(stderr, " %s", cases[c].name);
+    }
+    fprintf(stderr, "\n");
+    exit(2);
+}
+
+int main(int argc, char **argv)
+{
+    const char *name = 0;
+    const char *dir = 0;
+    int states = 0;
+    int dumps = 0;
+    int self = 0;
+    int flip = -1;
+    case_result cr;
+    int a, c;
+
+    for (a = 1; a < argc; a++) {
+        if (!strcmp(argv[a], "--dumps"))
+            dumps = 1;
+        else if (!strcmp(argv[a], "--self-check"))
+            self = 1;
+        else if (a + 1 >= argc)
+            usage();
+        else if (!strcmp(argv[a], "--case"))
+            name = argv[++a];
+        else if (!strcmp(argv[a], "--states"))
+            states = atoi(argv[++a]);
+        else if (!strcmp(argv[a], "--out"))
+            dir = argv[++a];
+        else if (!strcmp(argv[a], "--flip-twiddle"))
+            flip = atoi(argv[++a]);
+        else
+            usage();
+    }
+
+    if (self) {
+        if (flip > 255)
+            usage();
+        return self_check(flip);
+    }
+
+    if (!name || !dir || (states != 2 && states != 4 && states != 8))
+        usage();
+    c = find_case(name);
+    if (c < 0)
+        usage();
+
+    generate_case(&cases[c], states, dir, dumps, &cr);
+    {
+        const case_def *cd = &cases[c];
+        const scenario *last = cd->commit_block >= 0 ? &cd->cfg1 : &cd->cfg0;
+        int step0 = trellis_step(&cd->cfg0);
+        int step1 = trellis_step(last);
+
+        printf("%-9s STATES=%d  emitted %d, bad %d, decided %d, framing events %ld, "
+               "symbol errors %ld (SER %.2e), trellis grid %d/%d, saturations "
+               "fft %ld prefilter %ld ifft %ld trellis sample %ld\n",
+               cd->name, states, cr.emitted, cr.bad, cr.decided, cr.framing_events,
+               cr.errors, cr.decisions ? (double)cr.errors / cr.decisions : 0.0,
+               step0, step1, cr.sat.fft, cr.sat.prefilter, cr.sat.ifft,
+               cr.sat.trellis_sample);
+    }
+    return 0;
+}
