@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeregfile_128x64.sv  Behavioural model of the 128 x 64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the word that the same edge writes is undefined in the macro,
+  // so the model returns X. The delay line asserts that this never happens
+  // after reset.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wclk && wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
