@@ -7,7 +7,7 @@ CFLAGS      ?= -std=c99 -O2 -Wall -Wextra -pedantic -ffp-contract=off
 BUILD       ?= ../build/model
 CASES       ?= ../tests/cases
 CASE_NAMES  := basic workload commit framing qam16
-STATE_COUNTS := 8 4
+STATE_COUNTS := 2 8 4
 
 .PHONY: all check cases sweep clean
 
