@@ -154,7 +154,7 @@ module rsse_fft (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && advance) begin
+    if (rst === 1'b0 && advance) begin
       assert (first_held == (in_position == 9'd0));
       assert (last_held == (in_position == 9'd511));
     end

@@ -44,7 +44,7 @@ module rsse_tb_outq #(
     end
   end
 
-  a_overflow  : assert property (@(posedge clk) disable iff (rst) !(push && (count == 2'd2)));
-  a_underflow : assert property (@(posedge clk) disable iff (rst) !(pop && (count == 2'd0)));
+  a_overflow  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (count == 2'd2)));
+  a_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && (count == 2'd0)));
 
 endmodule

@@ -379,10 +379,10 @@ module rsse_tb_slot #(
     end
   end
 
-  a_bank_depth : assert property (@(posedge clk) disable iff (rst) !(write_now && (held_steps > 8'd127)));
-  a_trace_free : assert property (@(posedge clk) disable iff (rst) !((chunk_done || block_done) && busy));
-  a_half_free  : assert property (@(posedge clk) disable iff (rst) !(decode_write && full[job_half]));
-  a_issue      : assert property (@(posedge clk) disable iff (rst) !(out_issue && !out_ready));
-  a_last       : assert property (@(posedge clk) disable iff (rst) !(step_valid && (step_last != (step_index == 9'd511))));
+  a_bank_depth : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_now && (held_steps > 8'd127)));
+  a_trace_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !((chunk_done || block_done) && busy));
+  a_half_free  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(decode_write && full[job_half]));
+  a_issue      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_issue && !out_ready));
+  a_last       : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(step_valid && (step_last != (step_index == 9'd511))));
 
 endmodule
