@@ -71,7 +71,9 @@ module rsse_ctrl
   logic swap;
   logic cfg_clk;
 
-  assign swap     = rec_valid & commit_armed;
+  // No swap in a cycle of core reset, because that reset also drops the
+  // commit_done that the ring end counts.
+  assign swap     = rec_valid & commit_armed & ~rst;
   assign bank_now = bank_sel ^ swap;
   assign cfg_now  = swap ? shadow_cfg : active_cfg;
 
