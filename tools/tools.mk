@@ -1,0 +1,57 @@
+# ============================================================================
+# tools.mk  Command lines of the synthesis, layout, simulation and equivalence tools
+# ============================================================================
+
+# Every tool run is bounded in time and pinned to $(THREADS) threads.
+
+SYNTH_TIMEOUT  ?= 3600
+LAYOUT_TIMEOUT ?= 7200
+SIM_TIMEOUT    ?= 600
+EQUIV_TIMEOUT  ?= 3600
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
+define synthesize
+	mkdir -p $(2)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) timeout $(SYNTH_TIMEOUT) \
+	  gatesyn --run-record $(2)/run_record.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
+endef
+
+# $(call reference,TOP,OUT_FILE,RTL_FILES,LIBERTY_FILES)
+define reference
+	timeout $(SYNTH_TIMEOUT) gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
+	  --remove-port scan_out --threads $(THREADS) -o $(2) $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG)
+define layout
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) \
+	  laypnr -exit $(1) > $(2) 2>&1 || { grep -v "^read \|STA-1212\|Warning 1212" $(2) | tail -20; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call simulate,FILE_LIST,C_MODEL,TOP,SEED,PLUSARGS,LOG)
+define simulate
+	timeout $(SIM_TIMEOUT) poppy sim -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call equivalence,JOB_FILE,LOG)
+define equivalence
+	timeout $(EQUIV_TIMEOUT) eqcheck --config $(1) > $(2) 2>&1
+endef
