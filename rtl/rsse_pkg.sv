@@ -5,7 +5,6 @@
 package rsse_pkg;
 
   localparam int REC_W  = 385;
-  localparam int CFG_W  = 389;
   localparam int META_W = 45;
 
   // Per-block configuration record

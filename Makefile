@@ -1,0 +1,125 @@
+# ============================================================================
+# Makefile  Build, layout and checks of the rsse block
+# ============================================================================
+
+# A stage runs again only when the content of one of its inputs changes. Each
+# stage has a stamp file of input hashes that is rewritten only when a hash
+# differs, and the stage depends on that stamp, not on the inputs' dates. The
+# stamp depends on the stage before, so that one is brought up to date first.
+
+THREADS      ?= 6
+BUILD        ?= build
+SYNTH_DIR    ?= $(BUILD)/synth
+FLOW_DIR     ?= $(BUILD)/flow
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+export THREADS FLOW_HOME
+export FLOW_BUILD   := $(FLOW_DIR)
+export FLOW_NETLIST := $(SYNTH_DIR)/rsse.v
+
+include tools/tools.mk
+
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL         := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+MODELS      := $(wildcard tb/models/*.sv)
+SDC_FUNC    := constraints/rsse_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libs.tcl $(SDC_FUNC)
+
+# $(call stamp,STAMP,FILES)
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: all synth floorplan place early check-floorplan lint bench clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/rsse.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL) $(SDC_FUNC) tools/synth.tcl)
+
+$(SYNTH_DIR)/rsse.v: $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,rsse,$(SYNTH_DIR),$(SDC_FUNC),$(RTL))
+
+# ----------------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/4_pdn.odb
+place: $(FLOW_DIR)/6_place.odb
+
+$(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/rsse.v FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/rsse.v)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_macros.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/macros.tcl $(FLOW_DIR)/1_floorplan.odb)
+$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/2_macros.sha
+	$(call layout,flow/macros.tcl,$(FLOW_DIR)/2_macros.log)
+
+$(FLOW_DIR)/3_pins.sha: $(FLOW_DIR)/2_macros.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/pins.tcl $(FLOW_DIR)/2_macros.odb)
+$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/3_pins.sha
+	$(call layout,flow/pins.tcl,$(FLOW_DIR)/3_pins.log)
+
+$(FLOW_DIR)/4_pdn.sha: $(FLOW_DIR)/3_pins.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_DIR)/3_pins.odb)
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/4_pdn.log)
+
+$(FLOW_DIR)/5_scan.sha: $(FLOW_DIR)/4_pdn.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl $(FLOW_DIR)/4_pdn.odb)
+$(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.sha
+	$(call layout,flow/scan.tcl,$(FLOW_DIR)/5_scan.log)
+
+$(FLOW_DIR)/6_place.sha: $(FLOW_DIR)/5_scan.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/place.tcl $(FLOW_DIR)/5_scan.odb)
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha
+	$(call layout,flow/place.tcl,$(FLOW_DIR)/6_place.log)
+
+# Each stage's DEF is written beside its database.
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early: $(FLOW_DIR)/6_place.def
+	timeout 3600 signoff run signoff/rsse.toml --early $(FLOW_DIR)/6_place.def --out $(BUILD)/signoff_early
+
+check-floorplan: $(FLOW_DIR)/6_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_place.def --settings flow/settings.tcl \
+	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR)
+
+lint:
+	timeout 600 verilator --lint-only -Wall --top-module rsse $(RTL) $(MODELS)
+
+bench: $(BUILD)/bench/Vrsse_tb
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	  [print(p) for p in d["bench"]["plusargs"]]' | while read -r args; do \
+	    echo "bench: $$args"; \
+	    timeout 60 $(BUILD)/bench/Vrsse_tb $$args +period_ns=0.851 > $(BUILD)/bench/run.log 2>&1; \
+	    grep -v "^- " $(BUILD)/bench/run.log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(BUILD)/bench/run.log \
+	      || { tail -5 $(BUILD)/bench/run.log; echo "bench: $$args failed"; exit 1; }; \
+	  done
+
+$(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
+	timeout 1200 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) -Mdir $(BUILD)/bench --top-module rsse_tb \
+	  -o Vrsse_tb $(RTL) $(MODELS) $(BENCH_FILES)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/bench $(BUILD)/signoff_early
+
+FORCE:

@@ -1,0 +1,128 @@
+# ============================================================================
+# pdn.tcl  Chip grid on M8 and M9 over both copies, bump feed points
+# ============================================================================
+
+source flow/pair/settings.tcl
+set corners $place_corners
+source flow/pair/libs.tcl
+
+read_db $build_dir/1_floorplan.odb
+read_sdc $sdc_func
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Frame and chip grid
+# ----------------------------------------------------------------------------
+
+# The frame rows take the block's own rails and straps. M8 runs over the
+# whole die and M9 over the frame, whose M9 straps are the supply pins.
+define_pdn_grid -name chip -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid chip -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid chip -layer M2 -width $rail_width -followpins
+foreach {layer strap} $straps {
+  add_pdn_stripe -grid chip -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_stripe -grid chip -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid chip -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
+
+add_pdn_connect -grid chip -layers {M1 M2}
+add_pdn_connect -grid chip -layers {M2 M5}
+add_pdn_connect -grid chip -layers {M5 M6}
+add_pdn_connect -grid chip -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid chip -layers {M7 M8}
+add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+# Each copy's supply pins are its M7 straps, which the M8 straps cross. The
+# copy's M9 straps belong to its own grid, because a core strap that both
+# notches cut keeps only its pieces at the die's edges, which would leave the
+# north copy's east arm without M9. Their offset puts them on the lines of
+# the frame's M9 straps.
+set core_box [$block getCoreArea]
+set frame_strap_x [expr {[$core_box xMin] / double($dbu) + $m9_strap_offset}]
+set copy_strap_offset [expr {fmod($frame_strap_x - $frame + 4 * $m9_strap_pitch, $m9_strap_pitch)}]
+
+define_pdn_grid -name copies -voltage_domains CORE -macro -cells [list $block_cell]
+add_pdn_stripe -grid copies -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $copy_strap_offset
+add_pdn_connect -grid copies -layers {M7 M8}
+add_pdn_connect -grid copies -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+pdngen -failed_via_report $build_dir/2_pdn_failed_vias.rpt
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# M9 strap boxes of a net, in microns
+proc strap_boxes {net_name layer_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return $boxes
+}
+
+# Each rail's bumps stand on a square grid, the ground grid half a pitch off
+# the supply grid. A bump feeds its net at the middle of every strap of that
+# net that passes under its pad. Bumps over a notch find no strap.
+set die_box [$block getDieArea]
+set die_x [expr {[$die_box xMax] / double($dbu)}]
+set die_y [expr {[$die_box yMax] / double($dbu)}]
+lassign $bump_origin origin_x origin_y
+set half_pad [expr {$bump_pad / 2.0}]
+
+set feed_lines {}
+set bumps_used 0
+foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2.0}]] {
+  set boxes [strap_boxes $net M9]
+  set points {}
+  for {set bump_x [expr {$origin_x + $shift}]} {$bump_x < $die_x} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y [expr {$origin_y + $shift}]} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      set fed 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $bump_x - $half_pad && $x0 < $bump_x + $half_pad && $y0 <= $bump_y && $y1 >= $bump_y} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $bump_y]
+          set fed 1
+        }
+      }
+      incr bumps_used $fed
+    }
+  }
+  lappend feed_lines "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: $net fed at [llength $points] points"
+}
+puts "pdn: $bumps_used bumps over the grid"
+
+set handle [open $build_dir/feed_points.toml w]
+puts $handle "# Written by flow/pair/pdn.tcl from the bump plan and the M9 straps."
+puts $handle [join $feed_lines "\n"]
+close $handle
+
+write_db $build_dir/2_pdn.odb
+write_def $build_dir/2_pdn.def

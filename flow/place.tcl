@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl  Timing-driven placement, port buffers and legalization
+# ============================================================================
+
+source flow/settings.tcl
+set corners $place_corners
+source flow/libs.tcl
+
+read_db $build_dir/5_scan.odb
+read_sdc $sdc_func
+set_thread_count $threads
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Goes on from the places of the scan step, now for timing and routes.
+global_placement -skip_initial_place -timing_driven -routability_driven -virtual_cts -density $place_density
+
+# ----------------------------------------------------------------------------
+# Ports and electrical repair
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer at its pin. Clock ports are left to
+# the clock tree, which starts at the pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_route -allow_congestion -congestion_report_file $build_dir/6_place_congestion.rpt
+
+write_db $build_dir/6_place.odb
+write_def $build_dir/6_place.def

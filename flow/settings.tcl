@@ -1,0 +1,138 @@
+# ============================================================================
+# settings.tcl  Layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set design      rsse
+set build_dir   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist     [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/rsse.v"}]
+set sdc_func    constraints/rsse_func.sdc
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells  {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_L
+
+# Corner name in the kit's files, by timing role
+set corner_files {slow SS fast FF}
+
+# Cells that no repair may add. Flops and latches stay LVT as the scan swap
+# made them, and thin cells crowd the pins.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* ICG*DC*
+  SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die is a 1.6:1 box with its northeast quarter notched. The synthesized
+# netlist at STATES = 2, 14,910 um2 of cells with 12,870 um2 of macros, fills
+# 62% of the core L in a box of 311.1 x 194.4 um. Half the width is a whole
+# number of sites and half the height a whole number of rows.
+set die_width    311.04
+set die_height   194.40
+set notch_x      [expr {$die_width / 2.0}]
+set notch_y      [expr {$die_height / 2.0}]
+
+# Core inset from the die on every edge, two rows high
+set core_margin  0.54
+
+# Starting utilization of the L that the outline is sized for, and the most
+# that placement may reach, which leaves room for the clock tree and hold
+# buffers
+set target_utilization    62.0
+set placed_utilization    72.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_halo      2.0
+set bank_channel    25.0
+set macro_channel   12.0
+
+# Macro roles, found by master and instance path. Instances of a role are
+# taken in the order of their names.
+set macro_roles {
+  survivor    fakeram7_64x256    *
+  coefficient fakeram_256x64     *g_bank*
+  capture     fakeram_256x64     *capture*
+  buffer      fakeram_256x64     *g_buf*
+  forward     fakeregfile_*      *u_fft.*
+  inverse     fakeregfile_*      *u_ifft.*
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_vertical   M5
+set pin_layer_horizontal M6
+
+# South and north pins share x. They lie in the west half, west of the block
+# buffers, with the core clock in the gap east of them.
+set column_pins_start    3.0
+set column_pins_pitch    0.672
+
+# West pins in the northwest quarter beside the forward transform, east pins
+# on the egress above the survivor banks
+set west_pins_start      [expr {$notch_y + 20.0}]
+set west_pins_pitch      1.08
+set east_pins_start      [expr {$notch_y - 44.0}]
+set east_pins_pitch      1.00
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width 0.018
+
+# Straps by layer. On the placed netlist of STATES = 8, M5 at 1.35 um and M7
+# at 5.4 um took the estimated worst drop from 7.4% to 1.8%, most of it in
+# the trellis band.
+set straps {
+  M5 {width 0.120  spacing 0.072  pitch 1.35  offset 0.300}
+  M6 {width 0.288  spacing 0.096  pitch 5.40  offset 0.513}
+  M7 {width 0.544  spacing 0.896  pitch 5.40  offset 2.000}
+}
+
+# The rule deck wants 45 nm between V6 cuts, which the default arrays miss.
+set m6_m7_cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     8
+set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell     DLLx1_ASAP7_75t_L
+set lockup_prefix   scan_lockup_
+
+# Synchronizer stages that must feed their next stage alone, so no lockup
+# latch may follow them: the first flop of rsse_sync and every flop of the
+# reset synchronizers
+set sync_stages {*.meta* *_rst_*.stage*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.70
+set place_corners   {slow}
