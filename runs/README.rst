@@ -1,0 +1,111 @@
+.. ============================================================================
+.. README.rst  Table of layout and synthesis runs
+.. ============================================================================
+
+==================
+Feltre-RSSE runs
+==================
+
+1. Table
+========
+
+Every run that decided something is listed below, newest last. Setup
+figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derate and
+25 ps uncertainty. Hold is before any hold repair unless the stage is
+after the clock tree. DRC is the router's count and is not applicable
+before detailed routing. The record of each run is the file named in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``01_states.rst``
+     - whole block, STATES = 8
+     - synthesis
+     - -202 (ideal)
+     - -73.3
+     - 
+     - 
+     - 
+     - 159,380 cells
+   * - ``01_states.rst``
+     - whole block, STATES = 4
+     - synthesis
+     - missed by 42 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 124,073 cells
+   * - ``01_states.rst``
+     - whole block, STATES = 2
+     - synthesis
+     - missed by 61 (estimate)
+     - -91.5
+     - 
+     - 
+     - 
+     - 112,471 cells
+   * - ``02_trellis_loop.rst``
+     - trellis alone, STATES = 8, LVT
+     - placement
+     - +25.8
+     - 
+     - 
+     - 
+     - 
+     - 72,997 cells
+   * - ``02_trellis_loop.rst``
+     - trellis alone, STATES = 2, LVT
+     - placement
+     - +27.6
+     - 
+     - 
+     - 
+     - 
+     - 16,903 cells
+   * - ``03_first_placement.rst``
+     - STATES = 8, stock grid
+     - placement
+     - -329
+     - -159.6
+     - -90
+     - 0
+     - n/a
+     - 38,408
+   * - ``03_first_placement.rst``
+     - STATES = 8, traceback fence
+     - placement
+     - -461
+     - 
+     - -175
+     - 
+     - n/a
+     - 38,742
+   * - ``03_first_placement.rst``
+     - STATES = 8, M5 straps at 2.7 um
+     - placement
+     - -199
+     - -98.5
+     - -138
+     - 
+     - n/a
+     - 38,369
+   * - ``03_first_placement.rst``
+     - STATES = 2, chosen grid
+     - placement
+     - -133
+     - -18.0
+     - -93
+     - 0
+     - n/a
+     - 29,898
