@@ -278,7 +278,7 @@ specification).
 =========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and act
-synchronously in each domain after a two-stage synchronizer. Both clocks
+synchronously in each domain after a three-flop synchronizer. Both clocks
 must run during a reset. The minimum length of either reset is 8 ring
 clock cycles (80 ns).
 

@@ -1,0 +1,250 @@
+.. ============================================================================
+.. integration.rst  Notes for the chip integrator
+.. ============================================================================
+
+=============================
+Feltre-RSSE integration notes
+=============================
+
+1. Column
+=========
+
+The modem carries four copies of ``rsse``, one per carrier and
+polarization of the 2+0 cross-polar link. They stand in one column in the
+same orientation, copy 0 at the south end, and are joined only by
+abutment, with no channel between them. The notch in the northeast
+quarter of each copy holds that carrier's front-end capture block.
+
+Every signal that the copies share enters a copy on its south edge and
+leaves it on its north edge, where it meets the next copy's south pins.
+The shared signals are listed below. The chip drives the south pins of
+copy 0 and takes the north pins of copy 3.
+
+===================  ====================  =================================
+South (in)           North (out)           Inside each copy
+===================  ====================  =================================
+``core_clk``         ``core_clk_out``      repeater chain beside the pins
+``ring_clk``         ``ring_clk_out``      repeater chain beside the pins
+``ring_rst_n``       ``ring_rst_n_out``    repeater chain beside the pins
+``scan_en``          ``scan_en_out``       repeater chain beside the pins
+``ring_in[47:0]``    ``ring_out[47:0]``    one ring-clock register
+``sync_in``          ``sync_out``          one ring-clock register
+``scan_in[7:0]``     ``scan_out[7:0]``     the copy's eight scan chains
+===================  ====================  =================================
+
+The chip returns ``ring_out`` of copy 3 to the ring host. The clock,
+reset and scan enable outputs of copy 3 drive nothing and may be left
+open. The ports of each copy alone are on its west edge (``smp_*`` and
+``core_rst_n``) and on its east edge below the notch (``dec_*``).
+
+2. Clocks along the column
+==========================
+
+2.1 Latency
+-----------
+
+Copy ``k`` receives its clocks through the feedthroughs of the ``k``
+copies below it. The clock at its registers therefore arrives after the
+chip's own latency to copy 0, plus ``k`` feedthrough delays, plus the
+copy's insertion delay, which is at most 380 ps from the ``core_clk``
+pin with at most 60 ps of skew inside the copy. The top balances its own
+registers on the sample and decision paths of each copy against that
+copy's latency, taken from the Liberty views.
+
+The feedthrough delays of ``core_clk`` and ``ring_clk`` are arcs of the
+Liberty views, from the clock pin to its ``*_out`` pin. Until the routed
+block is characterized, the block's constraints take the ring clock
+feedthrough as 210 ps at SS, 150 ps at TT and 111 ps at FF. Across the
+column of four, copy 3's clocks then lag copy 0's by three feedthroughs,
+about 630 ps at SS.
+
+2.2 Abutment timing
+-------------------
+
+The ring and the block sync are registered once in every copy, so each
+abutment is a register-to-register path from one copy to the next on the
+ring clock. The receiving copy's clock is later by the sending copy's
+feedthrough, which helps setup and hurts hold. Each copy therefore
+constrains ``ring_in`` and ``sync_in`` with a minimum input delay of
+minus the feedthrough less 20 ps, and meets hold inside itself against
+that. The top adds no buffers on these nets, which are joined by
+abutment alone. The scan chains end in lockup latches for the same
+reason, and their shift timing leaves 40% of the 10 ns period on either
+side of the abutment.
+
+3. Pins
+=======
+
+Pins follow the rules below, so that copies abut without routing between
+them.
+
+* Each south pin and its north partner share one x coordinate, one layer
+  (M5) and one width, so abutting pins touch.
+* South and north pins lie in the west half of the box, because the
+  north edge of the east half is the notch.
+* West and east pins are on M6. The decision pins lie on the east edge
+  below the notch.
+* No pin sits on the two inner edges of the notch.
+* The supply pins are the M7 straps across the whole L.
+
+The pin groups are listed below with their places in the first outline
+of 312.12 x 194.94 um. The coordinates move if the outline frozen with
+the RTL differs, but the rules do not.
+
+======  =====  =====  =================================  =========================
+Edge    Layer  Pins   Ports                              Place
+======  =====  =====  =================================  =========================
+South   M5     61     ring, sync, scan, ``ring_rst_n``,  x from 3.0 um at 0.72 um
+                      ``ring_clk``, ``core_clk``         pitch, ``core_clk`` at the
+                                                         macro gap nearest the
+                                                         centroid
+North   M5     61     their ``*_out`` partners           the same x as the partner
+West    M6     27     ``smp_*``, ``core_rst_n``          from y 117.5 um at
+                                                         1.08 um pitch
+East    M6     38     ``dec_*``                          from y 56 um at 1.00 um
+                                                         pitch
+======  =====  =====  =================================  =========================
+
+4. Hand-off views
+=================
+
+The block is handed over as the views below, all made from the routed
+and extracted macro by the Makefile.
+
+=============  ===============================================================
+View           Content
+=============  ===============================================================
+GDS            full layout, merged with the kit's cell layouts
+LEF            abstract with the L outline, pins, M1 to M7 obstructions and
+               the M7 supply pins
+Liberty        timing models at SS, TT and FF, from routed parasitics
+Netlist        the routed Verilog netlist, scan included
+SPEF           parasitics of the routed macro
+SDC            the block's functional and scan shift constraints
+=============  ===============================================================
+
+Each Liberty view is written in a session of its own, with one corner
+loaded, because a session with several corners gives the fast view the
+slow corner's clock to output and hides hold misses at the top. The
+views are written from constraints that put no driving cell on the clock
+ports, because a driving cell folds its delay into every arc (19 to
+35 ps, finding D12 of the design review). The views carry the port
+timing, the clock latency from each clock pin and the feedthrough arcs.
+Port timing and clock latency in the views must agree with flat timing
+of the routed macro within 10 ps. That agreement and the coincidence of
+abutting pins are checked in the two-copy harness ``rsse_pair``, where
+``u_copy1`` is placed directly on ``u_copy0`` (north of it) in the same
+orientation. The SRAM macros have typical-only timing views, so every
+arc through an SRAM is an estimate, derated by 10% in the block's
+constraints.
+
+5. Power grid
+=============
+
+The block's grid runs from M1 and M2 rails through M5 and M6 straps to
+M7 straps, 0.544 um wide at a 10.8 um pitch, which run north to south
+over the whole L and are its supply pins (VDD and VSS). M8 and M9 belong
+to the chip grid, which joins the M7 straps from above. The block has no
+signal or supply shape on M8 or M9.
+
+Static IR drop is at most 3% per rail and is shared between the levels,
+as listed below. The harness models the chip grid with M8 and M9 straps
+fed at points along the M9 straps under each bump pad.
+
+================  =====  =========
+Level             Share  At 0.63 V
+================  =====  =========
+Block (M1 to M7)  1%     6.3 mV
+Chip grid         2%     12.6 mV
+================  =====  =========
+
+The 16 SRAM macros of a copy count 28 mW in power and IR (2 mW for each
+single-port macro and 1 mW for each two-port macro).
+
+6. Reset and bring-up
+=====================
+
+6.1 Sequence
+------------
+
+A copy is brought up in the order below. Every ring access addresses the
+copy by its hop count (section 7).
+
+1. Start ``core_clk`` and ``ring_clk``. Both must run during a reset.
+2. Hold ``ring_rst_n`` and every copy's ``core_rst_n`` low for at least
+   8 ring cycles (80 ns), then release them. ``ring_rst_n`` is shared by
+   the column, and ``core_rst_n`` belongs to each copy.
+3. Send the first ring word no earlier than the 4th ``ring_clk`` edge
+   after ``ring_rst_n`` rises, counted at the copy (5th if the rise meets
+   a synchronizer's setup window), and read ID (0x52535345) from each
+   copy, which also checks the ring. CORE_IN_RESET in STATUS reads clear
+   once that copy's core accepts ring transfers.
+4. Write the shadow configuration (CONFIG, TAP1 to TAP3, UW0 to UW9).
+5. Load the 256 words of the shadow coefficient bank. Each word is a
+   write of COEF_DATA0, COEF_DATA1 and COEF_ADDR, and the next word waits
+   until WINDOW_BUSY in STATUS is clear, or for 9 ring cycles after the
+   address write without polling. A bank then takes 2,816 ring cycles
+   (28.2 us), and the four copies can be loaded side by side.
+6. Commit, by a write of COMMIT to CONTROL, and wait until
+   COMMIT_PENDING in STATUS is clear. ACTIVE_BANK then toggles.
+7. Start the sample stream, one UW first and then the blocks marked by
+   ``smp_first``. Samples are accepted from the 4th ``core_clk`` edge
+   after ``core_rst_n`` rises.
+
+The coefficient banks hold no defined contents after power-up, so the
+first commit must come before the first block. The block whose first bin
+meets the new coefficients is the first one filtered and decided with the
+new configuration.
+
+6.2 Later changes
+-----------------
+
+A new configuration is written and committed in the same way while
+samples flow. Shadow writes and commits are dropped with ERROR while
+COMMIT_PENDING is set, so the host waits for it to clear first. To
+commit several copies together, the host writes ARM to each and then
+sends one ``sync_in`` pulse. The pulse is registered once in every copy,
+so each copy sees it one ring cycle after the copy below, and each
+commits at its own next block boundary. A shadow or coefficient write
+that reaches a copy in the cycle of its pulse, or one cycle later, is
+still part of the commit, and one that reaches it later is dropped with
+ERROR. Since a ring word and the pulse both move up one copy per ring
+cycle, a write sent with the pulse keeps that relation at every copy.
+
+6.3 Resets in operation
+-----------------------
+
+A core reset of one copy stops its data path and drops its flows in
+flight, and keeps its configuration and bank select. It also cuts a
+pending or armed commit, a capture and any open window transfer of that
+copy and sets RESET_DROP in STATUS. ACTIVE_BANK then shows whether a cut
+commit took effect, and the host repeats what was cut. A ring reset
+clears the configuration of every copy in the column back to the reset
+values, so a ring reset is followed by steps 4 to 6 for every copy. What
+each reset clears and keeps is given in the Feltre-RSSE interface
+document, section 5.
+
+7. Ring addressing
+==================
+
+The ring runs up the column from copy 0 to copy 3, and every copy
+decrements the hop count of a word that it passes on. A word sent with
+hop count ``h`` is therefore acted on by copy ``h``, as listed below.
+
+=====  ========================  =========
+Copy   Place in the column       Hop count
+=====  ========================  =========
+0      south end, fed by the     0
+       chip
+1      on copy 0                 1
+2      on copy 1                 2
+3      north end, returns the    3
+       ring to the chip
+=====  ========================  =========
+
+Every copy registers the word once, so every word comes back four ring
+cycles (40 ns) after it is sent, with done set by the copy that acted on
+it and, for a read, the register's value in its data. A word that comes
+back with done clear addressed no copy. The host may send a word in every
+ring cycle. The ring word and the register map are given in the
+Feltre-RSSE interface document, sections 2 and 3.
