@@ -89,7 +89,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets_min",
-      "+test=qam16",
+      "+test=cases",
       "+test=ring"
     ]
   },

@@ -34,15 +34,24 @@ typedef struct {
     scenario    cfg0;
     scenario    cfg1;
     uint64_t    seed;
+    int         pattern;
 } case_def;
 
+/* Received samples that a case overwrites after the channel */
+#define PATTERN_NONE    0
+#define PATTERN_STRESS  1
+
 static const case_def cases[] = {
-    /* name        decided commit cut lost  cfg0                     cfg1                     seed */
-    { "basic",     6,      -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  101 },
-    { "workload",  24,     -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  102 },
-    { "commit",    8,      4,     -1, -1,  { 3, 0, 11, 4, 40.0 },  { 2, 1, 12, 4, 40.0 },  103 },
-    { "framing",   6,      -1,    2,  6,   { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  104 },
-    { "qam16",     4,      -1,    -1, -1,  { 0, 0, 13, 4, 17.0 },  { 0, 0, 13, 4, 17.0 },  105 },
+    /* name        decided commit cut lost  cfg0                     cfg1                     seed  pattern */
+    { "basic",     6,      -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  101,  PATTERN_NONE },
+    { "workload",  24,     -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  102,  PATTERN_NONE },
+    { "commit",    8,      4,     -1, -1,  { 3, 0, 11, 4, 40.0 },  { 2, 1, 12, 4, 40.0 },  103,  PATTERN_NONE },
+    { "framing",   6,      -1,    2,  6,   { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  104,  PATTERN_NONE },
+    { "qam16",     4,      -1,    -1, -1,  { 0, 0, 13, 4, 17.0 },  { 0, 0, 13, 4, 17.0 },  105,  PATTERN_NONE },
+    { "qam64",     4,      -1,    -1, -1,  { 1, 1, 14, 4, 30.0 },  { 1, 1, 14, 4, 30.0 },  106,  PATTERN_NONE },
+    { "grid7",     4,      -1,    -1, -1,  { 0, 1, 15, 5, 22.0 },  { 0, 1, 15, 5, 22.0 },  107,  PATTERN_NONE },
+    { "noisy",     16,     -1,    -1, -1,  { 3, 0, 16, 4, 28.0 },  { 3, 0, 16, 4, 28.0 },  108,  PATTERN_NONE },
+    { "stress",    4,      -1,    -1, -1,  { 3, 1, 17, 4, 40.0 },  { 3, 1, 17, 4, 40.0 },  109,  PATTERN_STRESS },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -149,6 +158,41 @@ static rsse_double level(uint16_t symbol, int m)
     return l;
 }
 
+/* Overwrites parts of blocks 1 to 3 so that the saturations of every unit are
+ * reached. Block 1 holds opposite corners 256 samples apart, which saturate
+ * the first forward stage high and low at the twiddle of pi / 4. Block 2
+ * holds two full-scale spikes, which saturate the trellis sample. Block 3 is
+ * two tones of opposite sign, whose bins saturate the prefilter. */
+static void set_sample(stream *st, int block, int n, int i, int q)
+{
+    long t = RSSE_UW_LEN + (long)block * RSSE_N + n;
+
+    st->smp[t].i = i;
+    st->smp[t].q = q;
+}
+
+static void apply_stress(stream *st)
+{
+    const double pi = 3.14159265358979323846;
+    int n;
+
+    set_sample(st, 1, 64, 2047, 2047);
+    set_sample(st, 1, 320, -2048, -2048);
+    set_sample(st, 1, 65, -2048, -2048);
+    set_sample(st, 1, 321, 2047, 2047);
+
+    set_sample(st, 2, 100, 2047, -2048);
+    set_sample(st, 2, 300, -2048, 2047);
+
+    for (n = 0; n < RSSE_N; n++) {
+        double a = 2.0 * pi * 37.0 * n / RSSE_N;
+        double b = 2.0 * pi * 200.0 * n / RSSE_N;
+
+        set_sample(st, 3, n, (int)lround(700.0 * (cos(a) - cos(b))),
+                   (int)lround(700.0 * (sin(a) - sin(b))));
+    }
+}
+
 static void build_stream(const case_def *cd, const rsse_config cfg[2],
                          const scenario *sc[2], stream *st)
 {
@@ -237,6 +281,9 @@ static void build_stream(const case_def *cd, const rsse_config cfg[2],
         st->smp[t].q = rsse_sat(lround(im), 12, 0);
     }
     free(x);
+
+    if (cd->pattern == PATTERN_STRESS)
+        apply_stress(st);
 }
 
 /* ============================================================================

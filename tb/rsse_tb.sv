@@ -2078,21 +2078,43 @@ module rsse_tb;
   endtask
 
   // ==========================================================================
-  // Test: qam16
+  // Test: cases
   // ==========================================================================
 
-  task automatic test_qam16();
-    load_case("qam16", 1'b0);
-    if (cfg0_regs[0][1:0] != 2'd0)
-      error("case qam16 does not configure 16-QAM");
-    power_up(RESET_LONG);
+  // Each case runs alone after a minimum core reset, which empties the
+  // transforms and slots of the case before. The ring registers and banks
+  // are kept, so every case loads and commits its own configuration.
+  task automatic run_case(string name, int qam, int grid, int gain, bit first);
+    logic [31:0] config_value;
+    load_case(name, 1'b0);
+    config_value = cfg0_regs[0][31:0];
+    if (config_value[1:0] != 2'(qam) || config_value[6:4] != 3'(grid) || config_value[11:8] != 4'(gain))
+      error($sformatf("case %s has CONFIG %08h, expected QAM code %0d, grid exponent %0d, gain %0d",
+                      name, config_value, qam, grid, gain));
+    if (first) begin
+      power_up(RESET_LONG);
+    end else begin
+      while (!stream_empty())
+        @(negedge ring_clk);
+      reset_pulse(1'b1, 1'b0, RESET_MIN, 4.7);
+      repeat (ACCEPT_EDGE)
+        @(posedge ring_clk);
+    end
     load_config(0);
-    commit_direct("qam16");
+    commit_direct(name);
     start_case_stream();
-    wait_commit(200, "qam16");
-    wait_decided(40000);
+    wait_commit(200, name);
+    wait_decided(decided_count * BLOCK * 2 + 20000);
     report_decisions();
     final_status(32'h0000_0F31, {26'd0, active_bank, 5'd0});
+  endtask
+
+  task automatic test_cases();
+    run_case("qam16", 0, 6, 4, 1'b1);
+    run_case("qam64", 1, 5, 4, 1'b0);
+    run_case("grid7", 0, 7, 5, 1'b0);
+    run_case("noisy", 3, 3, 4, 1'b0);
+    run_case("stress", 3, 3, 4, 1'b0);
   endtask
 
   // ==========================================================================
@@ -2352,6 +2374,8 @@ module rsse_tb;
       return 400000.0;
     if (name == "pauses" || name == "capture" || name == "resets_min" || name == "commit")
       return 250000.0;
+    if (name == "cases")
+      return 400000.0;
     if (name == "ring" || name == "xcheck")
       return 80000.0;
     return 150000.0;
@@ -2399,8 +2423,8 @@ module rsse_tb;
       test_ring_reset();
     else if (test_name == "resets_min")
       test_resets_min();
-    else if (test_name == "qam16")
-      test_qam16();
+    else if (test_name == "cases")
+      test_cases();
     else if (test_name == "ring")
       test_ring();
     else if (test_name == "xcheck")
