@@ -2,9 +2,18 @@
 # synth.tcl  Synthesis of the block at the slow corner
 # ============================================================================
 
-# Arguments: top, output folder, SDC, then the RTL files in order.
-lassign $argv top out sdc
-set sources [lrange $argv 3 end]
+# Arguments: top, output folder, then the constraint files (.sdc) in the
+# order in which they are read and the RTL files in order.
+lassign $argv top out
+set sdc_files {}
+set sources {}
+foreach file [lrange $argv 2 end] {
+  if {[string match *.sdc $file]} {
+    lappend sdc_files $file
+  } else {
+    lappend sources $file
+  }
+}
 set platform $::env(PLATFORM_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
@@ -65,7 +74,9 @@ set_design_rules -same_polarity
 # 28% of cells.
 set_layout_estimate -figures {leak_price 0.1}
 
-read_sdc -read_dir /opt/signoff $sdc
+foreach sdc $sdc_files {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # ----------------------------------------------------------------------------
 # Build and reports
