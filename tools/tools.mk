@@ -55,3 +55,5 @@ endef
 define equivalence
 	timeout $(EQUIV_TIMEOUT) eqcheck --config $(1) > $(2) 2>&1
 endef
+
+include tools/equiv.mk

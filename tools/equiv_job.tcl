@@ -1,0 +1,203 @@
+# ============================================================================
+# equiv_job.tcl  Candidate netlist and job file for eqcheck
+# ============================================================================
+
+# Usage: tclsh tools/equiv_job.tcl -dir DIR -netlist FILE -hints DIR
+#          -libs {FILE ...} -clocks {NAME ...} [-case FILE]
+# DIR is a real path and already holds the reference in inputs/.
+
+proc fail {message} {
+  puts stderr "equiv_job: FAIL $message"
+  exit 1
+}
+
+proc read_text {file} {
+  if {![file readable $file]} {
+    fail "$file is missing"
+  }
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Instance headers: the name, plain or escaped, then white space and '('.
+proc instance_starts {text name} {
+  set starts {}
+  foreach form [list "\\$name " " $name"] {
+    set index [string first $form $text]
+    while {$index >= 0} {
+      set after [expr {$index + [string length $form]}]
+      if {[regexp -start $after {\A\s*\(} $text]} {
+        lappend starts $index
+      }
+      set index [string first $form $text $after]
+    }
+  }
+  return $starts
+}
+
+proc yaml_list {items} {
+  set quoted {}
+  foreach item $items {
+    lappend quoted '$item'
+  }
+  return "\[[join $quoted {, }]\]"
+}
+
+# ----------------------------------------------------------------------------
+# Arguments
+# ----------------------------------------------------------------------------
+
+set options [dict create -case {} -budget 1800 -threads 4 -top rsse -remove scan_out]
+if {[llength $argv] % 2 != 0} {
+  fail "options come in pairs: $argv"
+}
+foreach {key value} $argv {
+  if {$key ni {-dir -netlist -hints -libs -clocks -case -budget -threads -top -remove}} {
+    fail "unknown option $key"
+  }
+  dict set options $key $value
+}
+foreach key {-dir -netlist -hints -libs -clocks} {
+  if {![dict exists $options $key]} {
+    fail "option $key is required"
+  }
+}
+set work    [dict get $options -dir]
+set top     [dict get $options -top]
+set removed [dict get $options -remove]
+set inputs [file join $work inputs]
+foreach file [list $inputs/rsse_ref.v $inputs/rsse_ref.v.boxes] {
+  if {![file exists $file]} {
+    fail "reference $file is missing"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Candidate without the scan outputs
+# ----------------------------------------------------------------------------
+
+# The stitched chains end at scan_out, which the RTL ties low. The port goes
+# from both sides and its drivers stay as unread logic.
+set netlist [read_text [dict get $options -netlist]]
+
+if {![regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\)\\s*;" $netlist -> header]} {
+  fail "no header of module $top in [dict get $options -netlist]"
+}
+lassign $header first last
+set ports {}
+foreach port [split [string range $netlist $first $last] ,] {
+  lappend ports [string trim $port]
+}
+set kept [lsearch -all -inline -exact -not $ports $removed]
+if {[llength $kept] != [llength $ports] - 1} {
+  fail "port $removed is not in the header of $top exactly once"
+}
+set netlist [string replace $netlist $first $last "\n    [join $kept ",\n    "]"]
+
+set declaration "(\\n\\s*)output(\\s+\\\[\[^\]\]*\\\])?\\s+$removed\\s*;"
+set count [regsub -all $declaration $netlist "\\1wire\\2 $removed;" netlist]
+if {$count != 1} {
+  fail "$count declarations of output $removed, expected one"
+}
+if {[regexp -all "\\n\\s*wire(\\s+\\\[\[^\]\]*\\\])?\\s+$removed\\s*;" $netlist] != 1} {
+  fail "$removed is declared as a wire twice"
+}
+
+# ----------------------------------------------------------------------------
+# Inverted pins for the self-test
+# ----------------------------------------------------------------------------
+
+# A case file lists lines 'invert INSTANCE PIN'. An inverter goes between
+# that pin and its net.
+set case_file [dict get $options -case]
+set inverted 0
+if {$case_file ne {}} {
+  foreach line [split [read_text $case_file] \n] {
+    set line [string trim $line]
+    if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3 || [lindex $line 0] ne "invert"} {
+      fail "unparsed line in $case_file: $line"
+    }
+    lassign $line -> instance pin
+
+    set starts [instance_starts $netlist $instance]
+    if {[llength $starts] != 1} {
+      fail "instance $instance is in the netlist [llength $starts] times, expected once"
+    }
+    set start [lindex $starts 0]
+    set finish [string first ";" $netlist $start]
+    set body [string range $netlist $start $finish]
+    if {![regexp -indices "\\.$pin\\s*\\((\[^()\]+)\\)" $body -> net]} {
+      fail "instance $instance has no connected pin $pin"
+    }
+    lassign $net net_first net_last
+    set original [string trim [string range $body $net_first $net_last]]
+    set wire selftest_inverted_$inverted
+    set body [string replace $body $net_first $net_last $wire]
+    set netlist [string replace $netlist $start $finish $body]
+
+    regexp -indices "module\\s+$top\\s*\\(\[^;\]*\\)\\s*;" $netlist header
+    set end [string first "\nendmodule" $netlist [lindex $header 1]]
+    set inverter "  INVx2_ASAP7_75t_R selftest_inverter_$inverted (.A($original ), .Y($wire));"
+    set netlist "[string range $netlist 0 $end]$inverter[string range $netlist $end end]"
+    set netlist "[string range $netlist 0 [lindex $header 1]]\n  wire $wire;[string range $netlist [expr {[lindex $header 1] + 1}] end]"
+    puts "equiv_job: inverter between $instance/$pin and net $original"
+    incr inverted
+  }
+  if {$inverted == 0} {
+    fail "$case_file inverts nothing"
+  }
+}
+
+write_text $inputs/rsse_net.v $netlist
+
+# ----------------------------------------------------------------------------
+# Hints
+# ----------------------------------------------------------------------------
+
+set hints [dict get $options -hints]
+if {![file isdirectory $hints] || ![file exists $hints/hints.lec]} {
+  fail "synthesis stages $hints are missing"
+}
+file delete -force $inputs/stages
+file copy $hints $inputs/stages
+
+# ----------------------------------------------------------------------------
+# Job file
+# ----------------------------------------------------------------------------
+
+# Mode replace with free registers lets the layout keep its scan flops, clock
+# gates and lockup latches. Both clocks are listed, so the pulse rule is off
+# and the crossings are left to the clock-domain check.
+set constants "{scan_en: 0}"
+set job [join [list \
+  "input_paths:" \
+  "  - \['inputs/rsse_ref.v', 'inputs/rsse_ref.v.boxes'\]" \
+  "  - \['inputs/rsse_net.v', 'inputs/rsse_ref.v.boxes'\]" \
+  "verilog_design1_top: '$top'" \
+  "verilog_design2_top: '$top'" \
+  "liberty_files: [yaml_list [dict get $options -libs]]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [yaml_list [dict get $options -clocks]]" \
+  "control_rule: off" \
+  "constants: $constants" \
+  "hints: \['inputs/stages'\]" \
+  "threads: [dict get $options -threads]" \
+  "budget_wall_s: [dict get $options -budget]" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" \
+  ""] \n]
+write_text $work/job.yaml $job
+puts "equiv_job: wrote $work/job.yaml"
