@@ -41,8 +41,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan enable is low in functional mode all along the column.
 set_case_analysis 0 [get_ports scan_en]
 # The north copy's scan enable is the south copy's scan_en_out, which is low
-# too. A timing view passes no constant through its arcs, so it is set here.
+# too, and so is the pair's scan_en_out. A timing view passes no constant
+# through its arcs, so both are set here.
 set_case_analysis 0 [get_pins u_copy1/scan_en]
+# Scan enable feedthrough of the north copy, constant in this mode
+set_case_analysis 0 [get_pins u_copy1/scan_en_out]
 
 # ----------------------------------------------------------------------------
 # Loads, drivers and derates

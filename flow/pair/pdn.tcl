@@ -37,6 +37,14 @@ foreach {layer strap} $straps {
   add_pdn_stripe -grid chip -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# pdngen cuts a strap that crosses a copy's notch but not one that runs
+# along its edge, so the M8 offset puts the copies' horizontal edges half way
+# between two straps.
+set core_box [$block getCoreArea]
+set core_y [expr {[$core_box yMin] / double($dbu)}]
+set m8_step [expr {$m8_strap_pitch / 2.0}]
+set m8_strap_offset [expr {fmod($frame - $core_y - $m8_step / 2.0 + 4 * $m8_step, $m8_step)}]
 add_pdn_stripe -grid chip -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid chip -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
 
@@ -56,7 +64,6 @@ add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # notches cut keeps only its pieces at the die's edges, which would leave the
 # north copy's east arm without M9. Their offset puts them on the lines of
 # the frame's M9 straps.
-set core_box [$block getCoreArea]
 set frame_strap_x [expr {[$core_box xMin] / double($dbu) + $m9_strap_offset}]
 set copy_strap_offset [expr {fmod($frame_strap_x - $frame + 4 * $m9_strap_pitch, $m9_strap_pitch)}]
 
@@ -66,6 +73,52 @@ add_pdn_connect -grid copies -layers {M7 M8}
 add_pdn_connect -grid copies -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen -failed_via_report $build_dir/2_pdn_failed_vias.rpt
+
+# ----------------------------------------------------------------------------
+# Clearance to the notches
+# ----------------------------------------------------------------------------
+
+# Every M8 and M9 shape of the grid keeps at least the layers' spacing for
+# wide metal, 1 um, from the copies' obstructions on that layer, which cover
+# the notches and count as wide metal.
+set notch_clearance 1.0
+set copy_master [[ord::get_db] findMaster $block_cell]
+set near 0
+foreach layer_name {M8 M9} {
+  set obstructions {}
+  foreach copy $copies {
+    set origin [[$block findInst $copy] getLocation]
+    foreach box [$copy_master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        lappend obstructions [list [expr {[$box xMin] + [lindex $origin 0]}] [expr {[$box yMin] + [lindex $origin 1]}] \
+          [expr {[$box xMax] + [lindex $origin 0]}] [expr {[$box yMax] + [lindex $origin 1]}]]
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        foreach obstruction $obstructions {
+          lassign $obstruction x0 y0 x1 y1
+          set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
+          set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1)}]
+          if {max($gap_x, $gap_y) < $notch_clearance * $dbu} {
+            puts [format "pdn: %s %s strap at (%.3f %.3f) (%.3f %.3f) is too near a notch" $net $layer_name \
+              [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            incr near
+          }
+        }
+      }
+    }
+  }
+}
+if {$near > 0} {
+  error "pdn: $near grid shapes come within $notch_clearance um of a notch"
+}
 
 # ----------------------------------------------------------------------------
 # Bump feed points
@@ -87,37 +140,43 @@ proc strap_boxes {net_name layer_name} {
   return $boxes
 }
 
-# Each rail's bumps stand on a square grid, the ground grid half a pitch off
-# the supply grid. A bump feeds its net at the middle of every strap of that
-# net that passes under its pad. Bumps over a notch find no strap.
+# A bump feeds its net at the middle of every strap of that net that passes
+# under its pad. Bumps over a notch find no strap.
 set die_box [$block getDieArea]
 set die_x [expr {[$die_box xMax] / double($dbu)}]
 set die_y [expr {[$die_box yMax] / double($dbu)}]
-lassign $bump_origin origin_x origin_y
 set half_pad [expr {$bump_pad / 2.0}]
+set columns [expr {int(floor(($die_x - $bump_pad) / $bump_step)) + 1}]
+set rows [expr {int(floor(($die_y - $bump_pad) / $bump_step)) + 1}]
+set origin_x [expr {($die_x - ($columns - 1) * $bump_step) / 2.0}]
+set origin_y [expr {($die_y - ($rows - 1) * $bump_step) / 2.0}]
+
+set boxes [dict create VDD [strap_boxes VDD M9] VSS [strap_boxes VSS M9]]
+set points [dict create VDD {} VSS {}]
+set bumps_used 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set bump_x [expr {$origin_x + $column * $bump_step}]
+    set bump_y [expr {$origin_y + $row * $bump_step}]
+    set fed 0
+    foreach box [dict get $boxes $net] {
+      lassign $box x0 y0 x1 y1
+      if {$x1 > $bump_x - $half_pad && $x0 < $bump_x + $half_pad && $y0 <= $bump_y && $y1 >= $bump_y} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $bump_y]
+        set fed 1
+      }
+    }
+    incr bumps_used $fed
+  }
+}
 
 set feed_lines {}
-set bumps_used 0
-foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2.0}]] {
-  set boxes [strap_boxes $net M9]
-  set points {}
-  for {set bump_x [expr {$origin_x + $shift}]} {$bump_x < $die_x} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-    for {set bump_y [expr {$origin_y + $shift}]} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-      set fed 0
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > $bump_x - $half_pad && $x0 < $bump_x + $half_pad && $y0 <= $bump_y && $y1 >= $bump_y} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $bump_y]
-          set fed 1
-        }
-      }
-      incr bumps_used $fed
-    }
-  }
-  lappend feed_lines "sources.$net = \[[join $points {, }]\]"
-  puts "pdn: $net fed at [llength $points] points"
+foreach net {VDD VSS} {
+  lappend feed_lines "sources.$net = \[[join [dict get $points $net] {, }]\]"
+  puts "pdn: $net fed at [llength [dict get $points $net]] points"
 }
-puts "pdn: $bumps_used bumps over the grid"
+puts "pdn: $bumps_used of [expr {$columns * $rows}] bumps over the grid, $columns by $rows from ($origin_x, $origin_y)"
 
 set handle [open $build_dir/feed_points.toml w]
 puts $handle "# Written by flow/pair/pdn.tcl from the bump plan and the M9 straps."

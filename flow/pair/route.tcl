@@ -20,24 +20,24 @@ set copy_master [[ord::get_db] findMaster $block_cell]
 # Abutment nets
 # ----------------------------------------------------------------------------
 
-# The nets between the copies join a north pin of the south copy to the
-# south pin of the north copy that touches it, and need no wire. Each is
-# listed, and must have exactly those two pins.
+# A net between the copies joins a north pin of the south copy to the south
+# pin of the north copy that touches it, and needs no wire. Any other
+# terminal on such a net would need one, so it stops the run.
 set abutted {}
 foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
-    continue
-  }
-  set copies_on_net 0
-  foreach iterm $iterms {
+  set copy_terms 0
+  foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getMaster] eq $copy_master} {
-      incr copies_on_net
+      incr copy_terms
     }
   }
-  if {$copies_on_net == 2} {
-    lappend abutted [$net getName]
+  if {$copy_terms < 2 || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
+  if {$copy_terms != 2 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    error "route: net [$net getName] joins the copies but has other terminals"
+  }
+  lappend abutted $net
 }
 puts "route: [llength $abutted] nets join the copies by abutment"
 
@@ -49,12 +49,54 @@ global_route -congestion_report_file $build_dir/final_congestion.rpt
 detailed_route -output_drc $build_dir/final_drc.rpt
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $frame_fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route checks
+# ----------------------------------------------------------------------------
+
+set handle [open $build_dir/final_drc.rpt r]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "route: $markers router DRC markers"
+
+set wired 0
+foreach net $abutted {
+  if {[$net getWire] ne "NULL"} {
+    puts "route: abutment net [$net getName] got a wire"
+    incr wired
+  }
+}
+if {$wired > 0} {
+  error "route: $wired abutment nets were routed, so their pins do not touch"
+}
+
+# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# Taps and fill have no logic and stay out of the netlist.
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins == 0} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

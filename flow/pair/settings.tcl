@@ -2,7 +2,7 @@
 # settings.tcl  Layout settings of the two-copy harness
 # ============================================================================
 
-# The platform, cell lists and corners are the block's.
+# The platform, cell lists, layers and corners are the block's.
 source flow/settings.tcl
 
 # ----------------------------------------------------------------------------
@@ -16,8 +16,9 @@ set build_dir    [expr {[info exists ::env(PAIR_BUILD)] ? $::env(PAIR_BUILD) : "
 set netlist      [expr {[info exists ::env(PAIR_NETLIST)] ? $::env(PAIR_NETLIST) : "build/pair/synth/rsse_pair.v"}]
 set sdc_func     constraints/rsse_pair_func.sdc
 
-# Views of the block: the hand-off views of the routed block, or a stand-in
-# made from its placed database, whose files carry the stem rsse_standin.
+# Views of the block: the hand-off views of the routed block, or stand-ins
+# written from a copy of its clock tree database, whose files carry the stem
+# rsse_standin.
 set views_dir    [expr {[info exists ::env(PAIR_VIEWS)] ? $::env(PAIR_VIEWS) : "build/views"}]
 set view_stem    [expr {[info exists ::env(PAIR_VIEW_STEM)] ? $::env(PAIR_VIEW_STEM) : $block_cell}]
 set block_lef    $views_dir/$view_stem.lef
@@ -51,29 +52,36 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 # chip grid over the whole pair, joined to the copies' M7 supply pins.
 set m8_strap_width  1.6
 set m8_strap_pitch  10.8
-set m8_strap_offset 2.0
 set m9_strap_width  1.6
 set m9_strap_pitch  8.0
 set m9_strap_offset 1.0
 
-# The deck wants 45 nm between V6 cuts and the merged GDS wants 114 nm
-# between V8 cuts, which the default arrays miss.
+# V8 cuts at 114 nm, because the merged GDS fails at the default arrays
 set m8_m9_cut_pitch 0.114
 
 # Extraction rule values, since the platform gives M8 and M9 no resistance
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
-# Bumps of each rail on a 50 um square grid, the two rails offset by half a
-# pitch in both directions, with 16 um pads. Each bump feeds its net at every
-# M9 strap of that net under its pad.
-set bump_pitch   50.0
+# Bumps stand on a 25 um grid centred on the die, supply and ground in a
+# checkerboard, so each rail's bumps are 50 um apart along both axes. Pads
+# are 16 um, and each bump feeds its net at every M9 strap of that net under
+# its pad.
+set bump_step    25.0
 set bump_pad     16.0
-set bump_origin  {25.0 25.0}
+
+# Planning power of one copy for the grid's drop estimate: the block's own
+# estimate at placement, 220 mW at the typical corner and an input activity
+# of 0.2, until the block's power run gives its figure.
+set copy_power_w 0.220
 
 # ----------------------------------------------------------------------------
-# Routing
+# Routing and fill
 # ----------------------------------------------------------------------------
 
-set signal_layers M2-M7
-set clock_layers  M4-M7
+# Frame cells are all LVT, so the rows are filled in that flavour alone.
+set frame_fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+

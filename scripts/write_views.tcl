@@ -1,0 +1,135 @@
+# ============================================================================
+# write_views.tcl  Hand-off views of the block from its database
+# ============================================================================
+
+# One step a session: VIEW_STEP is abstract (LEF, netlist and SPEF) or one
+# timing role (slow, typical or fast), because a session with several corners
+# loaded gives every view the slow clock-to-output.
+
+source flow/settings.tcl
+
+set step      $::env(VIEW_STEP)
+set database  $::env(VIEW_DB)
+set out_dir   $::env(VIEW_OUT)
+set standin   [expr {[info exists ::env(VIEW_STANDIN)] && $::env(VIEW_STANDIN) eq "1"}]
+
+# Stand-in views from the clock tree database carry their own names, so that
+# nothing downstream mistakes them for the routed block's.
+set view_prefix [expr {$standin ? "${design}_standin" : $design}]
+set spef_file   $out_dir/$view_prefix.spef
+set note [expr {$standin ? "Stand-in view from the clock tree database $database, not for hand-off." : ""}]
+
+proc prepend_line {path line} {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  set handle [open $path w]
+  puts $handle $line
+  puts -nonewline $handle $text
+  close $handle
+}
+
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+dict set corner_files typical TT
+if {$step eq "abstract"} {
+  set corners slow
+} elseif {[dict exists $corner_files $step]} {
+  set corners $step
+} else {
+  error "views: unknown step $step"
+}
+source flow/libs.tcl
+
+read_db $database
+set_thread_count $threads
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed == $standin} {
+  error "views: $database is [expr {$routed ? "routed" : "not routed"}], and VIEW_STANDIN is $standin"
+}
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+if {$step eq "abstract"} {
+  write_abstract_lef $out_dir/$view_prefix.lef
+  if {$standin} {
+    prepend_line $out_dir/$view_prefix.lef "# $note"
+  }
+
+  # Taps and fill have no logic and stay out of the netlist.
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins == 0} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $out_dir/$view_prefix.v
+
+  # The clock tree database has no wires, so the stand-in's parasitics are
+  # the placement estimates.
+  if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+  } else {
+    estimate_parasitics -placement -spef_file $spef_file
+  }
+  puts "views: abstract, netlist and SPEF of $design in $out_dir"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+
+# TIMING_VIEW leaves the driving cell off the clock ports, which would
+# otherwise fold its delay into every arc of the model.
+set ::env(TIMING_VIEW) 1
+set ::env(SIGNOFF_ROLE) $step
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# The model serves both modes of the pair, so scan enable stays free and the
+# shift paths and the scan enable feedthrough get arcs as well.
+unset_case_analysis [get_ports scan_en]
+
+set_propagated_clock [all_clocks]
+
+# VIEW_EXTRA_SDC is read last, for the bad inputs of the flat comparison.
+if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+  source $::env(VIEW_EXTRA_SDC)
+}
+if {![file exists $spef_file]} {
+  error "views: run the abstract step first, $spef_file is missing"
+}
+read_spef $spef_file
+
+set kit_corner [dict get $corner_files $step]
+set library ${view_prefix}_$kit_corner
+set lib_file [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$out_dir/$library.lib"}]
+write_timing_model -corner $step -library_name $library -cell_name $design $lib_file
+if {$standin} {
+  prepend_line $lib_file "/* $note */"
+}
+puts "views: timing model $library of $design at $step in $lib_file"
