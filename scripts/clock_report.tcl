@@ -120,11 +120,12 @@ proc clock_sinks {port_name} {
       continue
     }
     dict set visited [$net getName] 1
-    set fanout [expr {max($fanout, [llength [$net getITerms]] - 1)}]
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
+      incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
@@ -145,6 +146,7 @@ proc clock_sinks {port_name} {
         error "$port_name reaches [$inst getName]/$pin ($master), which is neither a repeater, a clock gate nor a sink"
       }
     }
+    set fanout [expr {max($fanout, $loads)}]
   }
   return [list $sinks $repeaters $gates $fanout]
 }
