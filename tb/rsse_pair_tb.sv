@@ -1,0 +1,743 @@
+// ============================================================================
+// rsse_pair_tb.sv  Self-checking testbench of the two-copy harness
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rsse_pair_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // The vectors are made for one state count, which must be the default
+  // STATES of rsse.
+  localparam int STATES = 2;
+
+  localparam int BLOCK       = 512;
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_EXPECT  = 8192;
+  localparam int COPIES      = 2;
+
+  localparam realtime RING_PERIOD = 10.0;
+  localparam realtime RING_START  = 3.137;
+  localparam realtime CORE_START  = 0.211;
+  localparam realtime RESET_LONG  = 100.0;
+
+  // Words entered at a falling edge of ring_clk come out of the north copy
+  // two falling edges later, one register in each copy.
+  localparam int RING_LATENCY = 2;
+
+  // The north copy's stream starts this many core cycles after the south
+  // copy's, so the two copies never run in step.
+  localparam int NORTH_OFFSET = 157;
+
+  localparam logic [8:0] REG_ID        = 9'h000;
+  localparam logic [8:0] REG_CONTROL   = 9'h001;
+  localparam logic [8:0] REG_STATUS    = 9'h002;
+  localparam logic [8:0] REG_CONFIG    = 9'h003;
+  localparam logic [8:0] REG_TAP1      = 9'h004;
+  localparam logic [8:0] REG_UW0       = 9'h008;
+  localparam logic [8:0] REG_COEF_DATA0 = 9'h020;
+  localparam logic [8:0] REG_COEF_DATA1 = 9'h021;
+  localparam logic [8:0] REG_COEF_ADDR  = 9'h022;
+  localparam logic [8:0] REG_UNMAPPED   = 9'h0F0;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5253_5345;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0433;
+  localparam logic [31:0] CTRL_COMMIT  = 32'h1;
+
+  localparam int ST_PENDING     = 0;
+  localparam int ST_WINDOW_BUSY = 4;
+  localparam logic [31:0] STICKY_BITS = 32'h0000_0F00;
+
+  // ==========================================================================
+  // Harness
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        ring_clk   = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [47:0] ring_in    = '0;
+  logic        sync_in    = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [7:0]  scan_in    = '0;
+
+  logic        core_clk_out;
+  logic        ring_clk_out;
+  logic        ring_rst_n_out;
+  logic [47:0] ring_out;
+  logic        sync_out;
+  logic        scan_en_out;
+  logic [7:0]  scan_out;
+
+  logic        smp_valid [COPIES];
+  logic        smp_first [COPIES];
+  logic [11:0] smp_i     [COPIES];
+  logic [11:0] smp_q     [COPIES];
+  logic        core_rst_n [COPIES];
+  logic        dec_valid  [COPIES];
+  logic        dec_first  [COPIES];
+  logic [1:0]  dec_tag    [COPIES];
+  logic [9:0]  dec_symbol [COPIES];
+  logic [11:0] dec_zi     [COPIES];
+  logic [11:0] dec_zq     [COPIES];
+
+  rsse_pair dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .sync_in        (sync_in),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .core_clk_out   (core_clk_out),
+    .ring_clk_out   (ring_clk_out),
+    .ring_rst_n_out (ring_rst_n_out),
+    .ring_out       (ring_out),
+    .sync_out       (sync_out),
+    .scan_en_out    (scan_en_out),
+    .scan_out       (scan_out),
+    .c0_smp_valid   (smp_valid[0]),
+    .c0_smp_first   (smp_first[0]),
+    .c0_smp_i       (smp_i[0]),
+    .c0_smp_q       (smp_q[0]),
+    .c0_core_rst_n  (core_rst_n[0]),
+    .c0_dec_valid   (dec_valid[0]),
+    .c0_dec_first   (dec_first[0]),
+    .c0_dec_tag     (dec_tag[0]),
+    .c0_dec_symbol  (dec_symbol[0]),
+    .c0_dec_zi      (dec_zi[0]),
+    .c0_dec_zq      (dec_zq[0]),
+    .c1_smp_valid   (smp_valid[1]),
+    .c1_smp_first   (smp_first[1]),
+    .c1_smp_i       (smp_i[1]),
+    .c1_smp_q       (smp_q[1]),
+    .c1_core_rst_n  (core_rst_n[1]),
+    .c1_dec_valid   (dec_valid[1]),
+    .c1_dec_first   (dec_first[1]),
+    .c1_dec_tag     (dec_tag[1]),
+    .c1_dec_symbol  (dec_symbol[1]),
+    .c1_dec_zi      (dec_zi[1]),
+    .c1_dec_zq      (dec_zq[1])
+  );
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string   test_name = "workload";
+  realtime core_period = 0.851;
+  int      error_count = 0;
+  longint  core_cycle = 0;
+  longint  ring_cycle = 0;
+  bit      finished = 1'b0;
+
+  function automatic void error(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_bench();
+    finished = 1'b1;
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The two clocks are in no integer ratio, so their phase walks.
+  task automatic run_core_clock();
+    #(CORE_START);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(RING_START);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  endtask
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ==========================================================================
+  // Feedthroughs
+  // ==========================================================================
+
+  // Clocks, the ring reset and scan enable pass both copies through
+  // buffers alone, and scan_out is zero until scan is inserted.
+  always @(negedge ring_clk or negedge core_clk) begin
+    if (!finished && $realtime > RING_START) begin
+      if (core_clk_out !== core_clk || ring_clk_out !== ring_clk)
+        error($sformatf("clock feedthrough: core_clk %b out %b, ring_clk %b out %b",
+                        core_clk, core_clk_out, ring_clk, ring_clk_out));
+      if (ring_rst_n_out !== ring_rst_n || scan_en_out !== scan_en)
+        error($sformatf("feedthrough: ring_rst_n %b out %b, scan_en %b out %b",
+                        ring_rst_n, ring_rst_n_out, scan_en, scan_en_out));
+      if (scan_out !== 8'd0)
+        error($sformatf("scan_out is %h in the RTL", scan_out));
+    end
+  end
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [47:0] word;
+    logic        sync;
+    logic        counted;
+  } ring_command_t;
+
+  ring_command_t ring_queue[$];
+  ring_command_t ring_flight[RING_LATENCY];
+  logic [47:0]   ring_replies[int];
+  int            ring_issued = 0;
+  int            ring_answered = 0;
+  bit            ring_check_on = 1'b0;
+  bit            ring_in_reset = 1'b1;
+  int            ring_reset_edges = 0;
+
+  function automatic logic [47:0] ring_word(int copy, bit write, logic [8:0] address, logic [31:0] data);
+    return {1'b1, write, 1'b0, 4'(copy), address, data};
+  endfunction
+
+  // A node acts on a valid, open word at hop zero and passes every other
+  // word, a valid open one with its hop count one lower.
+  function automatic logic [47:0] after_node(logic [47:0] word, logic [31:0] reply_data);
+    logic [47:0] result;
+    result = word;
+    if (word[47] && !word[45]) begin
+      if (word[44:41] != 4'd0) begin
+        result[44:41] = word[44:41] - 4'd1;
+      end else begin
+        result[45] = 1'b1;
+        if (!word[46])
+          result[31:0] = reply_data;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic void check_ring_reply(ring_command_t sent, logic [47:0] reply, logic reply_sync);
+    logic [47:0] expected;
+    if ($isunknown(reply) || $isunknown(reply_sync))
+      error($sformatf("ring_out %h or sync_out %b unknown", reply, reply_sync));
+    if (ring_in_reset) begin
+      if (reply !== 48'd0 || reply_sync !== 1'b0)
+        error($sformatf("ring_out %h sync_out %b while the ring is in reset", reply, reply_sync));
+      return;
+    end
+    if (reply_sync !== sent.sync)
+      error($sformatf("sync_out %b two ring cycles after sync_in %b", reply_sync, sent.sync));
+    expected = after_node(after_node(sent.word, reply[31:0]), reply[31:0]);
+    if (reply !== expected)
+      error($sformatf("ring word %h left the pair as %h, expected %h", sent.word, reply, expected));
+  endfunction
+
+  // One word enters at every falling edge. The word entered two falling
+  // edges earlier is read back from ring_out.
+  always @(negedge ring_clk) begin
+    ring_command_t returning;
+    returning = ring_flight[RING_LATENCY - 1];
+    if (ring_check_on)
+      check_ring_reply(returning, ring_out, sync_out);
+    if (returning.counted) begin
+      ring_replies[ring_answered] = ring_out;
+      ring_answered++;
+    end
+    for (int k = RING_LATENCY - 1; k > 0; k--)
+      ring_flight[k] = ring_flight[k - 1];
+    if (ring_queue.size() > 0)
+      ring_flight[0] = ring_queue.pop_front();
+    else
+      ring_flight[0] = '0;
+    ring_in = ring_flight[0].word;
+    sync_in = ring_flight[0].sync;
+  end
+
+  // The node's reset takes effect from the third rising edge with the pin
+  // low and ends at the third rising edge after it rises.
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_reset_edges = 0;
+    else if (ring_reset_edges < 8)
+      ring_reset_edges++;
+    ring_in_reset = !ring_rst_n || ring_reset_edges < 4;
+  end
+
+  task automatic ring_push(logic [47:0] word, bit sync, output int ticket);
+    ring_command_t command;
+    command.word = word;
+    command.sync = sync;
+    command.counted = 1'b1;
+    ticket = ring_issued;
+    ring_issued++;
+    ring_queue.push_back(command);
+  endtask
+
+  task automatic ring_reply(int ticket, output logic [47:0] reply);
+    while (ring_answered <= ticket)
+      @(negedge ring_clk);
+    reply = ring_replies[ticket];
+    ring_replies.delete(ticket);
+  endtask
+
+  task automatic ring_drain();
+    while (ring_queue.size() > 0 || ring_answered < ring_issued)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic reg_write(int copy, logic [8:0] address, logic [31:0] value);
+    int ticket;
+    ring_push(ring_word(copy, 1'b1, address, value), 1'b0, ticket);
+  endtask
+
+  task automatic reg_read(int copy, logic [8:0] address, output logic [31:0] value);
+    int ticket;
+    logic [47:0] reply;
+    ring_push(ring_word(copy, 1'b0, address, 32'd0), 1'b0, ticket);
+    ring_reply(ticket, reply);
+    value = reply[31:0];
+  endtask
+
+  task automatic expect_register(int copy, logic [8:0] address, logic [31:0] value, string what);
+    logic [31:0] got;
+    reg_read(copy, address, got);
+    if (got !== value)
+      error($sformatf("%s: copy %0d register %03h reads %08h, expected %08h", what, copy, address, got, value));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up();
+    core_rst_n[0] = 1'b0;
+    core_rst_n[1] = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_LONG);
+    @(negedge ring_clk);
+    core_rst_n[0] = 1'b1;
+    core_rst_n[1] = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    ring_check_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  // Each memory is one nibble wider than its file's words and starts filled
+  // with ones, so a short or missing file is caught.
+  logic [35:0] case_info [COPIES][8];
+  logic [35:0] cfg_regs  [COPIES][14];
+  logic [67:0] cfg_coef  [COPIES][256];
+  logic [27:0] samples   [COPIES][MAX_SAMPLES];
+  logic [39:0] expect_mem[COPIES][MAX_EXPECT];
+  int          sample_count [COPIES];
+  int          decided_count[COPIES];
+  string       case_name    [COPIES];
+
+  // Files are read into these one case at a time, then copied.
+  logic [35:0] file_info   [8];
+  logic [35:0] file_regs   [14];
+  logic [67:0] file_coef   [256];
+  logic [27:0] file_samples[MAX_SAMPLES];
+  logic [39:0] file_expect [MAX_EXPECT];
+
+  task automatic load_case(int copy, string name);
+    string folder;
+    int handle;
+    bit complete;
+    folder = $sformatf("tests/cases/states%0d/%s", STATES, name);
+    case_name[copy] = name;
+    foreach (file_info[k])
+      file_info[k] = '1;
+    foreach (file_regs[k])
+      file_regs[k] = '1;
+    foreach (file_coef[k])
+      file_coef[k] = '1;
+    foreach (file_samples[k])
+      file_samples[k] = '1;
+    foreach (file_expect[k])
+      file_expect[k] = '1;
+
+    handle = $fopen({folder, "/expect.hex"}, "r");
+    if (handle == 0) begin
+      error($sformatf("vector files of case %s are missing under %s", name, folder));
+      finish_bench();
+    end
+    $fclose(handle);
+    $readmemh({folder, "/case.hex"}, file_info);
+    $readmemh({folder, "/cfg0_regs.hex"}, file_regs);
+    $readmemh({folder, "/cfg0_coef.hex"}, file_coef);
+    $readmemh({folder, "/samples.hex"}, file_samples);
+    $readmemh({folder, "/expect.hex"}, file_expect);
+    foreach (file_info[k])
+      case_info[copy][k] = file_info[k];
+    foreach (file_regs[k])
+      cfg_regs[copy][k] = file_regs[k];
+    foreach (file_coef[k])
+      cfg_coef[copy][k] = file_coef[k];
+    foreach (file_samples[k])
+      samples[copy][k] = file_samples[k];
+    foreach (file_expect[k])
+      expect_mem[copy][k] = file_expect[k];
+
+    complete = 1'b1;
+    for (int k = 0; k < 7; k++)
+      if (case_info[copy][k][35:32] != 4'd0)
+        complete = 1'b0;
+    sample_count[copy] = int'(case_info[copy][0][31:0]);
+    decided_count[copy] = int'(case_info[copy][1][31:0]);
+    if (int'(case_info[copy][5][31:0]) != STATES || case_info[copy][2][31:0] != 32'hFFFF_FFFF ||
+        case_info[copy][3][31:0] != 32'd0)
+      complete = 1'b0;
+    if (sample_count[copy] < 1 || sample_count[copy] > MAX_SAMPLES || decided_count[copy] * BLOCK > MAX_EXPECT)
+      complete = 1'b0;
+    if (complete && (samples[copy][sample_count[copy] - 1][27:25] != 3'd0 ||
+                     expect_mem[copy][decided_count[copy] * BLOCK - 1][39:36] != 4'd0))
+      complete = 1'b0;
+    for (int k = 0; k < 14; k++)
+      if (cfg_regs[copy][k][35:32] != 4'd0)
+        complete = 1'b0;
+    for (int k = 0; k < 256; k++)
+      if (cfg_coef[copy][k][67:64] != 4'd0)
+        complete = 1'b0;
+    if (!complete) begin
+      error($sformatf("case %s does not fit this bench: one configuration, no dropped block, %0d states",
+                      name, STATES));
+      finish_bench();
+    end
+    note($sformatf("copy %0d takes case %s: %0d samples, %0d decided blocks",
+                   copy, name, sample_count[copy], decided_count[copy]));
+  endtask
+
+  function automatic logic [8:0] cfg_address(int index);
+    if (index == 0)
+      return REG_CONFIG;
+    if (index < 4)
+      return REG_TAP1 + 9'(index - 1);
+    return REG_UW0 + 9'(index - 4);
+  endfunction
+
+  // Fields that a configuration register keeps
+  function automatic logic [31:0] cfg_mask(int index);
+    if (index == 0)
+      return 32'h0000_0F73;
+    if (index < 4)
+      return 32'h03FF_03FF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  // Both copies are loaded in one stream of ring words. A coefficient word
+  // goes to each copy before either window is polled.
+  task automatic load_configs();
+    longint start;
+    logic [31:0] status;
+    int polls;
+    start = ring_cycle;
+    for (int copy = 0; copy < COPIES; copy++)
+      for (int r = 0; r < 14; r++)
+        reg_write(copy, cfg_address(r), cfg_regs[copy][r][31:0]);
+    for (int copy = 0; copy < COPIES; copy++)
+      for (int r = 0; r < 14; r++)
+        expect_register(copy, cfg_address(r), cfg_regs[copy][r][31:0] & cfg_mask(r), "configuration");
+
+    for (int a = 0; a < 256; a++) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        reg_write(copy, REG_COEF_DATA0, cfg_coef[copy][a][31:0]);
+        reg_write(copy, REG_COEF_DATA1, cfg_coef[copy][a][63:32]);
+        reg_write(copy, REG_COEF_ADDR, 32'(a));
+      end
+      for (int copy = 0; copy < COPIES; copy++) begin
+        polls = 0;
+        do begin
+          reg_read(copy, REG_STATUS, status);
+          polls++;
+        end while (status[ST_WINDOW_BUSY] && polls < 100);
+        if (status[ST_WINDOW_BUSY])
+          error($sformatf("copy %0d: WINDOW_BUSY still set 100 polls after coefficient word %0d", copy, a));
+      end
+    end
+
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_read(copy, REG_STATUS, status);
+      if ((status & (STICKY_BITS | 32'h0000_0010)) != 32'd0)
+        error($sformatf("copy %0d: STATUS %08h after loading", copy, status));
+    end
+    note($sformatf("both configurations loaded in %0d ring cycles", ring_cycle - start));
+  endtask
+
+  task automatic commit_all();
+    logic [31:0] status;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_write(copy, REG_CONTROL, CTRL_COMMIT);
+      reg_read(copy, REG_STATUS, status);
+      if (!status[ST_PENDING])
+        error($sformatf("copy %0d: COMMIT_PENDING clear after COMMIT, STATUS %08h", copy, status));
+    end
+  endtask
+
+  task automatic wait_commits();
+    logic [31:0] status;
+    int polls;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      polls = 0;
+      do begin
+        reg_read(copy, REG_STATUS, status);
+        polls++;
+      end while (status[ST_PENDING] && polls < 400);
+      if (status[ST_PENDING])
+        error($sformatf("copy %0d: COMMIT_PENDING still set after %0d polls", copy, polls));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sample streams
+  // ==========================================================================
+
+  bit stream_go [COPIES];
+  int stream_next[COPIES];
+
+  initial begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      smp_valid[copy] = 1'b0;
+      smp_first[copy] = 1'b0;
+      smp_i[copy] = '0;
+      smp_q[copy] = '0;
+      core_rst_n[copy] = 1'b0;
+      stream_go[copy] = 1'b0;
+      stream_next[copy] = 0;
+    end
+  end
+
+  // Inputs change at the falling edge of core_clk, one sample a cycle.
+  always @(negedge core_clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (stream_go[copy] && stream_next[copy] < sample_count[copy]) begin
+        smp_valid[copy] = 1'b1;
+        {smp_first[copy], smp_i[copy], smp_q[copy]} = samples[copy][stream_next[copy]][24:0];
+        stream_next[copy]++;
+      end else begin
+        smp_valid[copy] = 1'b0;
+        smp_first[copy] = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decision checkers
+  // ==========================================================================
+
+  // The k-th block on dec_tag t is block 4k + t. Blocks past the decided
+  // ones are flush blocks and are not compared.
+  int tag_block [COPIES][4];
+  int tag_step  [COPIES][4];
+  int checked   [COPIES];
+  int wrong     [COPIES];
+  int blocks_done[COPIES];
+
+  initial begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      for (int t = 0; t < 4; t++) begin
+        tag_block[copy][t] = t;
+        tag_step[copy][t] = 0;
+      end
+      checked[copy] = 0;
+      wrong[copy] = 0;
+      blocks_done[copy] = 0;
+    end
+  end
+
+  function automatic void check_decision(int copy);
+    int tag;
+    int block;
+    int step;
+    logic [39:0] line;
+    tag = int'(dec_tag[copy]);
+    block = tag_block[copy][tag];
+    step = tag_step[copy][tag];
+    if (dec_first[copy] !== (step == 0))
+      error($sformatf("copy %0d: dec_first is %b at step %0d of block %0d", copy, dec_first[copy], step, block));
+    if (block < decided_count[copy]) begin
+      line = expect_mem[copy][block * BLOCK + step];
+      checked[copy]++;
+      if ({dec_symbol[copy], dec_zi[copy], dec_zq[copy]} !== line[33:0]) begin
+        wrong[copy]++;
+        if (wrong[copy] <= 5)
+          error($sformatf("copy %0d block %0d step %0d: expected symbol %03h zi %03h zq %03h, got %03h %03h %03h",
+                          copy, block, step, line[33:24], line[23:12], line[11:0],
+                          dec_symbol[copy], dec_zi[copy], dec_zq[copy]));
+      end
+    end
+    if (step == BLOCK - 1) begin
+      tag_block[copy][tag] = block + 4;
+      tag_step[copy][tag] = 0;
+      if (block < decided_count[copy])
+        blocks_done[copy]++;
+    end else begin
+      tag_step[copy][tag] = step + 1;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if ($realtime > RESET_LONG && core_rst_n[copy] === 1'b1) begin
+        if ($isunknown({dec_valid[copy], dec_first[copy], dec_tag[copy]}))
+          error($sformatf("copy %0d: control output unknown: dec_valid %b dec_first %b dec_tag %b",
+                          copy, dec_valid[copy], dec_first[copy], dec_tag[copy]));
+        else if (dec_valid[copy])
+          check_decision(copy);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Test: ring
+  // ==========================================================================
+
+  // Addressing by hop count across the abutment, words that no copy takes,
+  // and block sync through both copies
+  task automatic test_ring();
+    int ticket;
+    logic [47:0] reply;
+    logic [47:0] word;
+    power_up();
+
+    for (int copy = 0; copy < COPIES; copy++) begin
+      expect_register(copy, REG_ID, ID_VALUE, "ID");
+      expect_register(copy, REG_CONFIG, CONFIG_RESET, "CONFIG after reset");
+    end
+
+    // Each copy keeps its own value
+    reg_write(0, REG_CONFIG, 32'h0000_0532);
+    reg_write(1, REG_CONFIG, 32'h0000_0261);
+    reg_write(0, REG_TAP1, 32'h0155_02AA);
+    reg_write(1, REG_TAP1, 32'h02AA_0155);
+    expect_register(0, REG_CONFIG, 32'h0000_0532, "CONFIG of the south copy");
+    expect_register(1, REG_CONFIG, 32'h0000_0261, "CONFIG of the north copy");
+    expect_register(0, REG_TAP1, 32'h0155_02AA, "TAP1 of the south copy");
+    expect_register(1, REG_TAP1, 32'h02AA_0155, "TAP1 of the north copy");
+    expect_register(0, REG_UNMAPPED, 32'd0, "unmapped address");
+
+    // A word for a copy beyond the pair leaves open, its hop count lowered twice
+    word = ring_word(3, 1'b0, REG_ID, 32'hCAFE_0003);
+    ring_push(word, 1'b0, ticket);
+    ring_reply(ticket, reply);
+    if (reply !== {word[47:46], 1'b0, 4'd1, word[40:0]})
+      error($sformatf("word for the fourth copy left as %h", reply));
+
+    // Done and invalid words pass unchanged
+    word = {1'b1, 1'b1, 1'b1, 4'd0, REG_CONFIG, 32'h0000_0111};
+    ring_push(word, 1'b0, ticket);
+    ring_reply(ticket, reply);
+    if (reply !== word)
+      error($sformatf("done word %h left as %h", word, reply));
+    word = {1'b0, 1'b1, 1'b0, 4'd0, REG_CONFIG, 32'h0000_0222};
+    ring_push(word, 1'b1, ticket);
+    ring_reply(ticket, reply);
+    if (reply !== word)
+      error($sformatf("invalid word %h left as %h", word, reply));
+    expect_register(0, REG_CONFIG, 32'h0000_0532, "CONFIG of the south copy after passing words");
+    expect_register(1, REG_CONFIG, 32'h0000_0261, "CONFIG of the north copy after passing words");
+
+    // A ring reset clears both nodes and the ring words
+    ring_drain();
+    ring_rst_n = 1'b0;
+    repeat (10) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_register(copy, REG_CONFIG, CONFIG_RESET, "CONFIG after a ring reset");
+    ring_drain();
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  // Each copy decides its own case under its own configuration, with the
+  // north copy's stream started later.
+  task automatic test_workload();
+    longint start;
+    load_case(0, "basic");
+    load_case(1, "qam16");
+    power_up();
+    load_configs();
+    commit_all();
+    stream_go[0] = 1'b1;
+    repeat (NORTH_OFFSET) @(negedge core_clk);
+    stream_go[1] = 1'b1;
+    wait_commits();
+
+    start = core_cycle;
+    while ((blocks_done[0] < decided_count[0] || blocks_done[1] < decided_count[1]) &&
+           core_cycle - start < 40000)
+      @(negedge core_clk);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (blocks_done[copy] < decided_count[copy])
+        error($sformatf("copy %0d: %0d of %0d blocks of case %s decided", copy, blocks_done[copy],
+                        decided_count[copy], case_name[copy]));
+      note($sformatf("copy %0d: %0d decisions of case %s compared, %0d wrong", copy, checked[copy],
+                     case_name[copy], wrong[copy]));
+    end
+    $display("FIGURE cycles %0d", core_cycle - start);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int k = 0; k < RING_LATENCY; k++)
+      ring_flight[k] = '0;
+    fork
+      run_core_clock();
+      run_ring_clock();
+      begin
+        #(200000.0);
+        error($sformatf("watchdog: test %s still running", test_name));
+        finish_bench();
+      end
+    join_none
+    case (test_name)
+      "ring": test_ring();
+      "workload": test_workload();
+      default: error($sformatf("no test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
