@@ -6,12 +6,12 @@
 import argparse
 import glob
 import gzip
+import json
 import os
 import re
 import shlex
 import subprocess
 import sys
-import time
 
 CHAINS = 8
 CLOCKS = ("core_clk", "ring_clk")
@@ -33,7 +33,6 @@ class CheckError(Exception):
 
 
 def run(command, log_path, timeout):
-    print("scan: run " + " ".join(shlex.quote(word) for word in command))
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
@@ -253,6 +252,7 @@ def kit_models(platform, out_dir, log_dir, timeout):
                 writer.write(reader.read())
             commands.append(f"read_liberty -ignore_miss_func {target}")
     models = os.path.join(out_dir, "kit_cells.v")
+    print(f"scan: cell models from {len(commands)} Liberty files, log {log_dir}/kit_cells.log")
     commands.append(f"write_verilog -noattr {models}")
     code = run(["timeout", str(timeout), "yosys", "-q", "-p", "; ".join(commands)],
                os.path.join(log_dir, "kit_cells.log"), timeout + 10)
@@ -266,13 +266,19 @@ def kit_models(platform, out_dir, log_dir, timeout):
 # ----------------------------------------------------------------------------
 
 def measure(stimulus, observed):
-    """Smallest delay and polarity at which observed repeats stimulus."""
+    """Smallest delay and polarity at which observed repeats stimulus.
+
+    An unknown observed bit matches neither polarity.
+    """
     cycles = len(stimulus)
     source = sum(bit << index for index, bit in enumerate(stimulus))
-    sink = sum(bit << index for index, bit in enumerate(observed))
+    sink = sum((bit or 0) << index for index, bit in enumerate(observed))
+    known = sum((bit is not None) << index for index, bit in enumerate(observed))
     for delay in range(cycles - LEAST_OVERLAP):
         width = cycles - delay
         mask = (1 << width) - 1
+        if (known >> delay) & mask != mask:
+            continue
         difference = ((sink >> delay) ^ source) & mask
         if difference == 0:
             return delay, 0
@@ -282,17 +288,22 @@ def measure(stimulus, observed):
 
 
 def read_dump(path):
+    """Applied and observed bits of every chain by cycle, None for an unknown bit."""
     stimulus = {chain: [] for chain in range(CHAINS)}
     observed = {chain: [] for chain in range(CHAINS)}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
-            if len(words) != 2 or not all(re.fullmatch(r"[0-9a-f]{2}", word) for word in words):
+            if (len(words) != 2 or not re.fullmatch(f"[01]{{{CHAINS}}}", words[0])
+                    or not re.fullmatch(f"[01xzXZ]{{{CHAINS}}}", words[1])):
                 raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            applied, seen = int(words[0], 16), int(words[1], 16)
             for chain in range(CHAINS):
-                stimulus[chain].append((applied >> chain) & 1)
-                observed[chain].append((seen >> chain) & 1)
+                position = CHAINS - 1 - chain
+                stimulus[chain].append(int(words[0][position]))
+                seen = words[1][position]
+                observed[chain].append(int(seen) if seen in "01" else None)
+    if not stimulus[0]:
+        raise CheckError(f"{path} is empty")
     return stimulus, observed
 
 
@@ -300,7 +311,8 @@ def read_dump(path):
 # Check
 # ----------------------------------------------------------------------------
 
-def check(options):
+def prepare(options):
+    """Structural checks, cell models, and the simulator's file list and plusargs."""
     failures = []
     for path in (options.netlist, options.chains, options.testbench, options.clock_gate):
         if not os.path.isfile(path):
@@ -372,7 +384,7 @@ def check(options):
     if stray:
         failures.append(f"{len(stray)} scan flops and clock gates have SE off scan_en, first {', '.join(stray[:4])}")
     enable_repeaters, enable_fanout = enable_tree(instances, loads, aliases)
-    print(f"scan: scan_en reaches its pins through {enable_repeaters} repeaters, largest fanout {enable_fanout}")
+    print(f"scan: scan_en tree of {enable_repeaters} repeaters, largest fanout {enable_fanout}")
     if enable_fanout > ENABLE_FANOUT_LIMIT:
         failures.append(f"scan_en has no buffer tree, a net of it drives {enable_fanout} pins")
 
@@ -401,19 +413,10 @@ def check(options):
         files.append(options.clock_gate)
     print(f"scan: cell models from {', '.join(files)}")
 
-    # Build and shift
-    obj_dir = os.path.join(options.out, "obj")
-    build = ["timeout", str(options.timeout), "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
-             "-Wno-style", "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
-             "-j", str(options.threads), "-CFLAGS", "-O1", "--top-module", "rsse_scan_tb", "-Mdir", obj_dir,
-             "-o", "Vrsse_scan_tb", options.testbench, options.netlist] + files
-    binary = os.path.join(obj_dir, "Vrsse_scan_tb")
-    start = time.monotonic()
-    code = run(build, os.path.join(options.out, "verilator.log"), options.timeout + 10)
-    if code != 0:
-        raise CheckError(f"Verilator failed (exit {code}), log {options.out}/verilator.log")
-    print(f"scan: Verilator build took {time.monotonic() - start:.0f} s")
-
+    # Simulator inputs
+    with open(os.path.join(options.out, "files.f"), "w") as handle:
+        for path in [options.testbench, options.netlist] + files:
+            handle.write(os.path.abspath(path) + "\n")
     longest = max(len(elements) for elements in chains.values())
     dump = os.path.join(options.out, "shift.txt")
     if os.path.exists(dump):
@@ -421,23 +424,47 @@ def check(options):
     arguments = [f"+length{chain}={flops[chain]}" for chain in range(CHAINS)]
     arguments += [f"+invert{chain}={flops[chain] % 2}" for chain in range(CHAINS)]
     arguments += [f"+pattern_cycles={options.pattern_cycles}", f"+random_cycles={longest + options.random_cycles}",
-                  f"+seed={options.seed}", f"+dump={dump}", "+verilator+rand+reset+2",
-                  f"+verilator+seed+{options.seed}"]
+                  f"+seed={options.seed}", f"+dump={os.path.abspath(dump)}"]
+    with open(os.path.join(options.out, "plusargs"), "w") as handle:
+        handle.write(" ".join(arguments) + "\n")
+
+    state = {"failures": failures, "flops": flops, "latches": latches, "traced": traced}
+    with open(os.path.join(options.out, "structure.json"), "w") as handle:
+        json.dump(state, handle)
+
+
+def judge(options):
+    """Structural results, the simulator's verdict and the lengths measured from its dump."""
+    state_path = os.path.join(options.out, "structure.json")
+    if not os.path.isfile(state_path):
+        raise CheckError(f"{state_path} is missing, the preparation did not finish")
+    with open(state_path) as handle:
+        state = json.load(handle)
+    failures = state["failures"]
+    flops = {int(chain): count for chain, count in state["flops"].items()}
+    latches = {int(chain): count for chain, count in state["latches"].items()}
+    traced = {int(chain): pair for chain, pair in state["traced"].items()}
+
+    # Simulator verdict
     simulation_log = os.path.join(options.out, "shift.log")
-    start = time.monotonic()
-    code = run(["timeout", str(options.timeout), binary] + arguments, simulation_log, options.timeout + 10)
-    print(f"scan: shift simulation took {time.monotonic() - start:.0f} s")
+    code_path = os.path.join(options.out, "shift.rc")
+    if not os.path.isfile(simulation_log) or not os.path.isfile(code_path):
+        raise CheckError(f"the shift simulation left no {simulation_log} or {code_path}")
+    with open(code_path) as handle:
+        code = handle.read().strip()
     with open(simulation_log) as handle:
         lines = [line.rstrip() for line in handle]
     for line in lines:
         if line.startswith("scan:"):
             print("  " + line)
     verdict = [line for line in lines if line.startswith("SCAN ")]
-    if code != 0 or verdict != ["SCAN PASS"]:
-        failures.append(f"shift simulation: exit {code}, {verdict[-1] if verdict else 'no verdict'}, log {simulation_log}")
+    if code != "0" or verdict != ["SCAN PASS"]:
+        failures.append(f"shift simulation: exit {code}, {verdict[-1] if verdict else 'no verdict'}, "
+                        f"log {simulation_log}")
 
     # Lengths measured from the shifted sequences
     measured = {}
+    dump = os.path.join(options.out, "shift.txt")
     if os.path.exists(dump):
         stimulus, observed = read_dump(dump)
         for chain in range(CHAINS):
@@ -464,26 +491,32 @@ def check(options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and shift through them.")
-    parser.add_argument("--netlist", required=True, help="flat Verilog netlist of a stitched layout")
-    parser.add_argument("--chains", required=True, help="chain file of the scan step")
-    parser.add_argument("--out", default="build/checks/scan", help="build folder")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and judge a shift through them.")
+    parser.add_argument("step", choices=("prepare", "judge"),
+                        help="prepare the simulation, or judge it once the simulator has run")
+    parser.add_argument("--netlist", help="flat Verilog netlist of a stitched layout")
+    parser.add_argument("--chains", help="chain file of the scan step")
+    parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--testbench", default="tests/scan/rsse_scan_tb.sv")
     parser.add_argument("--models", default="tb/models", help="folder of the macro models")
     parser.add_argument("--clock-gate", default="tests/scan/scan_clock_gate.sv", help="clock gate model")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
-    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pattern-cycles", type=int, default=256)
     parser.add_argument("--random-cycles", type=int, default=512, help="random cycles beyond the longest chain")
-    parser.add_argument("--timeout", type=int, default=3000, help="seconds for each tool run")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for the cell model run")
     options = parser.parse_args()
     print("scan: " + " ".join(shlex.quote(word) for word in sys.argv))
 
     try:
-        failures = check(options)
-    except (CheckError, OSError) as error:
+        if options.step == "prepare":
+            if not options.netlist or not options.chains:
+                raise CheckError("prepare needs --netlist and --chains")
+            prepare(options)
+            return 0
+        failures = judge(options)
+    except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"scan: FAIL {error}")
         return 1
     for failure in failures:

@@ -164,9 +164,10 @@ module rsse_scan_tb;
     end
 
     // Both sequences go to the script, which measures each chain's length.
+    // They are written in binary, so an unknown bit stays visible.
     dump = $fopen(dump_name, "w");
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      $fdisplay(dump, "%02x %02x", stimulus[cycle], observed[cycle]);
+      $fdisplay(dump, "%b %b", stimulus[cycle], observed[cycle]);
     end
     $fclose(dump);
 

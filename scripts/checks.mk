@@ -1,0 +1,131 @@
+# ============================================================================
+# checks.mk  Scan shift, clock tree and SLVT checks of a layout
+# ============================================================================
+
+LAYOUT_DEF     ?= $(FLOW_DIR)/final.def
+LAYOUT_CHAINS  ?= $(dir $(LAYOUT_DEF))scan_chains.txt
+LAYOUT_NETLIST ?=
+CHECKS_DIR     ?= $(BUILD)/checks
+SCAN_SEED      ?= 1
+
+# Parasitics by corner. Where none is given, the clock report extracts them
+# from a routed layout or estimates them from placement, and says which.
+LAYOUT_SPEF_slow    ?=
+LAYOUT_SPEF_typical ?=
+LAYOUT_SPEF_fast    ?=
+
+CLOCK_CORNERS := slow typical fast
+CHECKS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+SELFTEST_DIR  := $(CHECKS_DIR)/selftest
+CASES         := tests/cases/checks
+
+.PHONY: checks scan-shift clock-report vt-share checks-selftest
+
+checks:
+	@status=0; \
+	for check in scan-shift clock-report vt-share; do \
+	  $(CHECKS_MAKE) $$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The netlist is written from the layout unless LAYOUT_NETLIST names one.
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_NETLIST := $(or $(LAYOUT_NETLIST),$(SCAN_DIR)/layout.v)
+
+scan-shift:
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+ifeq ($(LAYOUT_NETLIST),)
+	@test -f $(LAYOUT_DEF) || { echo "scan: FAIL $(LAYOUT_DEF) is missing"; exit 1; }
+	@( NETLIST_DEF=$(LAYOUT_DEF) NETLIST_OUT=$(SCAN_NETLIST) \
+	   $(call layout,scripts/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) ) \
+	  || { echo "scan: FAIL no netlist from $(LAYOUT_DEF), log $(SCAN_DIR)/write_netlist.log"; exit 1; }
+endif
+	@$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(LAYOUT_CHAINS) \
+	  --out $(SCAN_DIR) --platform $(PLATFORM_DIR) --seed $(SCAN_SEED)
+	@$(call simulate,$(SCAN_DIR)/files.f,,rsse_scan_tb,$(SCAN_SEED),$$(cat $(SCAN_DIR)/plusargs),$(SCAN_DIR)/shift.log); \
+	  echo $$? > $(SCAN_DIR)/shift.rc
+	@$(PYTHON) scripts/scan_shift.py judge --out $(SCAN_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# One router session a corner. Every corner runs, and the verdict follows
+# from all three reports.
+CLOCK_DIR := $(CHECKS_DIR)/clock
+
+# $(call clock_corner,CORNER)
+define clock_corner
+	@( CLOCK_ROLE=$(1) CLOCK_DEF=$(LAYOUT_DEF) CLOCK_OUT=$(CLOCK_DIR)/$(1).txt \
+	   $(if $(LAYOUT_SPEF_$(1)),CLOCK_SPEF=$(LAYOUT_SPEF_$(1))) \
+	   $(call layout,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).log) ) > /dev/null; \
+	  echo $$? > $(CLOCK_DIR)/$(1).rc
+
+endef
+
+clock-report:
+	@rm -rf $(CLOCK_DIR)
+	@mkdir -p $(CLOCK_DIR)
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_corner,$(corner)))
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CLOCK_DIR)/$$corner.log; \
+	  grep -v "^clock_report: \(PASS\|FAIL\)" $(CLOCK_DIR)/$$corner.txt 2>/dev/null; \
+	  grep "^clock_report: \(PASS\|FAIL\)" $$log; \
+	  if [ "$$(cat $(CLOCK_DIR)/$$corner.rc)" != 0 ] || ! grep -q "^clock_report: PASS" $$log; then \
+	    status=1; \
+	    grep -q "^clock_report: FAIL" $$log || echo "clock_report: FAIL $$corner corner gave no verdict, log $$log"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+vt-share:
+	@$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF)
+
+# ----------------------------------------------------------------------------
+# Self-test on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must pass its good case and fail each bad case with the
+# expected message, which tells a detected fault from a broken harness.
+
+# $(call expect,NAME,pass|fail,PATTERN,MAKE_ARGUMENTS)
+define expect
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(CHECKS_MAKE) $(4) CHECKS_DIR=$(SELFTEST_DIR)/$(1) > $(SELFTEST_DIR)/$(1).log 2>&1; \
+	  then outcome=pass; else outcome=fail; fi; \
+	if [ $$outcome = $(2) ] && grep -q "$(3)" $(SELFTEST_DIR)/$(1).log; then \
+	  echo "checks-selftest: $(1) gives $(2) as expected: $$(grep -m1 "$(3)" $(SELFTEST_DIR)/$(1).log)"; \
+	else \
+	  echo "checks-selftest: FAIL $(1) gave $$outcome without '$(3)', log $(SELFTEST_DIR)/$(1).log"; \
+	  tail -5 $(SELFTEST_DIR)/$(1).log; \
+	  exit 1; \
+	fi
+
+endef
+
+checks-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	$(call expect,scan_good,pass,^scan: PASS,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_chains.txt)
+	$(call expect,scan_unclocked,fail,^scan: FAIL chain 6: scan_out never repeats,scan-shift LAYOUT_NETLIST=$(CASES)/scan_unclocked.v LAYOUT_CHAINS=$(CASES)/scan_chains.txt)
+	$(call expect,scan_swapped,fail,^scan: FAIL chain 4: element 1 is,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_swapped_chains.txt)
+	$(call expect,scan_garbled,fail,^scan: FAIL .*unparsed line,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_garbled_chains.txt)
+	$(call expect,scan_missing,fail,^scan: FAIL .* is missing,scan-shift LAYOUT_DEF=$(CASES)/none.def)
+	$(call expect,clock_balanced,pass,^clock_report: PASS .* fast corner,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def)
+	$(call expect,clock_skewed,fail,^clock_report: FAIL core_clk: skew .* over 60 ps,clock-report LAYOUT_DEF=$(CASES)/clock_skewed.def)
+	$(call expect,clock_truncated,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/vt_truncated.def)
+	$(call expect,clock_missing,fail,^clock_report: FAIL .* is missing,clock-report LAYOUT_DEF=$(CASES)/none.def)
+	$(call expect,vt_balanced,pass,^vt_share: PASS,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def)
+	$(call expect,vt_heavy,fail,^vt_share: FAIL SLVT is 36.36%,vt-share LAYOUT_DEF=$(CASES)/vt_heavy.def)
+	$(call expect,vt_truncated,fail,^vt_share: FAIL .* does not end,vt-share LAYOUT_DEF=$(CASES)/vt_truncated.def)
+	@echo "checks-selftest: PASS"
