@@ -40,6 +40,7 @@ typedef struct {
 /* Received samples that a case overwrites after the channel */
 #define PATTERN_NONE    0
 #define PATTERN_STRESS  1
+#define PATTERN_INIT    2
 
 static const case_def cases[] = {
     /* name        decided commit cut lost  cfg0                     cfg1                     seed  pattern */
@@ -52,6 +53,7 @@ static const case_def cases[] = {
     { "grid7",     4,      -1,    -1, -1,  { 0, 1, 15, 5, 22.0 },  { 0, 1, 15, 5, 22.0 },  107,  PATTERN_NONE },
     { "noisy",     16,     -1,    -1, -1,  { 3, 0, 16, 4, 28.0 },  { 3, 0, 16, 4, 28.0 },  108,  PATTERN_NONE },
     { "stress",    4,      -1,    -1, -1,  { 3, 1, 17, 4, 40.0 },  { 3, 1, 17, 4, 40.0 },  109,  PATTERN_STRESS },
+    { "init",      8,      -1,    -1, -1,  { 3, 0, 18, 4, 40.0 },  { 3, 0, 18, 4, 40.0 },  110,  PATTERN_INIT },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -193,6 +195,157 @@ static void apply_stress(stream *st)
     }
 }
 
+/* ============================================================================
+ * Step-0 search
+ * ========================================================================= */
+
+/* In a two-state trellis each state picks, in each dimension, the nearer of
+ * residues r and r ^ 2 before it compares its two classes. A target names the
+ * square of an upper residue (2 or 3) that block b must depend on at step 0. */
+typedef struct {
+    int state;
+    int dim;
+    int residue;
+    int bit;
+} init_target;
+
+static const init_target init_targets[] = {
+    /* state  dim (0 I, 1 Q)  residue  bit */
+    { 0,      1,              3,       7 },
+    { 1,      1,              3,       7 },
+    { 0,      1,              2,       7 },
+    { 1,      1,              2,       7 },
+    { 0,      0,              3,       7 },
+    { 1,      0,              3,       7 },
+    { 0,      0,              2,       7 },
+    { 1,      0,              2,       7 },
+};
+
+#define INIT_TARGETS ((int)(sizeof init_targets / sizeof init_targets[0]))
+#define INIT_DRAWS   20000
+#define INIT_SPREAD  48
+
+/* Step-0 metric and decision of the target state with the target bit of its
+ * square cleared wherever that square is the one selected */
+static void init_metric_without_bit(int z_i, int z_q, int qam, const init_target *tg,
+                                    int *metric, uint16_t *decision)
+{
+    int m = rsse_levels(qam);
+    int idx[2][4];
+    int sq[2][4];
+    int r = tg->residue;
+    int c;
+
+    rsse_slice(z_i, m, idx[0], sq[0]);
+    rsse_slice(z_q, m, idx[1], sq[1]);
+    if (sq[tg->dim][r] < sq[tg->dim][r ^ 2])
+        sq[tg->dim][r] &= ~(1 << tg->bit);
+
+    *metric = -1;
+    for (c = 0; c < 16; c++) {
+        int ru = c >> 2;
+        int rv = c & 3;
+        int d = sq[0][ru] + sq[1][rv];
+
+        if (rsse_subset((ru << 5) | rv, 1) != tg->state)
+            continue;
+        if (*metric < 0 || d < *metric) {
+            *metric = d;
+            *decision = (uint16_t)((idx[0][ru] << 5) | idx[1][rv]);
+        }
+    }
+}
+
+/* Two-state decisions of a filtered block with the target fault at step 0 */
+static void decide_with_fault(const rsse_record *rec, const init_target *tg,
+                              rsse_block_result *res)
+{
+    int start = rsse_subset(rec->uw[31], 1);
+    rsse_trellis tr;
+    int k;
+
+    tr.states = 2;
+    memset(res->entries, 0, sizeof res->entries);
+    for (k = 0; k < RSSE_N; k++) {
+        int yt_i = rsse_trellis_sample(res->ifft_out[k].i, rec->grid, 0);
+        int yt_q = rsse_trellis_sample(res->ifft_out[k].q, rec->grid, 0);
+
+        rsse_trellis_step(&tr, rec, k, yt_i, yt_q, res->entries[k]);
+        if (k == 0) {
+            uint16_t uw_hist[3];
+            uint16_t decision = 0;
+            int z_i, z_q, metric;
+
+            uw_hist[0] = rec->uw[31];
+            uw_hist[1] = rec->uw[30];
+            uw_hist[2] = rec->uw[29];
+            rsse_cancel(yt_i, yt_q, rec, uw_hist, &z_i, &z_q);
+            init_metric_without_bit(z_i, z_q, rec->qam, tg, &metric, &decision);
+            tr.pm[tg->state] = (uint16_t)metric;
+            tr.hist[tg->state][0] = decision;
+            res->entries[0][tg->state] = (uint16_t)((start << 9) | rsse_subset_index(decision, 1));
+        }
+    }
+    rsse_traceback(res->entries, 2, rec, res->decision);
+    rsse_output(res->ifft_out, res->decision, rec, res->z12);
+}
+
+static int same_decisions(const rsse_block_result *a, const rsse_block_result *b)
+{
+    int k;
+
+    for (k = 0; k < RSSE_N; k++)
+        if (a->decision[k] != b->decision[k] || a->z12[k].i != b->z12[k].i ||
+            a->z12[k].q != b->z12[k].q)
+            return 0;
+    return 1;
+}
+
+/* Redraws samples 0 and 1 of each decided block of a plain stream, within
+ * one and a half input levels of the received value, until the block's
+ * two-state decisions change with its target fault. The search runs for two
+ * states whatever the case is written for, so the stream is the same in
+ * every folder. */
+static void apply_init_search(stream *st, const rsse_config *cfg, uint64_t seed)
+{
+    static rsse_block_result clean;
+    static rsse_block_result faulty;
+    int b;
+
+    for (b = 0; b < INIT_TARGETS; b++) {
+        long t0 = RSSE_UW_LEN + (long)b * RSSE_N;
+        rsse_cplx received[2];
+        rsse_rng rng;
+        int draw, n;
+
+        rsse_rng_seed(&rng, seed * 1000 + (uint64_t)b);
+        for (n = 0; n < 2; n++)
+            received[n] = st->smp[t0 + n];
+
+        for (draw = 1; draw <= INIT_DRAWS; draw++) {
+            for (n = 0; n < 2; n++) {
+                int d_i = rsse_rng_below(&rng, 2 * INIT_SPREAD + 1) - INIT_SPREAD;
+                int d_q = rsse_rng_below(&rng, 2 * INIT_SPREAD + 1) - INIT_SPREAD;
+
+                st->smp[t0 + n].i = rsse_sat(received[n].i + d_i, 12, 0);
+                st->smp[t0 + n].q = rsse_sat(received[n].q + d_q, 12, 0);
+            }
+            rsse_filter_block(&st->smp[t0], cfg, &clean, 0);
+            faulty = clean;
+            rsse_decide_block(&cfg->rec, 2, &clean, 0);
+            decide_with_fault(&cfg->rec, &init_targets[b], &faulty);
+            if (!same_decisions(&clean, &faulty))
+                break;
+        }
+        if (draw > INIT_DRAWS) {
+            fprintf(stderr, "rsse_gen: init: no draw in %d makes block %d depend on its target\n",
+                    INIT_DRAWS, b);
+            exit(1);
+        }
+        fprintf(stderr, "rsse_gen: init: block %d found after %d draws\n", b, draw);
+    }
+}
+
 static void build_stream(const case_def *cd, const rsse_config cfg[2],
                          const scenario *sc[2], stream *st)
 {
@@ -284,6 +437,8 @@ static void build_stream(const case_def *cd, const rsse_config cfg[2],
 
     if (cd->pattern == PATTERN_STRESS)
         apply_stress(st);
+    if (cd->pattern == PATTERN_INIT)
+        apply_init_search(st, &cfg[0], cd->seed);
 }
 
 /* ============================================================================

@@ -352,7 +352,7 @@ static int clamp(int x, int low, int high)
 }
 
 /* One dimension sliced for each residue of the index modulo 4 */
-static void slice(int z, int m, int idx[4], int sq[4])
+void rsse_slice(int z, int m, int idx[4], int sq[4])
 {
     int k_max = m / 4 - 1;
     int r;
@@ -379,8 +379,8 @@ void rsse_branch_metrics(int z_i, int z_q, int qam, int log_states,
     int idx_q[4], sq_q[4];
     int x, c;
 
-    slice(z_i, m, idx_i, sq_i);
-    slice(z_q, m, idx_q, sq_q);
+    rsse_slice(z_i, m, idx_i, sq_i);
+    rsse_slice(z_q, m, idx_q, sq_q);
 
     for (x = 0; x < (1 << log_states); x++)
         bm[x] = -1;

@@ -128,6 +128,10 @@ int  rsse_log_states(int states);
 void rsse_cancel(int yt_i, int yt_q, const rsse_record *rec,
                  const uint16_t hist[3], int *z_i, int *z_q);
 
+/* Nearest point idx[r] of each residue r of the index modulo 4, and its
+ * squared error sq[r], in one dimension */
+void rsse_slice(int z, int m, int idx[4], int sq[4]);
+
 /* Branch metrics and decisions of every subset for one cancelled sample */
 void rsse_branch_metrics(int z_i, int z_q, int qam, int log_states,
                          int bm[RSSE_MAX_STATES],

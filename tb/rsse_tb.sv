@@ -2115,6 +2115,7 @@ module rsse_tb;
     run_case("grid7", 0, 7, 5, 1'b0);
     run_case("noisy", 3, 3, 4, 1'b0);
     run_case("stress", 3, 3, 4, 1'b0);
+    run_case("init", 3, 3, 4, 1'b0);
   endtask
 
   // ==========================================================================
