@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place early check-floorplan lint bench clean FORCE
+.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture lint bench clean FORCE
 
 all: place
 
@@ -58,6 +58,10 @@ $(SYNTH_DIR)/rsse.v: $(SYNTH_DIR)/inputs.sha
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/6_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/rsse.v FORCE
 	$(call stamp,$@,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_DIR)/rsse.v)
@@ -89,6 +93,38 @@ $(FLOW_DIR)/6_place.sha: $(FLOW_DIR)/5_scan.odb FORCE
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/6_place.log)
 
+$(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_place.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/6_place.odb)
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/7_cts.log)
+
+$(FLOW_DIR)/9_route.sha: $(FLOW_DIR)/7_cts.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/route.tcl $(FLOW_DIR)/7_cts.odb)
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/9_route.log)
+
+$(FLOW_DIR)/10_eco.sha: $(FLOW_DIR)/9_route.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/eco.tcl $(FLOW_DIR)/9_route.odb)
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/10_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(FLOW_DIR)/10_eco.odb)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
+	$(call layout,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# The kit ships the memories as abstracts alone, so their cells stay empty.
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/def2gds.py
+	timeout 1800 klayout -zz -r scripts/def2gds.py -rd def=$(FLOW_DIR)/final.def -rd gds=$@ -rd top=rsse \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd empty='^fake' > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final_gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/final_gds.log
+
 # Each stage's DEF is written beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
@@ -102,6 +138,32 @@ early: $(FLOW_DIR)/6_place.def
 check-floorplan: $(FLOW_DIR)/6_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_place.def --settings flow/settings.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR)
+
+# The same check on a copy of the layout with one memory turned a quarter,
+# which it must refuse
+floorplan-selftest: $(FLOW_DIR)/6_place.def
+	mkdir -p $(BUILD)/selftest
+	sed '0,/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) N ;/s//\1 E ;/' $(FLOW_DIR)/6_place.def > $(BUILD)/selftest/turned.def
+	! cmp -s $(FLOW_DIR)/6_place.def $(BUILD)/selftest/turned.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/selftest/turned.def --settings flow/settings.tcl \
+	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR)
+
+# Final slack and router markers against signoff/pending
+gate: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/ci_gate.py --report $(FLOW_DIR)/final.log --drc $(FLOW_DIR)/10_eco_drc.rpt
+
+gate-selftest:
+	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/negative_hold.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
+	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/missing_corner.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
+	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/markers.rpt --pending tests/cases/gate/pending_empty
+	$(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
+
+# Picture of the final layout
+picture: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
 lint:
 	timeout 600 verilator --lint-only -Wall --top-module rsse $(RTL) $(MODELS)

@@ -127,19 +127,23 @@ place_macro -macro_name [lindex $macros(capture) 0] -location [list $capture_x $
 
 # Each transform's two delay lines face each other east of the ring column,
 # the forward ones beside the sample pins, the inverse ones west of the block
-# buffers at the output end.
+# buffers at the output end. The taller line, 128 words, stands west with its
+# pins facing east. Its supply bars on M4 start 48 nm from the pin edge, and
+# facing west its pins left 365 spacing and short markers after detailed
+# routing (run 04).
 set ring_column 20.0
 set line_west [expr {$x0 + $ring_column}]
 set forward_y [expr {$notch_y + 40.0}]
-set inverse_y [expr {$y0 + $ram_h + 12.0}]
+
+# The inverse line keeps the forward line's place under the M6 straps. Its
+# pins 0.2 um below a strap pair left five end-of-line markers on M5 (run 04).
+set m6_pitch  [dict get [dict get $straps M6] pitch]
+set inverse_y [expr {$forward_y - floor(($forward_y - $y0 - $ram_h - 12.0) / $m6_pitch) * $m6_pitch}]
 
 foreach role {forward inverse} y [list $forward_y $inverse_y] {
   set lines [lsort -decreasing -command {apply {{a b} {
     expr {[lindex [macro_size $a] 1] < [lindex [macro_size $b] 1] ? -1 : 1}
   }}} $macros($role)]
-  if {$role eq "inverse"} {
-    set lines [lreverse $lines]
-  }
   lassign [macro_size [lindex $lines 0]] line_w
   set line_east [expr {$line_west + $line_w + $macro_channel}]
   foreach name $lines x [list $line_west $line_east] orient {MY R0} {

@@ -28,8 +28,16 @@ global_placement -skip_initial_place -timing_driven -routability_driven -virtual
 # Every port that switches gets a buffer at its pin. Clock ports are left to
 # the clock tree, which starts at the pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set_opt_config -keep_port_buffers 1
 estimate_parasitics -placement
 repair_design
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Clocks are still ideal here. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $place_setup_margin
 
 # ----------------------------------------------------------------------------
 # Legalization

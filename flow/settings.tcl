@@ -136,3 +136,67 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.70
 set place_corners   {slow}
+
+# Setup slack that repair keeps in hand at placement, for the clock tree and
+# the routes to come
+set place_setup_margin 20
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Buffers only, so a leaf net has the polarity of its root and a macro clock
+# pin can be hung on any leaf
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_pin_buffer  BUFx12f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    40
+
+# Reach of a macro clock pin to a leaf of the register tree, in um
+set macro_leaf_reach  40.0
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_corners     {slow fast}
+
+# Feedthroughs from a south pin to its north partner, each a chain of
+# repeaters on the straight line between the two pins
+set feedthroughs {
+  core_clk   core_clk_out
+  ring_clk   ring_clk_out
+  ring_rst_n ring_rst_n_out
+  scan_en    scan_en_out
+}
+set chain_buffer  BUFx4_ASAP7_75t_L
+set chain_spacing 40.0
+
+# Hold slack that repair keeps in hand after the tree, for the routes and
+# for the 4 to 6 ps that flat timing of the pair loses inside a copy
+set hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing keeps back for the
+# detailed router
+set route_adjustment   0.25
+
+# Setup slack that repair keeps in hand on global routes, for what extracted
+# wires add
+set route_setup_margin 10
+
+# Decaps first, then plain fillers for the gaps that are left, in each
+# threshold flavour, since the placer fills each cell's gap with its own
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Setup slack on extracted wires below which the routed database is repaired
+set eco_setup_margin 5

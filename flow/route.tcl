@@ -1,0 +1,77 @@
+# ============================================================================
+# route.tcl  Global routing, repair on routes and detailed routing
+# ============================================================================
+
+source flow/settings.tcl
+set corners $clock_corners
+source flow/libs.tcl
+
+read_db $build_dir/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_thread_count $threads
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/8_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "route: after global routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Wires now have their layers and detours. New and resized cells are
+# legalized, and only their nets are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/8_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "route: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Filler and decap cells
+# ----------------------------------------------------------------------------
+
+# Every row is filled before detailed routing, since cells added after it
+# can break spacing to the wires.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $build_dir/8_groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The kit has no antenna rules, so no diodes are placed.
+set_thread_count $threads
+detailed_route -output_drc $build_dir/9_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+
+write_db $build_dir/9_route.odb
+write_def $build_dir/9_route.def
