@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture lint bench clean FORCE
+.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture signoff lint bench function model-check ci clean FORCE
 
 all: place
 
@@ -181,7 +181,46 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 	timeout 1200 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) -Mdir $(BUILD)/bench --top-module rsse_tb \
 	  -o Vrsse_tb $(RTL) $(MODELS) $(BENCH_FILES)
 
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each in turn, then the
+# project's own checks. A step that fails stops the rest.
+signoff: gds
+	timeout 5400 signoff run signoff/rsse.toml --out $(BUILD)/signoff/rsse
+	$(MAKE) checks gate
+	$(MAKE) pair-signoff pair-checks
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function groups of the sign-off command on the RTL and the testbench
+function:
+	timeout 3600 signoff run signoff/rsse.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+model-check:
+	$(MAKE) -C model check
+
+# Every step runs, and the summary line counts them.
+CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
+            equiv equiv-selftest checks checks-selftest pair-route pair-checks pair-faults pair-early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/bench $(BUILD)/signoff_early
 
 FORCE:
+
+include scripts/checks.mk
+include flow/pair/pair.mk
