@@ -76,7 +76,7 @@ clock-report:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  log=$(CLOCK_DIR)/$$corner.log; \
-	  grep -v "^clock_report: \(PASS\|FAIL\)" $(CLOCK_DIR)/$$corner.txt 2>/dev/null; \
+	  grep -v "^FAIL" $(CLOCK_DIR)/$$corner.txt 2>/dev/null; \
 	  grep "^clock_report: \(PASS\|FAIL\)" $$log; \
 	  if [ "$$(cat $(CLOCK_DIR)/$$corner.rc)" != 0 ] || ! grep -q "^clock_report: PASS" $$log; then \
 	    status=1; \
@@ -123,6 +123,7 @@ checks-selftest:
 	$(call expect,scan_missing,fail,^scan: FAIL .* is missing,scan-shift LAYOUT_DEF=$(CASES)/none.def)
 	$(call expect,clock_balanced,pass,^clock_report: PASS .* fast corner,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def)
 	$(call expect,clock_skewed,fail,^clock_report: FAIL core_clk: skew .* over 60 ps,clock-report LAYOUT_DEF=$(CASES)/clock_skewed.def)
+	$(call expect,clock_partial,fail,^clock_report: FAIL core_clk: 2 drivers of the clock network have no parasitics,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def LAYOUT_SPEF_slow=$(CASES)/clock_partial.spef)
 	$(call expect,clock_truncated,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/vt_truncated.def)
 	$(call expect,clock_missing,fail,^clock_report: FAIL .* is missing,clock-report LAYOUT_DEF=$(CASES)/none.def)
 	$(call expect,vt_balanced,pass,^vt_share: PASS,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def)

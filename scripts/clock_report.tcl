@@ -4,7 +4,8 @@
 
 # Run once per corner, because a session that holds several corners mixes
 # their latencies. CLOCK_ROLE is slow, typical or fast, CLOCK_DEF the layout,
-# CLOCK_SPEF its parasitics where they exist and CLOCK_OUT the report file.
+# CLOCK_SPEF its parasitics where they exist and CLOCK_OUT the report file,
+# beside which extracted parasitics are written.
 
 source flow/settings.tcl
 
@@ -26,6 +27,9 @@ proc fail {message} {
 puts "clock_report: $def_file at the $role corner"
 if {$role ni {slow typical fast}} {
   fail "CLOCK_ROLE is slow, typical or fast, not $role"
+}
+if {$out_file eq ""} {
+  fail "CLOCK_OUT names no report file"
 }
 foreach path [concat $def_file $sdc_file $spef_file] {
   if {![file exists $path]} {
@@ -85,8 +89,13 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "read from $spef_file"
 } elseif {$routed} {
+  # Extracted wires reach timing only when read back as SPEF. The kit has
+  # one set of extraction rules, so every corner gets the same wires.
+  set extracted [file rootname $out_file].spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
   set parasitics "extracted from the routed wires"
 } else {
   source $platform_dir/setRC.tcl
@@ -95,6 +104,17 @@ if {$spef_file ne ""} {
   set parasitics "estimated from placement"
 }
 puts "clock_report: parasitics $parasitics"
+
+# A driver without parasitics would time its net as a bare pin, so every
+# driver of a clock network must carry them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [split [sta::redirect_string_end] \n] {
+  if {[string match " *" $line]} {
+    dict set unannotated [string map {\\ {}} [string trim $line]] 1
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock networks
@@ -109,6 +129,7 @@ proc clock_sinks {port_name} {
     error "no port $port_name"
   }
   set sinks {}
+  set drivers [list $port_name]
   set repeaters 0
   set gates 0
   set fanout 0
@@ -132,11 +153,13 @@ proc clock_sinks {port_name} {
       if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
         incr repeaters
         lappend pending [[$inst findITerm Y] getNet]
+        lappend drivers [$inst getName]/Y
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
         incr gates
         set output [[$inst findITerm GCLK] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
+          lappend drivers [$inst getName]/GCLK
         }
       } elseif {[regexp {^(SDFH|DFF|DLL|DHL)} $master] && $pin eq "CLK"} {
         lappend sinks [list [$inst getName]/$pin register]
@@ -148,7 +171,7 @@ proc clock_sinks {port_name} {
     }
     set fanout [expr {max($fanout, $loads)}]
   }
-  return [list $sinks $repeaters $gates $fanout]
+  return [list $sinks $repeaters $gates $fanout $drivers]
 }
 
 proc pin_value {pin_name property} {
@@ -185,10 +208,16 @@ foreach clock $clocks {
     lappend failures "$clock: $network"
     continue
   }
-  lassign $network sinks repeaters gates fanout
+  lassign $network sinks repeaters gates fanout drivers
   if {[llength $sinks] == 0} {
     lappend failures "$clock: no sinks"
     continue
+  }
+  set bare [lmap driver $drivers {
+    expr {[dict exists $unannotated [string map {\\ {}} $driver]] ? $driver : [continue]}
+  }]
+  if {[llength $bare] > 0} {
+    lappend failures "$clock: [llength $bare] drivers of the clock network have no parasitics, first [lindex $bare 0]"
   }
   if {$fanout > $tree_fanout_limit} {
     lappend failures "$clock: no clock tree, a net of the clock network drives $fanout pins"
@@ -259,16 +288,13 @@ foreach network $networks {
 puts ""
 puts [join $lines \n]
 puts ""
-if {$out_file ne ""} {
-  file mkdir [file dirname $out_file]
-  set handle [open $out_file w]
-  puts $handle "# $def_file, $role corner, parasitics $parasitics"
-  puts $handle [join $lines \n]
-  foreach failure $failures {
-    puts $handle "FAIL $failure"
-  }
-  close $handle
+set handle [open $out_file w]
+puts $handle "# $def_file, $role corner, parasitics $parasitics"
+puts $handle [join $lines \n]
+foreach failure $failures {
+  puts $handle "FAIL $failure"
 }
+close $handle
 
 foreach failure $failures {
   puts "clock_report: FAIL $failure"

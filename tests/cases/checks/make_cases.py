@@ -170,6 +170,17 @@ def skewed_clocks():
     return cells, nets
 
 
+def ring_clock_parasitics():
+    """SPEF of the balanced layout that holds the ring clock net alone."""
+    return "\n".join([
+        '*SPEF "IEEE 1481-1998"', '*DESIGN "rsse"', '*DATE ""', '*VENDOR ""', f'*PROGRAM "{GENERATED}"',
+        '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+        "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 KOHM", "*L_UNIT 1 UH", "",
+        "*D_NET ring_clk 0.5", "*CONN", "*P ring_clk I", "*I ring_flop:CLK I",
+        "*CAP", "1 ring_clk 0.25", "2 ring_flop:CLK 0.25",
+        "*RES", "1 ring_clk ring_flop:CLK 0.1", "*END", ""])
+
+
 def heavy_threshold():
     """Balanced clocks with three more SLVT inverters, four of eleven cells."""
     cells, nets = balanced_clocks()
@@ -199,6 +210,7 @@ def main():
 
     write("clock_balanced.def", layout(*balanced_clocks()))
     write("clock_skewed.def", layout(*skewed_clocks()))
+    write("clock_partial.spef", ring_clock_parasitics())
     write("vt_heavy.def", layout(*heavy_threshold()))
 
     # Cut inside its component list, as a partly written file would be
