@@ -66,7 +66,11 @@ if {$routed == $standin} {
 # ----------------------------------------------------------------------------
 
 if {$step eq "abstract"} {
-  write_abstract_lef $out_dir/$view_prefix.lef
+  # Shapes grow by two spacings and every layer is closed beyond 2 um of the
+  # edge. The default growth of ten spacings merges the pin access vias on
+  # the west edge into one obstruction over the pins, which the harness
+  # router then cannot reach.
+  write_abstract_lef -bloat_factor 2 -edge_detail 2.0 $out_dir/$view_prefix.lef
   if {$standin} {
     prepend_line $out_dir/$view_prefix.lef "# $note"
   }

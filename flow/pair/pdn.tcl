@@ -67,12 +67,42 @@ add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 set frame_strap_x [expr {[$core_box xMin] / double($dbu) + $m9_strap_offset}]
 set copy_strap_offset [expr {fmod($frame_strap_x - $frame + 4 * $m9_strap_pitch, $m9_strap_pitch)}]
 
-define_pdn_grid -name copies -voltage_domains CORE -macro -cells [list $block_cell]
+# The halo keeps the frame's rails and M5 to M7 straps off the copies. The
+# copies' abstracts leave M1 to M7 open near their edges, and without it the
+# frame straps run on into the copies over their own wiring.
+define_pdn_grid -name copies -voltage_domains CORE -macro -cells [list $block_cell] -halo $copy_grid_halo
 add_pdn_stripe -grid copies -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $copy_strap_offset
 add_pdn_connect -grid copies -layers {M7 M8}
 add_pdn_connect -grid copies -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen -failed_via_report $build_dir/2_pdn_failed_vias.rpt
+
+# ----------------------------------------------------------------------------
+# Frame grid off the copies
+# ----------------------------------------------------------------------------
+
+# Only vias onto the copies' M7 pins and the M8 and M9 straps of the chip
+# grid may lie over a copy.
+set over_copies 0
+foreach copy $copies {
+  set copy_box [[$block findInst $copy] getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] in {M8 M9}} {
+          continue
+        }
+        if {[$box xMin] < [$copy_box xMax] && [$box xMax] > [$copy_box xMin] &&
+            [$box yMin] < [$copy_box yMax] && [$box yMax] > [$copy_box yMin]} {
+          incr over_copies
+        }
+      }
+    }
+  }
+}
+if {$over_copies > 0} {
+  error "pdn: $over_copies frame grid shapes below M8 lie over a copy"
+}
 
 # ----------------------------------------------------------------------------
 # Clearance to the notches

@@ -56,6 +56,9 @@ set m9_strap_width  1.6
 set m9_strap_pitch  8.0
 set m9_strap_offset 1.0
 
+# Margin round each copy that the frame's rails and straps keep, in um
+set copy_grid_halo  1.0
+
 # V8 cuts at 114 nm, because the merged GDS fails at the default arrays
 set m8_m9_cut_pitch 0.114
 
