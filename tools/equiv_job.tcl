@@ -115,14 +115,24 @@ if {[regexp -all "\\n\\s*wire(\\s+\\\[\[^\]\]*\\\])?\\s+$removed\\s*;" $netlist]
 # Inverted pins for the self-test
 # ----------------------------------------------------------------------------
 
-# A case file lists lines 'invert INSTANCE PIN'. An inverter goes between
-# that pin and its net.
+# A case file has lines 'invert INSTANCE PIN', each of which puts an inverter
+# between that pin and its net, and may name the expected verdict with
+# 'expect difference' (exit 1) or 'expect no-answer' (exit 2).
 set case_file [dict get $options -case]
 set inverted 0
+set expected_exit 1
 if {$case_file ne {}} {
   foreach line [split [read_text $case_file] \n] {
     set line [string trim $line]
     if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] == 2 && [lindex $line 0] eq "expect"} {
+      switch -- [lindex $line 1] {
+        difference { set expected_exit 1 }
+        no-answer  { set expected_exit 2 }
+        default    { fail "unknown verdict in $case_file: $line" }
+      }
       continue
     }
     if {[llength $line] != 3 || [lindex $line 0] ne "invert"} {
@@ -157,6 +167,7 @@ if {$case_file ne {}} {
   if {$inverted == 0} {
     fail "$case_file inverts nothing"
   }
+  write_text $work/expected_exit "$expected_exit\n"
 }
 
 write_text $inputs/rsse_net.v $netlist
