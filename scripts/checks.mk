@@ -7,6 +7,7 @@ LAYOUT_CHAINS  ?= $(dir $(LAYOUT_DEF))scan_chains.txt
 LAYOUT_NETLIST ?=
 CHECKS_DIR     ?= $(BUILD)/checks
 SCAN_SEED      ?= 1
+CHECK_TIMEOUT  ?= 900
 
 # Parasitics by corner. Where none is given, the clock report extracts them
 # from a routed layout or estimates them from placement, and says which.
@@ -20,6 +21,15 @@ SELFTEST_DIR  := $(CHECKS_DIR)/selftest
 CASES         := tests/cases/checks
 
 .PHONY: checks scan-shift clock-report vt-share checks-selftest
+
+# A check's router session reads one layout and never runs for long.
+scan-shift clock-report: LAYOUT_TIMEOUT = $(CHECK_TIMEOUT)
+
+# $(call bounded,PREFIX,COMMAND)
+define bounded
+timeout $(CHECK_TIMEOUT) $(2) \
+	  || { status=$$?; [ $$status -ne 124 ] || echo "$(1): FAIL timed out after $(CHECK_TIMEOUT) s"; exit $$status; }
+endef
 
 checks:
 	@status=0; \
@@ -46,11 +56,11 @@ ifeq ($(LAYOUT_NETLIST),)
 	   $(call layout,scripts/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) ) \
 	  || { echo "scan: FAIL no netlist from $(LAYOUT_DEF), log $(SCAN_DIR)/write_netlist.log"; exit 1; }
 endif
-	@$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(LAYOUT_CHAINS) \
-	  --out $(SCAN_DIR) --platform $(PLATFORM_DIR) --seed $(SCAN_SEED)
+	@$(call bounded,scan,$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(LAYOUT_CHAINS) \
+	  --out $(SCAN_DIR) --platform $(PLATFORM_DIR) --seed $(SCAN_SEED))
 	@$(call simulate,$(SCAN_DIR)/files.f,,rsse_scan_tb,$(SCAN_SEED),$$(cat $(SCAN_DIR)/plusargs),$(SCAN_DIR)/shift.log); \
 	  echo $$? > $(SCAN_DIR)/shift.rc
-	@$(PYTHON) scripts/scan_shift.py judge --out $(SCAN_DIR)
+	@$(call bounded,scan,$(PYTHON) scripts/scan_shift.py judge --out $(SCAN_DIR))
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -90,7 +100,7 @@ clock-report:
 # ----------------------------------------------------------------------------
 
 vt-share:
-	@$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF)
+	@$(call bounded,vt_share,$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF))
 
 # ----------------------------------------------------------------------------
 # Self-test on bad inputs
@@ -125,8 +135,10 @@ checks-selftest:
 	$(call expect,clock_skewed,fail,^clock_report: FAIL core_clk: skew .* over 60 ps,clock-report LAYOUT_DEF=$(CASES)/clock_skewed.def)
 	$(call expect,clock_partial,fail,^clock_report: FAIL core_clk: 2 drivers of the clock network have no parasitics,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def LAYOUT_SPEF_slow=$(CASES)/clock_partial.spef)
 	$(call expect,clock_truncated,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/vt_truncated.def)
+	$(call expect,clock_timeout,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.01)
 	$(call expect,clock_missing,fail,^clock_report: FAIL .* is missing,clock-report LAYOUT_DEF=$(CASES)/none.def)
 	$(call expect,vt_balanced,pass,^vt_share: PASS,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def)
 	$(call expect,vt_heavy,fail,^vt_share: FAIL SLVT is 36.36%,vt-share LAYOUT_DEF=$(CASES)/vt_heavy.def)
 	$(call expect,vt_truncated,fail,^vt_share: FAIL .* does not end,vt-share LAYOUT_DEF=$(CASES)/vt_truncated.def)
+	$(call expect,vt_timeout,fail,^vt_share: FAIL timed out,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.001)
 	@echo "checks-selftest: PASS"
