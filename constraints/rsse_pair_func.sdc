@@ -117,8 +117,9 @@ set_output_delay {*}$core1_outside -min 0 [get_ports {scan_out[*]}]
 # The copy below the pair launches ring_in and sync_in on a ring clock edge
 # that is early by one copy's ring clock feedthrough. The minimum input delay
 # takes that feedthrough and 20 ps more off zero. The values per corner are
-# the block's estimates until a routed feedthrough is measured.
-set ring_feedthrough [dict get {slow 210 typical 150 fast 111} $role]
+# the routed block's feedthrough, rounded up from the difference in ring
+# clock arrival between the copies in flat timing of the pair.
+set ring_feedthrough [dict get {slow 221 typical 161 fast 125} $role]
 set ring_min_input [expr {-$ring_feedthrough - 20}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]

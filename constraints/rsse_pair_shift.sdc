@@ -119,9 +119,8 @@ set_output_delay {*}$core1_outside -min 0 $c1_decisions
 # ----------------------------------------------------------------------------
 
 # The copy below the pair launches on a ring clock edge that is early by one
-# copy's ring clock feedthrough. The values per corner are the block's
-# estimates until a routed feedthrough is measured.
-set ring_feedthrough [dict get {slow 210 typical 150 fast 111} $role]
+# copy's ring clock feedthrough, the routed block's as in functional mode.
+set ring_feedthrough [dict get {slow 221 typical 161 fast 125} $role]
 set ring_min_input [expr {-$ring_feedthrough - 20}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]

@@ -5,12 +5,13 @@
 include = "signoff/rsse_pair.limits.toml"
 design  = "designs/rsse_pair.json"
 
-# The block's views. An early run of the harness points these at the
-# stand-in views of the placed block (-D views=build/pair/standin
-# -D view_stem=rsse_standin).
+# The block's views and layout. An early run of the harness points these at
+# the stand-in views of the block's clock tree database (-D
+# views=build/pair/standin -D view_stem=rsse_standin).
 [vars]
 views     = "build/views"
 view_stem = "rsse"
+block_gds = "build/flow/final.gds"
 
 [files]
 synth = "build/pair/synth/rsse_pair.v"
@@ -26,7 +27,7 @@ gds   = "build/pair/flow/final.gds"
 [[macro]]
 name    = "rsse"
 lef     = "$views/$view_stem.lef"
-gds     = "build/flow/final.gds"
+gds     = "$block_gds"
 lib     = { slow = "$views/${view_stem}_SS.lib", typical = "$views/${view_stem}_TT.lib", fast = "$views/${view_stem}_FF.lib" }
 report  = "build/signoff/rsse/report.json"
 
@@ -155,6 +156,6 @@ reason = "the shadow configuration is frozen while a commit is pending, and the 
 [power]
 mode = "func"
 # FEED POINTS BEGIN
-sources.VDD = [["M9", 5.540, 15.540], ["M9", 21.540, 65.540], ["M9", 13.540, 65.540], ["M9", 5.540, 65.540], ["M9", 21.540, 115.540], ["M9", 13.540, 115.540], ["M9", 5.540, 115.540], ["M9", 21.540, 165.540], ["M9", 13.540, 165.540], ["M9", 5.540, 165.540], ["M9", 21.540, 215.540], ["M9", 13.540, 215.540], ["M9", 5.540, 215.540], ["M9", 21.540, 265.540], ["M9", 13.540, 265.540], ["M9", 5.540, 265.540], ["M9", 21.540, 315.540], ["M9", 13.540, 315.540], ["M9", 5.540, 315.540], ["M9", 21.540, 365.540], ["M9", 13.540, 365.540], ["M9", 5.540, 365.540], ["M9", 45.540, 40.540], ["M9", 37.540, 40.540], ["M9", 45.540, 90.540], ["M9", 37.540, 90.540], ["M9", 45.540, 140.540], ["M9", 37.540, 140.540], ["M9", 45.540, 190.540], ["M9", 37.540, 190.540], ["M9", 45.540, 240.540], ["M9", 37.540, 240.540], ["M9", 45.540, 290.540], ["M9", 37.540, 290.540], ["M9", 45.540, 340.540], ["M9", 37.540, 340.540], ["M9", 45.540, 390.540], ["M9", 37.540, 390.540], ["M9", 69.540, 65.540], ["M9", 61.540, 65.540], ["M9", 69.540, 115.540], ["M9", 61.540, 115.540], ["M9", 69.540, 165.540], ["M9", 61.540, 165.540], ["M9", 69.540, 215.540], ["M9", 61.540, 215.540], ["M9", 69.540, 265.540], ["M9", 61.540, 265.540], ["M9", 69.540, 315.540], ["M9", 61.540, 315.540], ["M9", 69.540, 365.540], ["M9", 61.540, 365.540], ["M9", 93.540, 40.540], ["M9", 85.540, 40.540], ["M9", 93.540, 90.540], ["M9", 85.540, 90.540], ["M9", 93.540, 140.540], ["M9", 85.540, 140.540], ["M9", 93.540, 190.540], ["M9", 85.540, 190.540], ["M9", 93.540, 240.540], ["M9", 85.540, 240.540], ["M9", 93.540, 290.540], ["M9", 85.540, 290.540], ["M9", 93.540, 340.540], ["M9", 85.540, 340.540], ["M9", 93.540, 390.540], ["M9", 85.540, 390.540], ["M9", 117.540, 65.540], ["M9", 109.540, 65.540], ["M9", 117.540, 115.540], ["M9", 109.540, 115.540], ["M9", 117.540, 165.540], ["M9", 109.540, 165.540], ["M9", 117.540, 215.540], ["M9", 109.540, 215.540], ["M9", 117.540, 265.540], ["M9", 109.540, 265.540], ["M9", 117.540, 315.540], ["M9", 109.540, 315.540], ["M9", 117.540, 365.540], ["M9", 109.540, 365.540], ["M9", 141.540, 40.540], ["M9", 133.540, 40.540], ["M9", 141.540, 90.540], ["M9", 133.540, 90.540], ["M9", 141.540, 140.540], ["M9", 133.540, 140.540], ["M9", 141.540, 190.540], ["M9", 133.540, 190.540], ["M9", 141.540, 240.540], ["M9", 133.540, 240.540], ["M9", 141.540, 290.540], ["M9", 133.540, 290.540], ["M9", 141.540, 340.540], ["M9", 133.540, 340.540], ["M9", 141.540, 390.540], ["M9", 133.540, 390.540], ["M9", 165.540, 65.540], ["M9", 157.540, 65.540], ["M9", 157.540, 115.540], ["M9", 157.540, 165.540], ["M9", 165.540, 215.540], ["M9", 157.540, 215.540], ["M9", 165.540, 265.540], ["M9", 157.540, 265.540], ["M9", 157.540, 315.540], ["M9", 157.540, 365.540], ["M9", 197.540, 40.540], ["M9", 189.540, 40.540], ["M9", 181.540, 40.540], ["M9", 197.540, 90.540], ["M9", 189.540, 90.540], ["M9", 181.540, 90.540], ["M9", 197.540, 240.540], ["M9", 189.540, 240.540], ["M9", 181.540, 240.540], ["M9", 197.540, 290.540], ["M9", 189.540, 290.540], ["M9", 181.540, 290.540], ["M9", 221.540, 65.540], ["M9", 213.540, 65.540], ["M9", 205.540, 65.540], ["M9", 221.540, 215.540], ["M9", 213.540, 215.540], ["M9", 205.540, 215.540], ["M9", 221.540, 265.540], ["M9", 213.540, 265.540], ["M9", 205.540, 265.540], ["M9", 245.540, 40.540], ["M9", 237.540, 40.540], ["M9", 245.540, 90.540], ["M9", 237.540, 90.540], ["M9", 245.540, 240.540], ["M9", 237.540, 240.540], ["M9", 245.540, 290.540], ["M9", 237.540, 290.540], ["M9", 269.540, 65.540], ["M9", 261.540, 65.540], ["M9", 269.540, 215.540], ["M9", 261.540, 215.540], ["M9", 269.540, 265.540], ["M9", 261.540, 265.540], ["M9", 293.540, 40.540], ["M9", 285.540, 40.540], ["M9", 293.540, 90.540], ["M9", 285.540, 90.540], ["M9", 293.540, 240.540], ["M9", 285.540, 240.540], ["M9", 293.540, 290.540], ["M9", 285.540, 290.540], ["M9", 317.540, 65.540], ["M9", 309.540, 65.540], ["M9", 317.540, 215.540], ["M9", 309.540, 215.540], ["M9", 317.540, 265.540], ["M9", 309.540, 265.540]]
-sources.VSS = [["M9", 17.540, 40.540], ["M9", 9.540, 40.540], ["M9", 17.540, 90.540], ["M9", 9.540, 90.540], ["M9", 17.540, 140.540], ["M9", 9.540, 140.540], ["M9", 17.540, 190.540], ["M9", 9.540, 190.540], ["M9", 17.540, 240.540], ["M9", 9.540, 240.540], ["M9", 17.540, 290.540], ["M9", 9.540, 290.540], ["M9", 17.540, 340.540], ["M9", 9.540, 340.540], ["M9", 41.540, 15.540], ["M9", 33.540, 15.540], ["M9", 41.540, 65.540], ["M9", 33.540, 65.540], ["M9", 41.540, 115.540], ["M9", 33.540, 115.540], ["M9", 41.540, 165.540], ["M9", 33.540, 165.540], ["M9", 41.540, 215.540], ["M9", 33.540, 215.540], ["M9", 41.540, 265.540], ["M9", 33.540, 265.540], ["M9", 41.540, 315.540], ["M9", 33.540, 315.540], ["M9", 41.540, 365.540], ["M9", 33.540, 365.540], ["M9", 65.540, 40.540], ["M9", 57.540, 40.540], ["M9", 65.540, 90.540], ["M9", 57.540, 90.540], ["M9", 65.540, 140.540], ["M9", 57.540, 140.540], ["M9", 65.540, 190.540], ["M9", 57.540, 190.540], ["M9", 65.540, 240.540], ["M9", 57.540, 240.540], ["M9", 65.540, 290.540], ["M9", 57.540, 290.540], ["M9", 65.540, 340.540], ["M9", 57.540, 340.540], ["M9", 97.540, 15.540], ["M9", 89.540, 15.540], ["M9", 81.540, 15.540], ["M9", 97.540, 65.540], ["M9", 89.540, 65.540], ["M9", 81.540, 65.540], ["M9", 97.540, 115.540], ["M9", 89.540, 115.540], ["M9", 81.540, 115.540], ["M9", 97.540, 165.540], ["M9", 89.540, 165.540], ["M9", 81.540, 165.540], ["M9", 97.540, 215.540], ["M9", 89.540, 215.540], ["M9", 81.540, 215.540], ["M9", 97.540, 265.540], ["M9", 89.540, 265.540], ["M9", 81.540, 265.540], ["M9", 97.540, 315.540], ["M9", 89.540, 315.540], ["M9", 81.540, 315.540], ["M9", 97.540, 365.540], ["M9", 89.540, 365.540], ["M9", 81.540, 365.540], ["M9", 121.540, 40.540], ["M9", 113.540, 40.540], ["M9", 105.540, 40.540], ["M9", 121.540, 90.540], ["M9", 113.540, 90.540], ["M9", 105.540, 90.540], ["M9", 121.540, 140.540], ["M9", 113.540, 140.540], ["M9", 105.540, 140.540], ["M9", 121.540, 190.540], ["M9", 113.540, 190.540], ["M9", 105.540, 190.540], ["M9", 121.540, 240.540], ["M9", 113.540, 240.540], ["M9", 105.540, 240.540], ["M9", 121.540, 290.540], ["M9", 113.540, 290.540], ["M9", 105.540, 290.540], ["M9", 121.540, 340.540], ["M9", 113.540, 340.540], ["M9", 105.540, 340.540], ["M9", 145.540, 15.540], ["M9", 137.540, 15.540], ["M9", 145.540, 65.540], ["M9", 137.540, 65.540], ["M9", 145.540, 115.540], ["M9", 137.540, 115.540], ["M9", 145.540, 165.540], ["M9", 137.540, 165.540], ["M9", 145.540, 215.540], ["M9", 137.540, 215.540], ["M9", 145.540, 265.540], ["M9", 137.540, 265.540], ["M9", 145.540, 315.540], ["M9", 137.540, 315.540], ["M9", 145.540, 365.540], ["M9", 137.540, 365.540], ["M9", 169.540, 40.540], ["M9", 161.540, 40.540], ["M9", 169.540, 90.540], ["M9", 161.540, 90.540], ["M9", 161.540, 140.540], ["M9", 161.540, 190.540], ["M9", 169.540, 240.540], ["M9", 161.540, 240.540], ["M9", 169.540, 290.540], ["M9", 161.540, 290.540], ["M9", 161.540, 340.540], ["M9", 193.540, 15.540], ["M9", 185.540, 15.540], ["M9", 193.540, 65.540], ["M9", 185.540, 65.540], ["M9", 193.540, 215.540], ["M9", 185.540, 215.540], ["M9", 193.540, 265.540], ["M9", 185.540, 265.540], ["M9", 217.540, 40.540], ["M9", 209.540, 40.540], ["M9", 217.540, 90.540], ["M9", 209.540, 90.540], ["M9", 217.540, 240.540], ["M9", 209.540, 240.540], ["M9", 217.540, 290.540], ["M9", 209.540, 290.540], ["M9", 241.540, 15.540], ["M9", 233.540, 15.540], ["M9", 241.540, 65.540], ["M9", 233.540, 65.540], ["M9", 241.540, 215.540], ["M9", 233.540, 215.540], ["M9", 241.540, 265.540], ["M9", 233.540, 265.540], ["M9", 265.540, 40.540], ["M9", 257.540, 40.540], ["M9", 265.540, 90.540], ["M9", 257.540, 90.540], ["M9", 265.540, 240.540], ["M9", 257.540, 240.540], ["M9", 265.540, 290.540], ["M9", 257.540, 290.540], ["M9", 297.540, 15.540], ["M9", 289.540, 15.540], ["M9", 281.540, 15.540], ["M9", 297.540, 65.540], ["M9", 289.540, 65.540], ["M9", 281.540, 65.540], ["M9", 297.540, 215.540], ["M9", 289.540, 215.540], ["M9", 281.540, 215.540], ["M9", 297.540, 265.540], ["M9", 289.540, 265.540], ["M9", 281.540, 265.540], ["M9", 313.540, 40.540], ["M9", 305.540, 40.540], ["M9", 321.540, 40.540], ["M9", 313.540, 90.540], ["M9", 305.540, 90.540], ["M9", 321.540, 90.540], ["M9", 321.540, 140.540], ["M9", 321.540, 190.540], ["M9", 313.540, 240.540], ["M9", 305.540, 240.540], ["M9", 321.540, 240.540], ["M9", 313.540, 290.540], ["M9", 305.540, 290.540], ["M9", 321.540, 290.540], ["M9", 321.540, 340.540], ["M9", 321.540, 390.540]]
+sources.VDD = [["M9", 5.540, 15.540], ["M9", 21.540, 65.540], ["M9", 13.540, 65.540], ["M9", 5.540, 65.540], ["M9", 21.540, 115.540], ["M9", 13.540, 115.540], ["M9", 5.540, 115.540], ["M9", 21.540, 165.540], ["M9", 13.540, 165.540], ["M9", 5.540, 165.540], ["M9", 21.540, 215.540], ["M9", 13.540, 215.540], ["M9", 5.540, 215.540], ["M9", 21.540, 265.540], ["M9", 13.540, 265.540], ["M9", 5.540, 265.540], ["M9", 21.540, 315.540], ["M9", 13.540, 315.540], ["M9", 5.540, 315.540], ["M9", 21.540, 365.540], ["M9", 13.540, 365.540], ["M9", 5.540, 365.540], ["M9", 45.540, 40.540], ["M9", 37.540, 40.540], ["M9", 45.540, 90.540], ["M9", 37.540, 90.540], ["M9", 45.540, 140.540], ["M9", 37.540, 140.540], ["M9", 45.540, 190.540], ["M9", 37.540, 190.540], ["M9", 45.540, 240.540], ["M9", 37.540, 240.540], ["M9", 45.540, 290.540], ["M9", 37.540, 290.540], ["M9", 45.540, 340.540], ["M9", 37.540, 340.540], ["M9", 45.540, 390.540], ["M9", 37.540, 390.540], ["M9", 69.540, 65.540], ["M9", 61.540, 65.540], ["M9", 69.540, 115.540], ["M9", 61.540, 115.540], ["M9", 69.540, 165.540], ["M9", 61.540, 165.540], ["M9", 69.540, 215.540], ["M9", 61.540, 215.540], ["M9", 69.540, 265.540], ["M9", 61.540, 265.540], ["M9", 69.540, 315.540], ["M9", 61.540, 315.540], ["M9", 69.540, 365.540], ["M9", 61.540, 365.540], ["M9", 93.540, 40.540], ["M9", 85.540, 40.540], ["M9", 93.540, 90.540], ["M9", 85.540, 90.540], ["M9", 93.540, 140.540], ["M9", 85.540, 140.540], ["M9", 93.540, 190.540], ["M9", 85.540, 190.540], ["M9", 93.540, 240.540], ["M9", 85.540, 240.540], ["M9", 93.540, 290.540], ["M9", 85.540, 290.540], ["M9", 93.540, 340.540], ["M9", 85.540, 340.540], ["M9", 93.540, 390.540], ["M9", 85.540, 390.540], ["M9", 117.540, 65.540], ["M9", 109.540, 65.540], ["M9", 117.540, 115.540], ["M9", 109.540, 115.540], ["M9", 117.540, 165.540], ["M9", 109.540, 165.540], ["M9", 117.540, 215.540], ["M9", 109.540, 215.540], ["M9", 117.540, 265.540], ["M9", 109.540, 265.540], ["M9", 117.540, 315.540], ["M9", 109.540, 315.540], ["M9", 117.540, 365.540], ["M9", 109.540, 365.540], ["M9", 141.540, 40.540], ["M9", 133.540, 40.540], ["M9", 141.540, 90.540], ["M9", 133.540, 90.540], ["M9", 141.540, 140.540], ["M9", 133.540, 140.540], ["M9", 141.540, 190.540], ["M9", 133.540, 190.540], ["M9", 141.540, 240.540], ["M9", 133.540, 240.540], ["M9", 141.540, 290.540], ["M9", 133.540, 290.540], ["M9", 141.540, 340.540], ["M9", 133.540, 340.540], ["M9", 141.540, 390.540], ["M9", 133.540, 390.540], ["M9", 165.540, 65.540], ["M9", 157.540, 65.540], ["M9", 157.540, 115.540], ["M9", 157.540, 165.540], ["M9", 165.540, 215.540], ["M9", 157.540, 215.540], ["M9", 165.540, 265.540], ["M9", 157.540, 265.540], ["M9", 157.540, 315.540], ["M9", 157.540, 365.540], ["M9", 197.540, 40.540], ["M9", 189.540, 40.540], ["M9", 181.540, 40.540], ["M9", 197.540, 90.540], ["M9", 189.540, 90.540], ["M9", 181.540, 90.540], ["M9", 197.540, 240.540], ["M9", 189.540, 240.540], ["M9", 181.540, 240.540], ["M9", 221.540, 65.540], ["M9", 213.540, 65.540], ["M9", 205.540, 65.540], ["M9", 221.540, 215.540], ["M9", 213.540, 215.540], ["M9", 205.540, 215.540], ["M9", 221.540, 265.540], ["M9", 213.540, 265.540], ["M9", 205.540, 265.540], ["M9", 245.540, 40.540], ["M9", 237.540, 40.540], ["M9", 245.540, 90.540], ["M9", 237.540, 90.540], ["M9", 245.540, 240.540], ["M9", 237.540, 240.540], ["M9", 269.540, 65.540], ["M9", 261.540, 65.540], ["M9", 269.540, 215.540], ["M9", 261.540, 215.540], ["M9", 269.540, 265.540], ["M9", 261.540, 265.540], ["M9", 293.540, 40.540], ["M9", 285.540, 40.540], ["M9", 293.540, 90.540], ["M9", 285.540, 90.540], ["M9", 293.540, 240.540], ["M9", 285.540, 240.540], ["M9", 317.540, 65.540], ["M9", 309.540, 65.540], ["M9", 317.540, 215.540], ["M9", 309.540, 215.540], ["M9", 317.540, 265.540], ["M9", 309.540, 265.540]]
+sources.VSS = [["M9", 17.540, 40.540], ["M9", 9.540, 40.540], ["M9", 17.540, 90.540], ["M9", 9.540, 90.540], ["M9", 17.540, 140.540], ["M9", 9.540, 140.540], ["M9", 17.540, 190.540], ["M9", 9.540, 190.540], ["M9", 17.540, 240.540], ["M9", 9.540, 240.540], ["M9", 17.540, 290.540], ["M9", 9.540, 290.540], ["M9", 17.540, 340.540], ["M9", 9.540, 340.540], ["M9", 41.540, 15.540], ["M9", 33.540, 15.540], ["M9", 41.540, 65.540], ["M9", 33.540, 65.540], ["M9", 41.540, 115.540], ["M9", 33.540, 115.540], ["M9", 41.540, 165.540], ["M9", 33.540, 165.540], ["M9", 41.540, 215.540], ["M9", 33.540, 215.540], ["M9", 41.540, 265.540], ["M9", 33.540, 265.540], ["M9", 41.540, 315.540], ["M9", 33.540, 315.540], ["M9", 41.540, 365.540], ["M9", 33.540, 365.540], ["M9", 65.540, 40.540], ["M9", 57.540, 40.540], ["M9", 65.540, 90.540], ["M9", 57.540, 90.540], ["M9", 65.540, 140.540], ["M9", 57.540, 140.540], ["M9", 65.540, 190.540], ["M9", 57.540, 190.540], ["M9", 65.540, 240.540], ["M9", 57.540, 240.540], ["M9", 65.540, 290.540], ["M9", 57.540, 290.540], ["M9", 65.540, 340.540], ["M9", 57.540, 340.540], ["M9", 97.540, 15.540], ["M9", 89.540, 15.540], ["M9", 81.540, 15.540], ["M9", 97.540, 65.540], ["M9", 89.540, 65.540], ["M9", 81.540, 65.540], ["M9", 97.540, 115.540], ["M9", 89.540, 115.540], ["M9", 81.540, 115.540], ["M9", 97.540, 165.540], ["M9", 89.540, 165.540], ["M9", 81.540, 165.540], ["M9", 97.540, 215.540], ["M9", 89.540, 215.540], ["M9", 81.540, 215.540], ["M9", 97.540, 265.540], ["M9", 89.540, 265.540], ["M9", 81.540, 265.540], ["M9", 97.540, 315.540], ["M9", 89.540, 315.540], ["M9", 81.540, 315.540], ["M9", 97.540, 365.540], ["M9", 89.540, 365.540], ["M9", 81.540, 365.540], ["M9", 121.540, 40.540], ["M9", 113.540, 40.540], ["M9", 105.540, 40.540], ["M9", 121.540, 90.540], ["M9", 113.540, 90.540], ["M9", 105.540, 90.540], ["M9", 121.540, 140.540], ["M9", 113.540, 140.540], ["M9", 105.540, 140.540], ["M9", 121.540, 190.540], ["M9", 113.540, 190.540], ["M9", 105.540, 190.540], ["M9", 121.540, 240.540], ["M9", 113.540, 240.540], ["M9", 105.540, 240.540], ["M9", 121.540, 290.540], ["M9", 113.540, 290.540], ["M9", 105.540, 290.540], ["M9", 121.540, 340.540], ["M9", 113.540, 340.540], ["M9", 105.540, 340.540], ["M9", 145.540, 15.540], ["M9", 137.540, 15.540], ["M9", 145.540, 65.540], ["M9", 137.540, 65.540], ["M9", 145.540, 115.540], ["M9", 137.540, 115.540], ["M9", 145.540, 165.540], ["M9", 137.540, 165.540], ["M9", 145.540, 215.540], ["M9", 137.540, 215.540], ["M9", 145.540, 265.540], ["M9", 137.540, 265.540], ["M9", 145.540, 315.540], ["M9", 137.540, 315.540], ["M9", 145.540, 365.540], ["M9", 137.540, 365.540], ["M9", 169.540, 40.540], ["M9", 161.540, 40.540], ["M9", 169.540, 90.540], ["M9", 161.540, 90.540], ["M9", 161.540, 140.540], ["M9", 161.540, 190.540], ["M9", 169.540, 240.540], ["M9", 161.540, 240.540], ["M9", 169.540, 290.540], ["M9", 161.540, 290.540], ["M9", 161.540, 340.540], ["M9", 193.540, 15.540], ["M9", 185.540, 15.540], ["M9", 193.540, 65.540], ["M9", 185.540, 65.540], ["M9", 193.540, 265.540], ["M9", 185.540, 265.540], ["M9", 217.540, 40.540], ["M9", 209.540, 40.540], ["M9", 217.540, 90.540], ["M9", 209.540, 90.540], ["M9", 217.540, 240.540], ["M9", 209.540, 240.540], ["M9", 217.540, 290.540], ["M9", 209.540, 290.540], ["M9", 241.540, 15.540], ["M9", 233.540, 15.540], ["M9", 241.540, 65.540], ["M9", 233.540, 65.540], ["M9", 241.540, 265.540], ["M9", 233.540, 265.540], ["M9", 265.540, 40.540], ["M9", 257.540, 40.540], ["M9", 265.540, 90.540], ["M9", 257.540, 90.540], ["M9", 265.540, 240.540], ["M9", 257.540, 240.540], ["M9", 265.540, 290.540], ["M9", 257.540, 290.540], ["M9", 297.540, 15.540], ["M9", 289.540, 15.540], ["M9", 281.540, 15.540], ["M9", 297.540, 65.540], ["M9", 289.540, 65.540], ["M9", 281.540, 65.540], ["M9", 297.540, 265.540], ["M9", 289.540, 265.540], ["M9", 281.540, 265.540], ["M9", 313.540, 40.540], ["M9", 305.540, 40.540], ["M9", 313.540, 90.540], ["M9", 305.540, 90.540], ["M9", 322.436, 140.540], ["M9", 322.436, 190.540], ["M9", 313.540, 240.540], ["M9", 305.540, 240.540], ["M9", 313.540, 290.540], ["M9", 305.540, 290.540]]
 # FEED POINTS END
