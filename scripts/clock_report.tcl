@@ -4,8 +4,7 @@
 
 # Run once per corner, because a session that holds several corners mixes
 # their latencies. CLOCK_ROLE is slow, typical or fast, CLOCK_DEF the layout,
-# CLOCK_SPEF its parasitics where they exist and CLOCK_OUT the report file,
-# beside which extracted parasitics are written.
+# CLOCK_SPEF its parasitics where they exist and CLOCK_OUT the report file.
 
 source flow/settings.tcl
 
@@ -89,13 +88,15 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "read from $spef_file"
 } elseif {$routed} {
-  # Extracted wires reach timing only when read back as SPEF. The kit has
-  # one set of extraction rules, so every corner gets the same wires.
+  # Extracted wires reach timing only when read back as SPEF, which is
+  # written beside the report for that. The kit has one set of extraction
+  # rules, so every corner gets the same wires.
   set extracted [file rootname $out_file].spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $extracted
   read_spef $extracted
+  file delete $extracted
   set parasitics "extracted from the routed wires"
 } else {
   source $platform_dir/setRC.tcl

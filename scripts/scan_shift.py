@@ -184,6 +184,22 @@ def trace_chain(chain, instances, loads, aliases):
         net = pins[output]
 
 
+def clock_root(name, instances, loads, aliases):
+    """Clock port behind an element's clock pin, back through repeaters and clock gates."""
+    current = canonical(instances[name][1].get("CLK", ""), aliases)
+    for _ in range(64):
+        if current in CLOCKS:
+            return current
+        drivers = [(driver, pin) for driver, pin in loads.get(current, [])
+                   if (pin == "Y" and REPEATER.match(instances[driver][0]))
+                   or (pin == "GCLK" and CLOCK_GATE.match(instances[driver][0]))]
+        if not drivers:
+            return None
+        driver, pin = drivers[0]
+        current = canonical(instances[driver][1].get("A" if pin == "Y" else "CLK", ""), aliases)
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Scan enable network
 # ----------------------------------------------------------------------------
@@ -371,6 +387,20 @@ def prepare(options):
             failures.append(f"chain {chain}: element {index} is {got} in the netlist and {want} in the chain file")
         if inverters % 2:
             failures.append(f"chain {chain}: {inverters} inverters between its elements, an odd number")
+
+        # The chain may change clock only behind a lockup latch.
+        roots = [clock_root(name, instances, loads, aliases) for name in elements]
+        listed_clocks = dict(chains[chain])
+        for index, name in enumerate(elements):
+            if roots[index] is None:
+                failures.append(f"chain {chain}: {name} is clocked from neither {' nor '.join(CLOCKS)}")
+            elif name in listed_clocks and listed_clocks[name] != roots[index]:
+                failures.append(f"chain {chain}: {name} is on {roots[index]}, not on {listed_clocks[name]} "
+                                f"as the chain file says")
+            if index > 0 and roots[index] != roots[index - 1] and not LOCKUP_LATCH.match(
+                    instances[elements[index - 1]][0]):
+                failures.append(f"chain {chain}: changes from {roots[index - 1]} to {roots[index]} after "
+                                f"{elements[index - 1]}, not after a lockup latch")
 
     # Scan enable pins and tree
     enable = canonical("scan_en", aliases)

@@ -33,13 +33,14 @@ def write(name, text):
 # Scan netlists
 # ----------------------------------------------------------------------------
 
-def scan_design(unclocked=None):
+def scan_design(unclocked=None, lockup=True):
     """Eight stitched chains of three or four flops behind one rsse port list.
 
     Chain 0 starts on the ring clock and changes to the core clock behind a
     lockup latch, chain 1 runs behind a clock gate whose functional enable is
     tied low, chain 2 has an inverter pair in its path and chain 5 a buffer.
-    unclocked names a flop whose clock pin is tied low instead.
+    unclocked names a flop whose clock pin is tied low instead, and without
+    lockup the clock change of chain 0 has no latch.
     """
     cells = [("TIELOx1_ASAP7_75t_L", "tie_low", {"L": "tie0"}),
              ("BUFx2_ASAP7_75t_L", "enable_buffer", {"A": "scan_en", "Y": "scan_enable"}),
@@ -72,7 +73,7 @@ def scan_design(unclocked=None):
             if chain == 5 and index == 1:
                 cells.append(("BUFx2_ASAP7_75t_L", "chain5_repeat", {"A": previous, "Y": "chain5_repeated"}))
                 previous = "chain5_repeated"
-            if chain == 0 and index == 1:
+            if chain == 0 and index == 1 and lockup:
                 latch = f"scan_lockup_{chain}_0"
                 cells.append((LATCH, latch, {"CLK": "ring_clk", "D": previous, "Q": "chain0_crossed"}))
                 order.append((latch, "ring_clk"))
@@ -199,6 +200,10 @@ def main():
 
     cells, _ = scan_design(unclocked="chain6_flop1")
     write("scan_unclocked.v", verilog(cells))
+
+    cells, bare_chains = scan_design(lockup=False)
+    write("scan_nolockup.v", verilog(cells))
+    write("scan_nolockup_chains.txt", chain_file(bare_chains))
 
     swapped = [list(order) for order in chains]
     swapped[4][1], swapped[4][2] = swapped[4][2], swapped[4][1]
