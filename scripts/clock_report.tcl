@@ -291,6 +291,9 @@ puts [join $lines \n]
 puts ""
 set handle [open $out_file w]
 puts $handle "# $def_file, $role corner, parasitics $parasitics"
+if {$role ne "typical"} {
+  puts $handle "# Rows with SRAM clock pins are estimates, timed on the macros' typical view"
+}
 puts $handle [join $lines \n]
 foreach failure $failures {
   puts $handle "FAIL $failure"
