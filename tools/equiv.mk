@@ -35,9 +35,10 @@ EQUIV_LIBS    = $(foreach vt,LVT RVT SLVT, \
 define equiv_prepare
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
-	$(call reference,rsse,$(1)/inputs/rsse_ref.v,$(RTL),$(EQUIV_LIBS)) \
+	@echo "equiv: reference of the RTL in $(1)/inputs"
+	@$(call reference,rsse,$(1)/inputs/rsse_ref.v,$(RTL),$(EQUIV_LIBS)) \
 	  > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
-	tclsh tools/equiv_job.tcl -dir "$$(realpath $(1))" -netlist $(EQUIV_NETLIST) -hints $(EQUIV_HINTS) \
+	@tclsh tools/equiv_job.tcl -dir "$$(realpath $(1))" -netlist $(EQUIV_NETLIST) -hints $(EQUIV_HINTS) \
 	  -libs "$(strip $(EQUIV_LIBS))" -clocks "$(EQUIV_CLOCKS)" -threads $(THREADS) -budget $(EQUIV_BUDGET) \
 	  $(if $(2),-case $(2))
 endef
@@ -47,7 +48,14 @@ endef
 # ----------------------------------------------------------------------------
 
 # Exit 0 with its verdict line is the only pass. No answer (2), a refused
-# input or a time-out fails like a difference.
+# input or a time-out fails like a difference. The checker may drop only
+# the instances without connections.
+equiv_dropped_only_unconnected = $(PYTHON) -c 'import json, sys; \
+  dropped = json.load(open("report.json"))["counted"]["instances_dropped"]; \
+  expected = [0, int(open("unconnected_instances").read())]; \
+  dropped == expected or print("equiv: instances dropped", dropped, "expected", expected); \
+  sys.exit(dropped != expected)'
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	$(call equiv_prepare,$(EQUIV_DIR)/netlist,)
@@ -55,7 +63,7 @@ equiv: $(EQUIV_NETLIST)
 	{ $(call equivalence,job.yaml,run.log) || status=$$?; } && \
 	seconds=$$(( $$(date +%s) - start )) && \
 	grep -h "Verdict" run.log; \
-	if [ "$$status" -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" run.log; then \
+	if [ "$$status" -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" run.log && $(equiv_dropped_only_unconnected); then \
 	  echo "equiv: PASS $(EQUIV_NETLIST) in $$seconds s"; \
 	else \
 	  tail -n 20 run.log; \

@@ -172,6 +172,12 @@ if {$case_file ne {}} {
 
 write_text $inputs/rsse_net.v $netlist
 
+# Fill, decap and tap cells have no connections, and the checker drops them.
+# Their count lets the pass be held to dropping nothing else.
+set unconnected [regexp -all -line {^\s*[A-Za-z0-9_]+\s+\S+\s*\(\s*\)\s*;} $netlist]
+write_text $work/unconnected_instances "$unconnected\n"
+puts "equiv_job: $unconnected instances without connections"
+
 # ----------------------------------------------------------------------------
 # Hints
 # ----------------------------------------------------------------------------
