@@ -21,8 +21,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # The north copy is clocked through the south copy's feedthrough. Its clocks
-# are named at its clock pins, so that the ports of the north copy count from
-# its own registers' clock arrival.
+# are named at its clock pins, so that paths into the north copy can be told
+# apart by clock.
 create_generated_clock -name core_clk_c1 -source [get_ports core_clk] -divide_by 1 [get_pins u_copy1/core_clk]
 # Ring clock of the north copy, after the south copy's ring clock feedthrough
 create_generated_clock -name ring_clk_c1 -source [get_ports ring_clk] -divide_by 1 [get_pins u_copy1/ring_clk]
@@ -30,6 +30,26 @@ create_generated_clock -name ring_clk_c1 -source [get_ports ring_clk] -divide_by
 # Forwarded clocks of the column, timed from their own output pins
 create_generated_clock -name core_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports core_clk_out]
 create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_by 1 [get_ports ring_clk_out]
+
+# The chip top clocks its own registers at each copy's mean clock arrival,
+# which it balances against the copies. Each copy's ports therefore count
+# from a virtual clock whose source latency is that arrival, as the block's
+# own budgets count from its registers. The values are the routed block's
+# means at the pair's clock ports, in ps, and flat timing of the pair fails
+# where one is more than 10 ps off.
+set outside_arrival [dict get {
+  slow    {core_clk_c0_io 282 ring_clk_c0_io 205 core_clk_c1_io 494 ring_clk_c1_io 424}
+  typical {core_clk_c0_io 210 ring_clk_c0_io 155 core_clk_c1_io 364 ring_clk_c1_io 314}
+  fast    {core_clk_c0_io 169 ring_clk_c0_io 127 core_clk_c1_io 290 ring_clk_c1_io 252}
+} $role]
+
+create_clock -name core_clk_c0_io -period $core_period
+create_clock -name core_clk_c1_io -period $core_period
+create_clock -name ring_clk_c0_io -period $ring_period
+create_clock -name ring_clk_c1_io -period $ring_period
+foreach {clock arrival} $outside_arrival {
+  set_clock_latency -source $arrival [get_clocks $clock]
+}
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -79,11 +99,10 @@ if {[llength $sram_cells] > 0} {
 # Core clock interfaces
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-set core0_outside [at_mean_arrival core_clk]
-set core1_outside [at_mean_arrival core_clk_c1]
-set ring0_outside [at_mean_arrival ring_clk]
-set ring1_outside [at_mean_arrival ring_clk_c1]
+set core0_outside {-clock core_clk_c0_io}
+set core1_outside {-clock core_clk_c1_io}
+set ring0_outside {-clock ring_clk_c0_io}
+set ring1_outside {-clock ring_clk_c1_io}
 
 # Sample ingress of each copy
 set c0_samples [get_ports {c0_smp_valid c0_smp_first c0_smp_i[*] c0_smp_q[*]}]
@@ -152,3 +171,10 @@ set_false_path -hold -from $reset_ports
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk_c1]
 # Scan paths between asynchronous clocks have no hold check in this mode.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk_c1]
+
+# Chain 0 of the south copy starts in its ring domain, so scan_in reaches a
+# ring clock register from the core side as well. Scan inputs are not read
+# while scan_en is low, so these paths keep a setup bound only.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks core_clk_c0_io] -to [get_clocks ring_clk]
+# Scan inputs into the ring domain have no hold check in this mode.
+set_false_path -hold -from [get_clocks core_clk_c0_io] -to [get_clocks ring_clk]

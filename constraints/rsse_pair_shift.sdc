@@ -22,8 +22,8 @@ create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 
 # The north copy is clocked through the south copy's feedthrough. Its clocks
-# are named at its clock pins, so that the ports of the north copy count from
-# its own registers' clock arrival.
+# are named at its clock pins, so that paths into the north copy can be told
+# apart by clock.
 create_generated_clock -name core_clk_c1 -source [get_ports core_clk] -divide_by 1 [get_pins u_copy1/core_clk]
 # Ring clock of the north copy, after the south copy's ring clock feedthrough
 create_generated_clock -name ring_clk_c1 -source [get_ports ring_clk] -divide_by 1 [get_pins u_copy1/ring_clk]
@@ -31,6 +31,21 @@ create_generated_clock -name ring_clk_c1 -source [get_ports ring_clk] -divide_by
 # Forwarded clocks of the column, timed from their own output pins
 create_generated_clock -name core_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports core_clk_out]
 create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_by 1 [get_ports ring_clk_out]
+
+# Outside clocks at each copy's mean clock arrival, as in functional mode
+set outside_arrival [dict get {
+  slow    {core_clk_c0_io 282 ring_clk_c0_io 205 core_clk_c1_io 494 ring_clk_c1_io 424}
+  typical {core_clk_c0_io 210 ring_clk_c0_io 155 core_clk_c1_io 364 ring_clk_c1_io 314}
+  fast    {core_clk_c0_io 169 ring_clk_c0_io 127 core_clk_c1_io 290 ring_clk_c1_io 252}
+} $role]
+
+create_clock -name core_clk_c0_io -period $shift_period
+create_clock -name core_clk_c1_io -period $shift_period
+create_clock -name ring_clk_c0_io -period $shift_period
+create_clock -name ring_clk_c1_io -period $shift_period
+foreach {clock arrival} $outside_arrival {
+  set_clock_latency -source $arrival [get_clocks $clock]
+}
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -80,11 +95,10 @@ if {[llength $sram_cells] > 0} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-set core0_outside [at_mean_arrival core_clk]
-set core1_outside [at_mean_arrival core_clk_c1]
-set ring0_outside [at_mean_arrival ring_clk]
-set ring1_outside [at_mean_arrival ring_clk_c1]
+set core0_outside {-clock core_clk_c0_io}
+set core1_outside {-clock core_clk_c1_io}
+set ring0_outside {-clock ring_clk_c0_io}
+set ring1_outside {-clock ring_clk_c1_io}
 
 # Every chain ends in a lockup latch that launches on the falling edge, so
 # 40% of the period is left to the copies on either side of the pair.

@@ -230,6 +230,33 @@ if {$mode eq "func"} {
     }
   }
 
+  # Mean clock arrival at each copy's registers, midway between early and
+  # late at each, memories left out. The constraints type these in as the
+  # source latency of the outside clocks, and the views side compares those.
+  foreach copy $copies clock_names {{core_clk ring_clk} {core_clk_c1 ring_clk_c1}} index {0 1} {
+    foreach clock $clock_names outside [list core_clk_c${index}_io ring_clk_c${index}_io] {
+      if {$side eq "flat"} {
+        set total 0.0
+        set count 0
+        foreach sink [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+          set instance [get_cells -of_objects $sink]
+          if {![string match $copy/* [get_full_name $sink]] || [get_property $instance ref_name] in $macro_cells} {
+            continue
+          }
+          set total [expr {$total + ([get_property $sink arrival_min_rise] + [get_property $sink arrival_max_rise]) / 2.0}]
+          incr count
+        }
+        if {$count == 0} {
+          error "flat_timing: no register of $copy on $clock"
+        }
+        set mean [expr {$total / $count}]
+      } else {
+        set mean [dict get $outside_arrival $outside]
+      }
+      lappend rows [list outside $outside [format %.2f $mean]]
+    }
+  }
+
   # Forwarded clocks at the pair's north edge, through both feedthroughs
   foreach port {core_clk_out ring_clk_out} {
     lappend rows [list forwarded $port [format %.2f [get_property [get_ports $port] arrival_max_rise]]]
@@ -294,7 +321,7 @@ foreach row $rows {
     set worst $difference
   }
   set verdict [expr {abs($difference) <= $tolerance ? "" : "MISS"}]
-  if {$verdict ne "" || $kind in {latency_min latency_max forwarded}} {
+  if {$verdict ne "" || $kind in {latency_min latency_max outside forwarded}} {
     lappend lines [format "%-12s %-28s %10.2f %10.2f %8.2f  %s" $kind $object $flat_value $view_value $difference $verdict]
   }
   if {$verdict ne ""} {
