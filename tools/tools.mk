@@ -44,7 +44,7 @@ endef
 
 # $(call simulate,FILE_LIST,C_MODEL,TOP,SEED,PLUSARGS,LOG)
 define simulate
-	timeout $(SIM_TIMEOUT) poppy sim -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
+	timeout $(SIM_TIMEOUT) poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
 endef
 
 # ----------------------------------------------------------------------------
