@@ -2,10 +2,6 @@
 # equiv_job.tcl  Candidate netlist and job file for eqcheck
 # ============================================================================
 
-# Usage: tclsh tools/equiv_job.tcl -dir DIR -netlist FILE -hints DIR
-#          -libs {FILE ...} -clocks {NAME ...} [-case FILE]
-# DIR is a real path and already holds the reference in inputs/.
-
 proc fail {message} {
   puts stderr "equiv_job: FAIL $message"
   exit 1
@@ -73,7 +69,9 @@ foreach key {-dir -netlist -hints -libs -clocks} {
 set work    [dict get $options -dir]
 set top     [dict get $options -top]
 set removed [dict get $options -remove]
-set inputs [file join $work inputs]
+set inputs  [file join $work inputs]
+
+# The working folder is a real path and already holds the reference.
 foreach file [list $inputs/rsse_ref.v $inputs/rsse_ref.v.boxes] {
   if {![file exists $file]} {
     fail "reference $file is missing"
