@@ -108,8 +108,13 @@ $(FLOW_DIR)/10_eco.sha: $(FLOW_DIR)/9_route.odb FORCE
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
 
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/10_eco.odb FORCE
-	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(FLOW_DIR)/10_eco.odb)
+$(FLOW_DIR)/11_eco_shift.sha: $(FLOW_DIR)/10_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) constraints/rsse_shift.sdc flow/eco.tcl $(FLOW_DIR)/10_eco.odb)
+$(FLOW_DIR)/11_eco_shift.odb: $(FLOW_DIR)/11_eco_shift.sha
+	ECO_MODE=shift $(call layout,flow/eco.tcl,$(FLOW_DIR)/11_eco_shift.log)
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/11_eco_shift.odb FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(FLOW_DIR)/11_eco_shift.odb)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/final.log)
 
@@ -124,6 +129,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/def2gds.py
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	  -rd empty='^fake' > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final_gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/final_gds.log
+
+# The final stage writes its DEF, netlist and parasitics beside its database,
+# as every stage writes its DEF.
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
 # Each stage's DEF is written beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
@@ -150,7 +159,7 @@ floorplan-selftest: $(FLOW_DIR)/6_place.def
 
 # Final slack and router markers against signoff/pending
 gate: $(FLOW_DIR)/final.odb
-	$(PYTHON) scripts/ci_gate.py --report $(FLOW_DIR)/final.log --drc $(FLOW_DIR)/10_eco_drc.rpt
+	$(PYTHON) scripts/ci_gate.py --report $(FLOW_DIR)/final.log --drc $(FLOW_DIR)/11_eco_shift_drc.rpt
 
 gate-selftest:
 	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/negative_hold.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
