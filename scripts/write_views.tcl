@@ -19,6 +19,62 @@ set view_prefix [expr {$standin ? "${design}_standin" : $design}]
 set spef_file   $out_dir/$view_prefix.spef
 set note [expr {$standin ? "Stand-in view from the clock tree database $database, not for hand-off." : ""}]
 
+# Drops each obstruction that lies on a pin's own track: inside the pin
+# across it, and at most 0.3 um past either end along it. The abstract writer
+# repeats the pin's own wiring there as obstruction, and a checker that reads
+# the abstract then finds the end of the harness wire too near it. The
+# harness wires stop at the pins, so no wire of the harness comes nearer.
+proc drop_pin_obstructions {path} {
+  set reach 0.3
+  set handle [open $path r]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pins {}
+  set section ""
+  set layer ""
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    set words [string map {";" ""} $line]
+    switch -regexp -- $line {
+      {^  PIN } { set section pin }
+      {^  OBS} { set section obs }
+      {^END } { set section "" }
+    }
+    if {[lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {[lindex $words 0] eq "RECT" && $section eq "pin"} {
+      dict lappend pins $layer [lrange $words 1 4]
+    } elseif {[lindex $words 0] eq "RECT" && $section eq "obs" && [dict exists $pins $layer]} {
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      set inside 0
+      foreach pin [dict get $pins $layer] {
+        lassign $pin px0 py0 px1 py1
+        if {$px1 - $px0 < $py1 - $py0} {
+          set py0 [expr {$py0 - $reach}]
+          set py1 [expr {$py1 + $reach}]
+        } else {
+          set px0 [expr {$px0 - $reach}]
+          set px1 [expr {$px1 + $reach}]
+        }
+        if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  return $dropped
+}
+
 proc prepend_line {path line} {
   set handle [open $path r]
   set text [read $handle]
@@ -71,6 +127,7 @@ if {$step eq "abstract"} {
   # the west edge into one obstruction over the pins, which the harness
   # router then cannot reach.
   write_abstract_lef -bloat_factor 2 -edge_detail 2.0 $out_dir/$view_prefix.lef
+  puts "views: [drop_pin_obstructions $out_dir/$view_prefix.lef] obstructions inside pins dropped"
   if {$standin} {
     prepend_line $out_dir/$view_prefix.lef "# $note"
   }
