@@ -6,9 +6,17 @@ source flow/settings.tcl
 set corners $clock_corners
 source flow/libs.tcl
 
-read_db $build_dir/9_route.odb
+# The stage runs once a mode. Functional timing is repaired first, then hold
+# in shift mode, where the tester clocks both domains together and paths
+# between them are timed.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_input  [dict get {func 9_route shift 10_eco} $eco_mode]
+set eco_output [dict get {func 10_eco shift 11_eco_shift} $eco_mode]
+set eco_sdc    [dict get [list func $sdc_func shift $sdc_shift] $eco_mode]
+
+read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
@@ -32,14 +40,14 @@ proc extract {name} {
     read_spef -corner $corner $::build_dir/$name.spef
   }
 }
-extract 10_eco_routed
+extract ${eco_output}_routed
 
 proc slacks {} {
   list [sta::worst_slack -max] [sta::worst_slack -min]
 }
 
 lassign [slacks] setup hold
-puts [format "eco: routed setup %.2f ps, hold %.2f ps" $setup $hold]
+puts [format "eco: %s mode, routed setup %.2f ps, hold %.2f ps" $eco_mode $setup $hold]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -60,12 +68,28 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup < $eco_setup_margin || $hold < 0.0} {
+# Slack on extracted wires below which the routed database is repaired. The
+# hold figure keeps the 4 to 6 ps that flat timing of the pair loses inside
+# a copy.
+set eco_setup_margin 5
+set eco_hold_margin  6
+if {$eco_mode eq "shift"} {
+  set setup $eco_setup_margin
+}
+
+# Slews on extracted wires run up to 10% over the estimates that placement
+# repaired against, most on the scan enable tree.
+set eco_slew_margin 15
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: $slew_violations pins over their slew limit"
+
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew_violations > 0} {
   set before [net_pins]
 
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -global_routing
+  repair_design -slew_margin $eco_slew_margin
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -99,14 +123,14 @@ if {$setup < $eco_setup_margin || $hold < 0.0} {
 
 # The router goes on from the wires that stand, which also closes markers
 # that the first call left.
-detailed_route -output_drc $build_dir/10_eco_drc.rpt \
+detailed_route -output_drc $build_dir/${eco_output}_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1
 
 # Written ahead of extraction, which drops the router's patches
-write_db $build_dir/10_eco.odb
-write_def $build_dir/10_eco.def
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
 
-extract 10_eco
+extract $eco_output
 lassign [slacks] setup hold
 puts [format "eco: final setup %.2f ps, hold %.2f ps" $setup $hold]

@@ -6,7 +6,7 @@ source flow/settings.tcl
 set corners $clock_corners
 source flow/libs.tcl
 
-read_db $build_dir/10_eco.odb
+read_db $build_dir/11_eco_shift.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -10,6 +10,7 @@ set design      rsse
 set build_dir   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist     [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/rsse.v"}]
 set sdc_func    constraints/rsse_func.sdc
+set sdc_shift   constraints/rsse_shift.sdc
 set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # ----------------------------------------------------------------------------
@@ -193,10 +194,3 @@ foreach vt {L R SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# Setup slack on extracted wires below which the routed database is repaired
-set eco_setup_margin 5
