@@ -1637,8 +1637,8 @@ module rsse_tb;
 
   // A legal stream cannot overrun, because the trellis takes a block every
   // 512 cycles and a block needs 512 samples. This stream delays each slot's
-  // start by up to three cycles and sprinkles short pauses, which is the
-  // timing that keeps a fifth buffer busy longest.
+  // start by up to three cycles and sprinkles short pauses, which moves each
+  // slot's turn against the first word of its block.
   task automatic test_overrun();
     logic [31:0] status;
     load_case("basic", 1'b0);
