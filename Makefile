@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture signoff lint bench function model-check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture readme-picture signoff lint bench function model-check ci clean FORCE
 
 all: place
 
@@ -172,6 +172,12 @@ picture: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  timeout 900 openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+
+# The picture in the README, drawn from the final layout
+readme-picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen timeout 900 openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
 lint:

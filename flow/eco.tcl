@@ -78,9 +78,13 @@ if {$eco_mode eq "shift"} {
 }
 
 # Slews on extracted wires run up to 10% over the estimates that placement
-# repaired against, most on the scan enable tree.
+# repaired against. Case analysis hides the scan enable tree from the slew
+# checks, so it is lifted while slews are counted and repaired.
 set eco_slew_margin 15
+set scan_enable_case [dict get {func 0 shift 1} $eco_mode]
+unset_case_analysis [get_ports scan_en]
 set slew_violations [sta::max_slew_violation_count]
+set_case_analysis $scan_enable_case [get_ports scan_en]
 puts "eco: $slew_violations pins over their slew limit"
 
 if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew_violations > 0} {
@@ -89,7 +93,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew_violations >
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin
+  set_case_analysis $scan_enable_case [get_ports scan_en]
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }

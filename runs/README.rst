@@ -109,3 +109,39 @@ first column.
      - 0
      - n/a
      - 29,898
+   * - ``04_clock_tree_and_route.rst``
+     - STATES = 2, placement with setup repair
+     - placement
+     - +29.9
+     - 0.0
+     - -92.0
+     - 0
+     - n/a
+     - 30,677
+   * - ``04_clock_tree_and_route.rst``
+     - inverse 128-word line facing west
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 365
+     - 
+   * - ``04_clock_tree_and_route.rst``
+     - lines facing east, inverse line under the forward line's straps
+     - final, extracted (commit 8eabccb)
+     - +26.9
+     - 0.0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 30,645
+   * - ``05_signoff.rst``
+     - sign-off run of commit 8eabccb
+     - sign-off
+     - +37.1 (func)
+     - 
+     - -54.5 (shift, SS)
+     - 
+     - 0
+     - 30,645
