@@ -5,6 +5,10 @@
 include = "signoff/rsse_pair.limits.toml"
 design  = "designs/rsse_pair.json"
 
+# The harness netlist holds the two copies alone. Port buffers, taps and
+# fill are added in its layout.
+cells = 2
+
 # The block's views and layout. An early run of the harness points these at
 # the stand-in views of the block's clock tree database (-D
 # views=build/pair/standin -D view_stem=rsse_standin).
@@ -12,6 +16,7 @@ design  = "designs/rsse_pair.json"
 views     = "build/views"
 view_stem = "rsse"
 block_gds = "build/flow/final.gds"
+block_run = "build/signoff/rsse/report.json"
 
 [files]
 synth = "build/pair/synth/rsse_pair.v"
@@ -29,7 +34,7 @@ name    = "rsse"
 lef     = "$views/$view_stem.lef"
 gds     = "$block_gds"
 lib     = { slow = "$views/${view_stem}_SS.lib", typical = "$views/${view_stem}_TT.lib", fast = "$views/${view_stem}_FF.lib" }
-report  = "build/signoff/rsse/report.json"
+report  = "$block_run"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -125,26 +130,24 @@ reason = "the copies' flops are swapped for scan flops and stitched into eight c
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The copies' own synchronizers are inside their layout, where this level
+# cannot see them. The block's own sign-off judges them.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["c0_core_rst_n", "c1_core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins of the copies, each taken inside its copy through a reset synchronizer in every domain that it clears, and the ring reset through both copies"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in[0]", "u_copy0.scan_out[0]"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each taken through a reset synchronizer in every domain of its copy that it clears, and the ring reset through both copies"
+reason = "chain 0 starts in each copy's ring domain, and scan inputs are not read while scan_en is low in this mode"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_copy*.u_cdc.u_*.req", "u_copy*.u_cdc.u_*.ack", "u_copy*.u_cdc.core_bank"]
-reason = "four-phase request and acknowledge lines and the bank select of each copy, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_copy*.u_ring.win_*", "u_copy*.u_ring.coef_data", "u_copy*.u_cdc.core_read_data"]
-reason = "window words are held from before the request until the acknowledge, and are taken under the synchronized request or acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_copy*.u_ring.gain", "u_copy*.u_ring.grid", "u_copy*.u_ring.qam", "u_copy*.u_ring.tap_i", "u_copy*.u_ring.tap_q", "u_copy*.u_ring.uw"]
-reason = "the shadow configuration is frozen while a commit is pending, and the core takes it only at the swap that follows the synchronized commit request"
+scheme = "other"
+from   = ["scan_in[0]", "u_copy0.scan_out[0]"]
+modes  = ["shift"]
+reason = "while shifting, both clocks come from the tester's one 100 MHz source, and the constraints of this mode time chain 0 into each copy's ring domain as a synchronous path"
 
 # ----------------------------------------------------------------------------
 # Power

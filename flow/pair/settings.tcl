@@ -73,10 +73,10 @@ set m9_resistance 8.9e-3
 set bump_step    25.0
 set bump_pad     16.0
 
-# Planning power of one copy for the grid's drop estimate: the block's own
-# estimate at placement, 220 mW at the typical corner and an input activity
-# of 0.2, until the block's power run gives its figure.
-set copy_power_w 0.220
+# Power of one copy for the grid's drop estimate: the block's sign-off power
+# on its routed database, 106.6 mW at the typical corner on the bench's
+# sustained workload
+set copy_power_w 0.107
 
 # ----------------------------------------------------------------------------
 # Routing and fill
