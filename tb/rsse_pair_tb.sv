@@ -41,13 +41,19 @@ module rsse_pair_tb;
   localparam logic [8:0] REG_COEF_DATA0 = 9'h020;
   localparam logic [8:0] REG_COEF_DATA1 = 9'h021;
   localparam logic [8:0] REG_COEF_ADDR  = 9'h022;
+  localparam logic [8:0] REG_CAPTURE_ADDR  = 9'h024;
+  localparam logic [8:0] REG_CAPTURE_DATA0 = 9'h025;
+  localparam logic [8:0] REG_CAPTURE_DATA1 = 9'h026;
   localparam logic [8:0] REG_UNMAPPED   = 9'h0F0;
 
   localparam logic [31:0] ID_VALUE     = 32'h5253_5345;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_0433;
   localparam logic [31:0] CTRL_COMMIT  = 32'h1;
+  localparam logic [31:0] CTRL_CAPTURE = 32'h4;
 
   localparam int ST_PENDING     = 0;
+  localparam int ST_CAPTURE_BUSY  = 2;
+  localparam int ST_CAPTURE_VALID = 3;
   localparam int ST_WINDOW_BUSY = 4;
   localparam logic [31:0] STICKY_BITS = 32'h0000_0F00;
 
@@ -522,6 +528,53 @@ module rsse_pair_tb;
     end
   endtask
 
+  // Each copy captures the first block of its stream. Four words of each
+  // bank are read back, which must be known and not all zero.
+  task automatic check_capture(int copy);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] seen;
+    logic [7:0] addresses [4];
+    int polls;
+    addresses = '{8'd0, 8'd1, 8'd128, 8'd255};
+    polls = 0;
+    do begin
+      reg_read(copy, REG_STATUS, status);
+      polls++;
+    end while ((status[ST_CAPTURE_BUSY] || !status[ST_CAPTURE_VALID]) && polls < 400);
+    if (status[ST_CAPTURE_BUSY] || !status[ST_CAPTURE_VALID]) begin
+      error($sformatf("copy %0d: capture not done after %0d polls, STATUS %08h", copy, polls, status));
+      return;
+    end
+    seen = '0;
+    foreach (addresses[k]) begin
+      reg_write(copy, REG_CAPTURE_ADDR, 32'(addresses[k]));
+      polls = 0;
+      do begin
+        reg_read(copy, REG_STATUS, status);
+        polls++;
+      end while (status[ST_WINDOW_BUSY] && polls < 100);
+      reg_read(copy, REG_CAPTURE_DATA0, low);
+      reg_read(copy, REG_CAPTURE_DATA1, high);
+      if ($isunknown({high, low}))
+        error($sformatf("copy %0d: capture word %0d reads %h%h", copy, addresses[k], high, low));
+      seen |= {high, low};
+    end
+    if (seen == '0)
+      error($sformatf("copy %0d: every capture word read back is zero", copy));
+  endtask
+
+  // After the workload: no commit, capture or window busy, the capture
+  // valid, and no sticky flag
+  task automatic check_final_status(int copy);
+    logic [31:0] status;
+    reg_read(copy, REG_STATUS, status);
+    if ((status & 32'h0000_0F5F) != 32'h0000_0008)
+      error($sformatf("copy %0d: STATUS %08h after the workload, expected %08h in the bits of mask 00000f5f",
+                      copy, status, 32'h0000_0008));
+  endtask
+
   // ==========================================================================
   // Sample streams
   // ==========================================================================
@@ -695,6 +748,8 @@ module rsse_pair_tb;
     power_up();
     load_configs();
     commit_all();
+    for (int copy = 0; copy < COPIES; copy++)
+      reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
     stream_go[0] = 1'b1;
     repeat (NORTH_OFFSET) @(negedge core_clk);
     stream_go[1] = 1'b1;
@@ -712,6 +767,10 @@ module rsse_pair_tb;
                      case_name[copy], wrong[copy]));
     end
     $display("FIGURE cycles %0d", core_cycle - start);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      check_capture(copy);
+      check_final_status(copy);
+    end
   endtask
 
   // ==========================================================================
