@@ -42,6 +42,37 @@ foreach net [$block getNets] {
 puts "route: [llength $abutted] nets join the copies by abutment"
 
 # ----------------------------------------------------------------------------
+# Blockages over the copies
+# ----------------------------------------------------------------------------
+
+# Harness wires end on the copies' pins and stay out of the copies. Every
+# signal layer is blocked over each copy but for a strip along the edges on
+# the pin layers: M5 on the south and north edges, and M6 and M7 on the west
+# and east, where the router reaches the pins through M7. A via down to a
+# pin then lands in the frame, clear of the copy's own pin access vias,
+# which the abstract does not show.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($pin_strip * $dbu)}]
+foreach copy $copies {
+  set box [[$block findInst $copy] getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$layer eq "M5"} {
+      incr y0 $strip
+      incr y1 -$strip
+    } elseif {$layer in {M6 M7}} {
+      incr x0 $strip
+      incr x1 -$strip
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -82,6 +82,10 @@ set copy_power_w 0.107
 # Routing and fill
 # ----------------------------------------------------------------------------
 
+# Depth of the strip along each copy edge in which harness wires may reach
+# a pin on its layer, past the pins' 0.192 um
+set pin_strip 0.3
+
 # Frame cells are all LVT, so the rows are filled in that flavour alone.
 set frame_fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
