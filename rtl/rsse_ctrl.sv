@@ -420,8 +420,24 @@ module rsse_ctrl
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks below hold from the first reset on. A simulation from a
+  // random start runs them once this module has seen its reset, so that no
+  // state from before the reset trips them. Only the checks read this flag,
+  // and synthesis removes it.
+  bit checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(alloc_valid & next_valid[alloc_slot] & ~(d_start & (d_slot == alloc_slot))))
         else $error("ctrl: slot already has a block waiting");
     end

@@ -92,8 +92,24 @@ module rsse_delay_ram #(
   end
 
   // Collision rule
+  // The checks below hold from the first reset on. A simulation from a
+  // random start runs them once this module has seen its reset, so that no
+  // state from before the reset trips them. Only the checks read this flag,
+  // and synthesis removes it.
+  bit checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && phase && read_turn) begin
+    if (checks_on && !rst && phase && read_turn) begin
       assert (read_addr != write_addr);
     end
   end

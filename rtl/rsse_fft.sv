@@ -153,8 +153,24 @@ module rsse_fft (
     end
   end
 
+  // The checks below hold from the first reset on. A simulation from a
+  // random start runs them once this module has seen its reset, so that no
+  // state from before the reset trips them. Only the checks read this flag,
+  // and synthesis removes it.
+  bit checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && advance) begin
+    if (checks_on && rst === 1'b0 && advance) begin
       assert (first_held == (in_position == 9'd0));
       assert (last_held == (in_position == 9'd511));
     end

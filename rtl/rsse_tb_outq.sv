@@ -44,7 +44,23 @@ module rsse_tb_outq #(
     end
   end
 
-  a_overflow  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (count == 2'd2)));
-  a_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && (count == 2'd0)));
+  // The checks below hold from the first reset on. A simulation from a
+  // random start runs them once this module has seen its reset, so that no
+  // state from before the reset trips them. Only the checks read this flag,
+  // and synthesis removes it.
+  bit checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_overflow  : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(push && (count == 2'd2)));
+  a_underflow : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(pop && (count == 2'd0)));
 
 endmodule

@@ -379,10 +379,26 @@ module rsse_tb_slot #(
     end
   end
 
-  a_bank_depth : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_now && (held_steps > 8'd127)));
-  a_trace_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !((chunk_done || block_done) && busy));
-  a_half_free  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(decode_write && full[job_half]));
-  a_issue      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_issue && !out_ready));
-  a_last       : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(step_valid && (step_last != (step_index == 9'd511))));
+  // The checks below hold from the first reset on. A simulation from a
+  // random start runs them once this module has seen its reset, so that no
+  // state from before the reset trips them. Only the checks read this flag,
+  // and synthesis removes it.
+  bit checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_bank_depth : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(write_now && (held_steps > 8'd127)));
+  a_trace_free : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((chunk_done || block_done) && busy));
+  a_half_free  : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(decode_write && full[job_half]));
+  a_issue      : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(out_issue && !out_ready));
+  a_last       : assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(step_valid && (step_last != (step_index == 9'd511))));
 
 endmodule
