@@ -51,6 +51,64 @@ proc macro_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Smallest shift, in the direction of step (um), of a group of macros that
+# leaves every M5 supply strap at least clearance from their pins. Each pin
+# span is {x lo hi}: the pins lie lo to hi um from the pin edge at x. The
+# straps are the pairs that flow/pdn.tcl lays from the core's west edge, the
+# offset giving the first strap's centre.
+proc strap_clear_shift {spans clearance step} {
+  global straps
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set origin [expr {double([$core xMin]) / $dbu}]
+  set m5 [dict get $straps M5]
+  set width [dict get $m5 width]
+  set pitch [dict get $m5 pitch]
+  set first [expr {$origin + [dict get $m5 offset] - $width / 2.0}]
+  set second [expr {$first + $width + [dict get $m5 spacing]}]
+  for {set i 0} {$i < 400} {incr i} {
+    set shift [expr {$i * $step}]
+    set clear 1
+    foreach span $spans {
+      lassign $span x lo hi
+      set lo [expr {$x + $shift + $lo - $clearance}]
+      set hi [expr {$x + $shift + $hi + $clearance}]
+      foreach start [list $first $second] {
+        set k [expr {floor(($lo - $start) / $pitch)}]
+        foreach j {-1 0 1 2} {
+          set s0 [expr {$start + ($k + $j) * $pitch}]
+          if {$s0 + $width > $lo && $s0 < $hi} {set clear 0}
+        }
+      }
+    }
+    if {$clear} {
+      return $shift
+    }
+  }
+  error "macros: no place clear of the M5 straps for the pins at $spans"
+}
+
+# Extent of a master's signal pins in from its pin edge, and where its supply
+# bars start, in um
+proc pin_depths {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_depth 0.0
+  set bar_gap 1e9
+  foreach mterm [$master getMTerms] {
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$supply} {
+          set bar_gap [expr {min($bar_gap, double([$box xMin]) / $dbu)}]
+        } else {
+          set pin_depth [expr {max($pin_depth, double([$box xMax]) / $dbu)}]
+        }
+      }
+    }
+  }
+  return [list $pin_depth $bar_gap]
+}
+
 # Core edges and the inner corner of the notch
 set x0 $core_margin
 set y0 $core_margin
@@ -92,6 +150,22 @@ foreach name $macros(survivor) x [list $bank_a $bank_b $bank_c $bank_d] orient {
 # the banks, and the fifth buffer back to back with the lower pair.
 set pair_east [expr {$bank_a - $clock_gap - $ram_w}]
 set pair_west [expr {$pair_east - $macro_channel - $ram_w}]
+
+# The west pair faces east, and its pin edge fell under an M5 supply strap.
+# The router then reached the 24 nm pins along M4 and ended wires within
+# 48 nm of the memories' M4 supply bars: 24 M4.S.2 markers at sign-off of
+# the harness, whose rule check reads the whole block. The buffers move west
+# together, widening the clock gap, until every strap stands at least the
+# clearance away from their pins.
+lassign [pin_depths [[$block findInst [lindex $macros(buffer) 0]] getMaster]] ram_pin_depth
+set buffer_pins [list \
+  [list [expr {$pair_west + $ram_w}] -$ram_pin_depth 0.0] \
+  [list $pair_east 0.0 $ram_pin_depth] \
+  [list [expr {$pair_west - 2 * $macro_halo - $ram_w}] 0.0 $ram_pin_depth]]
+set buffer_shift [strap_clear_shift $buffer_pins $m5_pin_clearance -0.006]
+puts [format "macros: block buffers move %.3f um west, clear of the M5 straps" [expr {-$buffer_shift}]]
+set pair_east [expr {$pair_east + $buffer_shift}]
+set pair_west [expr {$pair_west + $buffer_shift}]
 set single    [expr {$pair_west - 2 * $macro_halo - $ram_w}]
 set upper_y   [expr {$y0 + $ram_h + 3 * $macro_halo}]
 
@@ -148,6 +222,33 @@ foreach role {forward inverse} y [list $forward_y $inverse_y] {
   set line_east [expr {$line_west + $line_w + $macro_channel}]
   foreach name $lines x [list $line_west $line_east] orient {MY R0} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin edges against the M5 straps
+# ----------------------------------------------------------------------------
+
+# Where a memory's M4 supply bars start within 50 nm of its pin edge, a strap
+# over its pins leaves the router no clean way in (see the block buffers
+# above), so such a macro must keep the straps off its pins. The others are
+# reported.
+foreach name $placed {
+  set inst [$block findInst $name]
+  lassign [pin_depths [$inst getMaster]] pin_depth bar_gap
+  lassign [macro_size $name] w h
+  set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+  if {[$inst getOrient] in {MY R180}} {
+    set edge [expr {$x + $w}]
+    set shift [strap_clear_shift [list [list $edge -$pin_depth 0.0]] 0.0 0.006]
+  } else {
+    set edge $x
+    set shift [strap_clear_shift [list [list $edge 0.0 $pin_depth]] 0.0 0.006]
+  }
+  puts [format "macros: %s pin edge %.3f, pins %.3f and supply bars %.3f in, %s" $name $edge $pin_depth $bar_gap \
+    [expr {$shift == 0 ? "no M5 strap over its pins" : "an M5 strap over its pins"}]]
+  if {$shift != 0 && $bar_gap < 0.05} {
+    error "macros: $name has an M5 strap over its pins at $edge"
   }
 }
 

@@ -112,6 +112,10 @@ set straps {
   M7 {width 0.544  spacing 0.896  pitch 5.40  offset 2.000}
 }
 
+# Distance that a macro's pin edge keeps from the nearest M5 strap, so that
+# the router can drop onto its pins from M5 (flow/macros.tcl)
+set m5_pin_clearance 0.1
+
 # The rule deck wants 45 nm between V6 cuts, which the default arrays miss.
 set m6_m7_cut_pitch {0.34 0.08}
 
