@@ -28,6 +28,20 @@ define reference
 	  --remove-port scan_out --threads $(THREADS) -o $(2) $(3)
 endef
 
+# $(call harness_netlist,TOP,BLOCK,BLOCK_LIB,OUT_FILE,RTL_FILES)
+# The block is a cell of its timing view and stays a black box, so only the
+# package, the block's top and the harness are read. The kit's inverters and
+# gates are there for the mapper alone: the harness holds no logic.
+define harness_netlist
+	mkdir -p $(dir $(4))
+	timeout $(SYNTH_TIMEOUT) gatesyn --top $(1) --blackbox $(2) --same-polarity --threads $(THREADS) \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	  --lib $(3) -o $(4) $(filter %_pkg.sv %/$(2).sv %/$(1).sv,$(5)) > $(basename $(4)).log 2>&1 \
+	  || { tail -20 $(basename $(4)).log; exit 1; }
+	grep -h "FLOW-040" $(basename $(4)).log
+endef
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
