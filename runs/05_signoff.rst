@@ -76,3 +76,13 @@ The figures of the first whole run are listed below.
      - 93.3% (90.0%)
    * - Router and deck markers
      - 0 and 0
+
+4. Whole run after the repairs
+==============================
+
+With both repairs in the ECO stage, a whole run of commit dfa103c gave
+SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge. Setup at SS in func mode was
++37.1 ps and the worst hold +6.1 ps at FF, on 117,043 placed cells with
+17,902 um2 of cell area. Its figures went into ``runs/signoff.csv``,
+which run 06 has since replaced.

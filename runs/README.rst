@@ -145,3 +145,21 @@ first column.
      - 
      - 0
      - 30,645
+   * - ``05_signoff.rst``
+     - sign-off run of commit dfa103c, ECO in both modes
+     - sign-off
+     - +37.1 (func)
+     - 0.0
+     - +6.1 (FF)
+     - 
+     - 0
+     - 30,774
+   * - ``06_buffer_pins.rst``
+     - block buffers clear of the M5 straps, commit aae72fd
+     - sign-off
+     - +28.1 (func)
+     - 0.0
+     - +7.9 (FF)
+     - 
+     - 0
+     - 30,712
