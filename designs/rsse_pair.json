@@ -86,7 +86,11 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=ring"
+      "+test=ring",
+      "+test=decode +copy=0",
+      "+test=decode +copy=1",
+      "+test=framing +copy=0",
+      "+test=framing +copy=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,14 +15,19 @@ module rsse_pair_tb;
   localparam int STATES = 2;
 
   localparam int BLOCK       = 512;
+  localparam int UW_LENGTH   = 32;
   localparam int MAX_SAMPLES = 16384;
-  localparam int MAX_EXPECT  = 8192;
+  localparam int MAX_EXPECT  = 16384;
+  localparam int MAX_FFT     = 8192;
+  localparam int MAX_STARTS  = 64;
   localparam int COPIES      = 2;
 
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime RING_START  = 3.137;
   localparam realtime CORE_START  = 0.211;
+  localparam realtime RESET_MIN   = 80.0;
   localparam realtime RESET_LONG  = 100.0;
+  localparam realtime WATCHDOG    = 400000.0;
 
   // Words entered at a falling edge of ring_clk come out of the north copy
   // two falling edges later, one register in each copy.
@@ -32,30 +37,46 @@ module rsse_pair_tb;
   // copy's, so the two copies never run in step.
   localparam int NORTH_OFFSET = 157;
 
-  localparam logic [8:0] REG_ID        = 9'h000;
-  localparam logic [8:0] REG_CONTROL   = 9'h001;
-  localparam logic [8:0] REG_STATUS    = 9'h002;
-  localparam logic [8:0] REG_CONFIG    = 9'h003;
-  localparam logic [8:0] REG_TAP1      = 9'h004;
-  localparam logic [8:0] REG_UW0       = 9'h008;
-  localparam logic [8:0] REG_COEF_DATA0 = 9'h020;
-  localparam logic [8:0] REG_COEF_DATA1 = 9'h021;
-  localparam logic [8:0] REG_COEF_ADDR  = 9'h022;
+  // A reset synchronizer releases its domain after the third rising edge
+  // with the pin high, so the fourth edge is the first that accepts.
+  localparam int ACCEPT_EDGE = 4;
+
+  localparam logic [8:0] REG_ID            = 9'h000;
+  localparam logic [8:0] REG_CONTROL       = 9'h001;
+  localparam logic [8:0] REG_STATUS        = 9'h002;
+  localparam logic [8:0] REG_CONFIG        = 9'h003;
+  localparam logic [8:0] REG_TAP1          = 9'h004;
+  localparam logic [8:0] REG_TAP2          = 9'h005;
+  localparam logic [8:0] REG_UW0           = 9'h008;
+  localparam logic [8:0] REG_COEF_DATA0    = 9'h020;
+  localparam logic [8:0] REG_COEF_DATA1    = 9'h021;
+  localparam logic [8:0] REG_COEF_ADDR     = 9'h022;
   localparam logic [8:0] REG_CAPTURE_ADDR  = 9'h024;
   localparam logic [8:0] REG_CAPTURE_DATA0 = 9'h025;
   localparam logic [8:0] REG_CAPTURE_DATA1 = 9'h026;
-  localparam logic [8:0] REG_UNMAPPED   = 9'h0F0;
+  localparam logic [8:0] REG_UNMAPPED      = 9'h0F0;
 
   localparam logic [31:0] ID_VALUE     = 32'h5253_5345;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_0433;
   localparam logic [31:0] CTRL_COMMIT  = 32'h1;
+  localparam logic [31:0] CTRL_ARM     = 32'h2;
   localparam logic [31:0] CTRL_CAPTURE = 32'h4;
+  localparam logic [31:0] CTRL_DISARM  = 32'h8;
 
-  localparam int ST_PENDING     = 0;
+  localparam int ST_PENDING       = 0;
   localparam int ST_CAPTURE_BUSY  = 2;
   localparam int ST_CAPTURE_VALID = 3;
-  localparam int ST_WINDOW_BUSY = 4;
-  localparam logic [31:0] STICKY_BITS = 32'h0000_0F00;
+  localparam int ST_WINDOW_BUSY   = 4;
+  localparam int ST_CORE_IN_RESET = 6;
+  localparam int ST_FRAMING       = 10;
+
+  localparam logic [31:0] STICKY_BITS     = 32'h0000_0F00;
+  localparam logic [31:0] FLAG_ERROR      = 32'h0000_0100;
+  localparam logic [31:0] FLAG_FRAMING    = 32'h0000_0400;
+  localparam logic [31:0] FLAG_RESET_DROP = 32'h0000_0800;
+
+  // STATUS without ACTIVE_BANK and the reserved bits
+  localparam logic [31:0] STATUS_MASK     = 32'h0000_0F5F;
 
   // ==========================================================================
   // Harness
@@ -133,6 +154,8 @@ module rsse_pair_tb;
   // ==========================================================================
 
   string   test_name = "workload";
+  int      test_copy = 0;
+  int      other_copy = 1;
   realtime core_period = 0.851;
   int      error_count = 0;
   longint  core_cycle = 0;
@@ -317,6 +340,11 @@ module rsse_pair_tb;
       @(negedge ring_clk);
   endtask
 
+  task automatic ring_idle(int cycles);
+    ring_drain();
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
   task automatic reg_write(int copy, logic [8:0] address, logic [31:0] value);
     int ticket;
     ring_push(ring_word(copy, 1'b1, address, value), 1'b0, ticket);
@@ -335,6 +363,28 @@ module rsse_pair_tb;
     reg_read(copy, address, got);
     if (got !== value)
       error($sformatf("%s: copy %0d register %03h reads %08h, expected %08h", what, copy, address, got, value));
+  endtask
+
+  task automatic expect_status(int copy, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    reg_read(copy, REG_STATUS, status);
+    if ((status & mask) !== value)
+      error($sformatf("%s: copy %0d STATUS %08h, expected %08h in the bits of mask %08h",
+                      what, copy, status, value, mask));
+  endtask
+
+  // STATUS of both copies, read in back-to-back ring words
+  logic [31:0] status_seen [COPIES];
+
+  task automatic read_status_all();
+    int ticket [COPIES];
+    logic [47:0] reply;
+    for (int copy = 0; copy < COPIES; copy++)
+      ring_push(ring_word(copy, 1'b0, REG_STATUS, 32'd0), 1'b0, ticket[copy]);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      ring_reply(ticket[copy], reply);
+      status_seen[copy] = reply[31:0];
+    end
   endtask
 
   // ==========================================================================
@@ -361,12 +411,18 @@ module rsse_pair_tb;
   // Each memory is one nibble wider than its file's words and starts filled
   // with ones, so a short or missing file is caught.
   logic [35:0] case_info [COPIES][8];
-  logic [35:0] cfg_regs  [COPIES][14];
-  logic [67:0] cfg_coef  [COPIES][256];
+  logic [35:0] cfg_regs  [COPIES][2][14];
+  logic [67:0] cfg_coef  [COPIES][2][256];
   logic [27:0] samples   [COPIES][MAX_SAMPLES];
   logic [39:0] expect_mem[COPIES][MAX_EXPECT];
+  logic [35:0] fft_mem   [COPIES][MAX_FFT];
   int          sample_count [COPIES];
   int          decided_count[COPIES];
+  int          commit_block [COPIES];
+  int          dropped_count[COPIES];
+  int          flush_count  [COPIES];
+  int          block_start  [COPIES][MAX_STARTS];
+  int          block_total  [COPIES];
   string       case_name    [COPIES];
 
   // Files are read into these one case at a time, then copied.
@@ -375,8 +431,9 @@ module rsse_pair_tb;
   logic [67:0] file_coef   [256];
   logic [27:0] file_samples[MAX_SAMPLES];
   logic [39:0] file_expect [MAX_EXPECT];
+  logic [35:0] file_fft    [MAX_FFT];
 
-  task automatic load_case(int copy, string name);
+  task automatic load_case(int copy, string name, bit with_fft);
     string folder;
     int handle;
     bit complete;
@@ -384,10 +441,6 @@ module rsse_pair_tb;
     case_name[copy] = name;
     foreach (file_info[k])
       file_info[k] = '1;
-    foreach (file_regs[k])
-      file_regs[k] = '1;
-    foreach (file_coef[k])
-      file_coef[k] = '1;
     foreach (file_samples[k])
       file_samples[k] = '1;
     foreach (file_expect[k])
@@ -400,20 +453,26 @@ module rsse_pair_tb;
     end
     $fclose(handle);
     $readmemh({folder, "/case.hex"}, file_info);
-    $readmemh({folder, "/cfg0_regs.hex"}, file_regs);
-    $readmemh({folder, "/cfg0_coef.hex"}, file_coef);
     $readmemh({folder, "/samples.hex"}, file_samples);
     $readmemh({folder, "/expect.hex"}, file_expect);
     foreach (file_info[k])
       case_info[copy][k] = file_info[k];
-    foreach (file_regs[k])
-      cfg_regs[copy][k] = file_regs[k];
-    foreach (file_coef[k])
-      cfg_coef[copy][k] = file_coef[k];
     foreach (file_samples[k])
       samples[copy][k] = file_samples[k];
     foreach (file_expect[k])
       expect_mem[copy][k] = file_expect[k];
+    for (int which = 0; which < 2; which++) begin
+      foreach (file_regs[k])
+        file_regs[k] = '1;
+      foreach (file_coef[k])
+        file_coef[k] = '1;
+      $readmemh($sformatf("%s/cfg%0d_regs.hex", folder, which), file_regs);
+      $readmemh($sformatf("%s/cfg%0d_coef.hex", folder, which), file_coef);
+      foreach (file_regs[k])
+        cfg_regs[copy][which][k] = file_regs[k];
+      foreach (file_coef[k])
+        cfg_coef[copy][which][k] = file_coef[k];
+    end
 
     complete = 1'b1;
     for (int k = 0; k < 7; k++)
@@ -421,27 +480,68 @@ module rsse_pair_tb;
         complete = 1'b0;
     sample_count[copy] = int'(case_info[copy][0][31:0]);
     decided_count[copy] = int'(case_info[copy][1][31:0]);
-    if (int'(case_info[copy][5][31:0]) != STATES || case_info[copy][2][31:0] != 32'hFFFF_FFFF ||
-        case_info[copy][3][31:0] != 32'd0)
+    commit_block[copy] = case_info[copy][2][31:0] == 32'hFFFF_FFFF ? -1 : int'(case_info[copy][2][31:0]);
+    dropped_count[copy] = int'(case_info[copy][3][31:0]);
+    flush_count[copy] = int'(case_info[copy][4][31:0]);
+    if (int'(case_info[copy][5][31:0]) != STATES)
       complete = 1'b0;
     if (sample_count[copy] < 1 || sample_count[copy] > MAX_SAMPLES || decided_count[copy] * BLOCK > MAX_EXPECT)
       complete = 1'b0;
     if (complete && (samples[copy][sample_count[copy] - 1][27:25] != 3'd0 ||
                      expect_mem[copy][decided_count[copy] * BLOCK - 1][39:36] != 4'd0))
       complete = 1'b0;
-    for (int k = 0; k < 14; k++)
-      if (cfg_regs[copy][k][35:32] != 4'd0)
-        complete = 1'b0;
-    for (int k = 0; k < 256; k++)
-      if (cfg_coef[copy][k][67:64] != 4'd0)
-        complete = 1'b0;
+    for (int which = 0; which < 2; which++) begin
+      for (int k = 0; k < 14; k++)
+        if (cfg_regs[copy][which][k][35:32] != 4'd0)
+          complete = 1'b0;
+      for (int k = 0; k < 256; k++)
+        if (cfg_coef[copy][which][k][67:64] != 4'd0)
+          complete = 1'b0;
+    end
     if (!complete) begin
-      error($sformatf("case %s does not fit this bench: one configuration, no dropped block, %0d states",
+      error($sformatf("vector files of case %s do not match their header or the bench's %0d states",
                       name, STATES));
       finish_bench();
     end
-    note($sformatf("copy %0d takes case %s: %0d samples, %0d decided blocks",
-                   copy, name, sample_count[copy], decided_count[copy]));
+
+    block_total[copy] = 0;
+    for (int k = 0; k < sample_count[copy]; k++) begin
+      if (samples[copy][k][24] && block_total[copy] < MAX_STARTS) begin
+        block_start[copy][block_total[copy]] = k;
+        block_total[copy]++;
+      end
+    end
+
+    if (with_fft) begin
+      handle = $fopen({folder, "/fft_out.hex"}, "r");
+      if (handle == 0) begin
+        error($sformatf("case %s has no fft_out.hex to check a capture against", name));
+        finish_bench();
+      end
+      $fclose(handle);
+      foreach (file_fft[k])
+        file_fft[k] = '1;
+      $readmemh({folder, "/fft_out.hex"}, file_fft);
+      foreach (file_fft[k])
+        fft_mem[copy][k] = file_fft[k];
+      if (block_total[copy] * BLOCK > MAX_FFT || fft_mem[copy][block_total[copy] * BLOCK - 1][35:32] != 4'd0) begin
+        error($sformatf("fft_out.hex of case %s holds fewer than %0d blocks", name, block_total[copy]));
+        finish_bench();
+      end
+    end
+    note($sformatf("copy %0d takes case %s: %0d samples, %0d blocks started, %0d decided",
+                   copy, name, sample_count[copy], block_total[copy], decided_count[copy]));
+  endtask
+
+  // Runs that replay a stream and compare every decided block need one
+  // configuration and no dropped block.
+  task automatic require_plain(int copy);
+    if (commit_block[copy] >= 0 || dropped_count[copy] != 0 || block_start[copy][0] != UW_LENGTH ||
+        block_total[copy] != decided_count[copy] + flush_count[copy]) begin
+      error($sformatf("case %s does not fit this run: one configuration, no dropped block",
+                      case_name[copy]));
+      finish_bench();
+    end
   endtask
 
   function automatic logic [8:0] cfg_address(int index);
@@ -467,22 +567,22 @@ module rsse_pair_tb;
 
   // Both copies are loaded in one stream of ring words. A coefficient word
   // goes to each copy before either window is polled.
-  task automatic load_configs();
+  task automatic load_configs(int which);
     longint start;
     logic [31:0] status;
     int polls;
     start = ring_cycle;
     for (int copy = 0; copy < COPIES; copy++)
       for (int r = 0; r < 14; r++)
-        reg_write(copy, cfg_address(r), cfg_regs[copy][r][31:0]);
+        reg_write(copy, cfg_address(r), cfg_regs[copy][which][r][31:0]);
     for (int copy = 0; copy < COPIES; copy++)
       for (int r = 0; r < 14; r++)
-        expect_register(copy, cfg_address(r), cfg_regs[copy][r][31:0] & cfg_mask(r), "configuration");
+        expect_register(copy, cfg_address(r), cfg_regs[copy][which][r][31:0] & cfg_mask(r), "configuration");
 
     for (int a = 0; a < 256; a++) begin
       for (int copy = 0; copy < COPIES; copy++) begin
-        reg_write(copy, REG_COEF_DATA0, cfg_coef[copy][a][31:0]);
-        reg_write(copy, REG_COEF_DATA1, cfg_coef[copy][a][63:32]);
+        reg_write(copy, REG_COEF_DATA0, cfg_coef[copy][which][a][31:0]);
+        reg_write(copy, REG_COEF_DATA1, cfg_coef[copy][which][a][63:32]);
         reg_write(copy, REG_COEF_ADDR, 32'(a));
       end
       for (int copy = 0; copy < COPIES; copy++) begin
@@ -501,7 +601,7 @@ module rsse_pair_tb;
       if ((status & (STICKY_BITS | 32'h0000_0010)) != 32'd0)
         error($sformatf("copy %0d: STATUS %08h after loading", copy, status));
     end
-    note($sformatf("both configurations loaded in %0d ring cycles", ring_cycle - start));
+    note($sformatf("configuration %0d of both copies loaded in %0d ring cycles", which, ring_cycle - start));
   endtask
 
   task automatic commit_all();
@@ -579,8 +679,14 @@ module rsse_pair_tb;
   // Sample streams
   // ==========================================================================
 
-  bit stream_go [COPIES];
-  int stream_next[COPIES];
+  // A stream stops before sample stream_hold while that is set. While
+  // stream_junk is set the copy gets random valid samples, and stream_probe
+  // sends one random sample marked smp_first.
+  bit stream_go   [COPIES];
+  int stream_next [COPIES];
+  int stream_hold [COPIES];
+  bit stream_junk [COPIES];
+  bit stream_probe[COPIES];
 
   initial begin
     for (int copy = 0; copy < COPIES; copy++) begin
@@ -591,13 +697,26 @@ module rsse_pair_tb;
       core_rst_n[copy] = 1'b0;
       stream_go[copy] = 1'b0;
       stream_next[copy] = 0;
+      stream_hold[copy] = -1;
+      stream_junk[copy] = 1'b0;
+      stream_probe[copy] = 1'b0;
     end
   end
+
+  function automatic bit stream_holding(int copy);
+    return stream_hold[copy] >= 0 && stream_next[copy] >= stream_hold[copy];
+  endfunction
 
   // Inputs change at the falling edge of core_clk, one sample a cycle.
   always @(negedge core_clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
-      if (stream_go[copy] && stream_next[copy] < sample_count[copy]) begin
+      if (stream_probe[copy] || stream_junk[copy]) begin
+        smp_valid[copy] = 1'b1;
+        smp_first[copy] = stream_probe[copy] ? 1'b1 : 1'($urandom_range(1));
+        smp_i[copy] = 12'($urandom);
+        smp_q[copy] = 12'($urandom);
+        stream_probe[copy] = 1'b0;
+      end else if (stream_go[copy] && stream_next[copy] < sample_count[copy] && !stream_holding(copy)) begin
         smp_valid[copy] = 1'b1;
         {smp_first[copy], smp_i[copy], smp_q[copy]} = samples[copy][stream_next[copy]][24:0];
         stream_next[copy]++;
@@ -608,27 +727,54 @@ module rsse_pair_tb;
     end
   end
 
+  task automatic start_streams();
+    stream_go[0] = 1'b1;
+    repeat (NORTH_OFFSET) @(negedge core_clk);
+    stream_go[1] = 1'b1;
+  endtask
+
+  task automatic wait_holding(int copy, string what);
+    longint start;
+    start = core_cycle;
+    while (!stream_holding(copy) && core_cycle - start < 40000)
+      @(negedge ring_clk);
+    if (!stream_holding(copy))
+      error($sformatf("%s: the stream of copy %0d never reached sample %0d", what, copy, stream_hold[copy]));
+  endtask
+
   // ==========================================================================
   // Decision checkers
   // ==========================================================================
 
-  // The k-th block on dec_tag t is block 4k + t. Blocks past the decided
-  // ones are flush blocks and are not compared.
+  // The k-th block on dec_tag t is block 4k + t, counted from the last core
+  // reset of the copy. Blocks past the decided ones are flush blocks, and
+  // blocks from compare_limit on are filtered with an unknown
+  // configuration. Neither is compared.
   int tag_block [COPIES][4];
   int tag_step  [COPIES][4];
   int checked   [COPIES];
   int wrong     [COPIES];
   int blocks_done[COPIES];
+  int compare_limit[COPIES];
+  bit checker_on[COPIES];
+  int core_low_edges[COPIES];
+
+  function automatic void checker_new_epoch(int copy);
+    for (int t = 0; t < 4; t++) begin
+      tag_block[copy][t] = t;
+      tag_step[copy][t] = 0;
+    end
+    blocks_done[copy] = 0;
+  endfunction
 
   initial begin
     for (int copy = 0; copy < COPIES; copy++) begin
-      for (int t = 0; t < 4; t++) begin
-        tag_block[copy][t] = t;
-        tag_step[copy][t] = 0;
-      end
+      checker_new_epoch(copy);
       checked[copy] = 0;
       wrong[copy] = 0;
-      blocks_done[copy] = 0;
+      compare_limit[copy] = MAX_EXPECT;
+      checker_on[copy] = 1'b1;
+      core_low_edges[copy] = 0;
     end
   end
 
@@ -642,7 +788,7 @@ module rsse_pair_tb;
     step = tag_step[copy][tag];
     if (dec_first[copy] !== (step == 0))
       error($sformatf("copy %0d: dec_first is %b at step %0d of block %0d", copy, dec_first[copy], step, block));
-    if (block < decided_count[copy]) begin
+    if (block < decided_count[copy] && block < compare_limit[copy]) begin
       line = expect_mem[copy][block * BLOCK + step];
       checked[copy]++;
       if ({dec_symbol[copy], dec_zi[copy], dec_zq[copy]} !== line[33:0]) begin
@@ -663,17 +809,45 @@ module rsse_pair_tb;
     end
   endfunction
 
+  always @(posedge core_clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (core_rst_n[copy] !== 1'b0)
+        core_low_edges[copy] = 0;
+      else if (core_low_edges[copy] < 8)
+        core_low_edges[copy]++;
+    end
+  end
+
+  // A copy's decisions are judged while its checker is on. From the fifth
+  // rising edge with its reset pin low, dec_valid must be low.
   always @(negedge core_clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
-      if ($realtime > RESET_LONG && core_rst_n[copy] === 1'b1) begin
+      if ($realtime > RESET_LONG && core_rst_n[copy] === 1'b1 && checker_on[copy]) begin
         if ($isunknown({dec_valid[copy], dec_first[copy], dec_tag[copy]}))
           error($sformatf("copy %0d: control output unknown: dec_valid %b dec_first %b dec_tag %b",
                           copy, dec_valid[copy], dec_first[copy], dec_tag[copy]));
         else if (dec_valid[copy])
           check_decision(copy);
       end
+      if (core_low_edges[copy] >= 5 && dec_valid[copy] !== 1'b0)
+        error($sformatf("copy %0d: dec_valid %b while its core is in reset", copy, dec_valid[copy]));
     end
   end
+
+  task automatic wait_decided(int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while ((blocks_done[0] < decided_count[0] || blocks_done[1] < decided_count[1]) &&
+           core_cycle - start < limit_cycles)
+      @(negedge core_clk);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (blocks_done[copy] < decided_count[copy])
+        error($sformatf("copy %0d: %0d of %0d blocks of case %s decided", copy, blocks_done[copy],
+                        decided_count[copy], case_name[copy]));
+      note($sformatf("copy %0d: %0d decisions of case %s compared, %0d wrong", copy, checked[copy],
+                     case_name[copy], wrong[copy]));
+    end
+  endtask
 
   // ==========================================================================
   // Test: ring
@@ -743,16 +917,16 @@ module rsse_pair_tb;
   // north copy's stream started later.
   task automatic test_workload();
     longint start;
-    load_case(0, "basic");
-    load_case(1, "qam16");
+    load_case(0, "basic", 1'b0);
+    load_case(1, "qam16", 1'b0);
+    require_plain(0);
+    require_plain(1);
     power_up();
-    load_configs();
+    load_configs(0);
     commit_all();
     for (int copy = 0; copy < COPIES; copy++)
       reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
-    stream_go[0] = 1'b1;
-    repeat (NORTH_OFFSET) @(negedge core_clk);
-    stream_go[1] = 1'b1;
+    start_streams();
     wait_commits();
 
     start = core_cycle;
@@ -774,19 +948,158 @@ module rsse_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: decode
+  // ==========================================================================
+
+  // The copy under test decides the noisy case, where most decisions rest
+  // on close metrics, and the other copy the init case, whose decisions
+  // rest on single bits of the step-0 squares.
+  task automatic test_decode();
+    load_case(test_copy, "noisy", 1'b0);
+    load_case(other_copy, "init", 1'b0);
+    require_plain(0);
+    require_plain(1);
+    power_up();
+    load_configs(0);
+    commit_all();
+    start_streams();
+    wait_commits();
+    wait_decided(40000);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, STATUS_MASK, 32'd0, "after the decode");
+  endtask
+
+  // ==========================================================================
+  // Test: framing
+  // ==========================================================================
+
+  // FRAMING events of a copy's stream by the ingress rules: a valid sample
+  // without smp_first right after a good block, and an early smp_first
+  int framing_at[$];
+
+  task automatic find_framing_events(int copy, output int good_blocks);
+    int state;
+    int count;
+    bit bad;
+    bit first;
+    state = 0;
+    count = 0;
+    bad = 1'b0;
+    good_blocks = 0;
+    framing_at.delete();
+    for (int k = 0; k < sample_count[copy]; k++) begin
+      first = samples[copy][k][24];
+      if (state == 1) begin
+        if (first) begin
+          framing_at.push_back(k);
+          bad = 1'b1;
+        end
+        count++;
+        if (count == BLOCK) begin
+          if (!bad)
+            good_blocks++;
+          state = bad ? 0 : 2;
+        end
+      end else if (state == 2 && !first) begin
+        framing_at.push_back(k);
+        state = 0;
+      end else if (first) begin
+        state = 1;
+        count = 1;
+        bad = 1'b0;
+      end
+    end
+  endtask
+
+  // The copy under test takes the framing case, with an early and a missing
+  // smp_first, and the other copy a clean stream that must raise no FRAMING.
+  task automatic test_framing();
+    int good_blocks;
+    int seen_at[$];
+    int matched;
+    bit found;
+    load_case(test_copy, "framing", 1'b0);
+    load_case(other_copy, "basic", 1'b0);
+    require_plain(other_copy);
+    find_framing_events(test_copy, good_blocks);
+    note($sformatf("copy %0d: the stream has %0d framing events and %0d good blocks",
+                   test_copy, framing_at.size(), good_blocks));
+    if (framing_at.size() == 0)
+      error("case framing has no framing event");
+    if (good_blocks != decided_count[test_copy] + flush_count[test_copy])
+      error($sformatf("ingress rules give %0d good blocks, the case decides %0d with %0d flush",
+                      good_blocks, decided_count[test_copy], flush_count[test_copy]));
+    power_up();
+    load_configs(0);
+    commit_all();
+    start_streams();
+
+    // Polls both copies while the streams run, clearing FRAMING at each sighting
+    while (stream_next[0] < sample_count[0] || stream_next[1] < sample_count[1]) begin
+      read_status_all();
+      if (status_seen[test_copy][ST_FRAMING]) begin
+        seen_at.push_back(stream_next[test_copy]);
+        reg_write(test_copy, REG_STATUS, FLAG_FRAMING);
+      end
+      if (status_seen[other_copy][ST_FRAMING]) begin
+        error($sformatf("copy %0d: FRAMING set on a clean stream at sample %0d",
+                        other_copy, stream_next[other_copy]));
+        reg_write(other_copy, REG_STATUS, FLAG_FRAMING);
+      end
+      if (core_cycle > 200000)
+        break;
+    end
+    repeat (20) begin
+      read_status_all();
+      if (status_seen[test_copy][ST_FRAMING]) begin
+        seen_at.push_back(stream_next[test_copy]);
+        reg_write(test_copy, REG_STATUS, FLAG_FRAMING);
+      end
+    end
+
+    // Each event must be seen within 160 samples, and every sighting needs an event
+    matched = 0;
+    foreach (seen_at[s]) begin
+      found = 1'b0;
+      while (matched < framing_at.size() && framing_at[matched] <= seen_at[s]) begin
+        if (seen_at[s] - framing_at[matched] > 160)
+          error($sformatf("copy %0d: FRAMING for sample %0d seen only at sample %0d",
+                          test_copy, framing_at[matched], seen_at[s]));
+        matched++;
+        found = 1'b1;
+      end
+      if (!found)
+        error($sformatf("copy %0d: FRAMING seen at sample %0d with no framing event before it",
+                        test_copy, seen_at[s]));
+    end
+    if (matched != framing_at.size())
+      error($sformatf("copy %0d: %0d of %0d framing events raised FRAMING", test_copy, matched,
+                      framing_at.size()));
+    wait_decided(40000);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, STATUS_MASK, 32'd0, "after the framing run");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("copy=%d", test_copy));
     void'($value$plusargs("period_ns=%f", core_period));
+    if (test_copy < 0 || test_copy >= COPIES) begin
+      error($sformatf("no copy %0d", test_copy));
+      finish_bench();
+    end
+    other_copy = 1 - test_copy;
     for (int k = 0; k < RING_LATENCY; k++)
       ring_flight[k] = '0;
     fork
       run_core_clock();
       run_ring_clock();
       begin
-        #(200000.0);
+        #(WATCHDOG);
         error($sformatf("watchdog: test %s still running", test_name));
         finish_bench();
       end
@@ -794,6 +1107,8 @@ module rsse_pair_tb;
     case (test_name)
       "ring": test_ring();
       "workload": test_workload();
+      "decode": test_decode();
+      "framing": test_framing();
       default: error($sformatf("no test %s", test_name));
     endcase
     finish_bench();
