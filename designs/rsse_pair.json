@@ -90,7 +90,9 @@
       "+test=decode +copy=0",
       "+test=decode +copy=1",
       "+test=framing +copy=0",
-      "+test=framing +copy=1"
+      "+test=framing +copy=1",
+      "+test=core_reset +copy=0",
+      "+test=core_reset +copy=1"
     ]
   },
   "spec": "doc/specification.rst",

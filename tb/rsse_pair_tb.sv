@@ -387,9 +387,27 @@ module rsse_pair_tb;
     end
   endtask
 
+  // Polls STATUS until WINDOW_BUSY clears. The read right after the window
+  // write must already show it busy.
+  task automatic wait_window(int copy, bit busy_first, string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(copy, REG_STATUS, status);
+      if (polls == 0 && busy_first && !status[ST_WINDOW_BUSY])
+        error($sformatf("%s: copy %0d WINDOW_BUSY clear right after the window write", what, copy));
+      polls++;
+    end while (status[ST_WINDOW_BUSY] && polls < 40);
+    if (status[ST_WINDOW_BUSY])
+      error($sformatf("%s: copy %0d WINDOW_BUSY still set after %0d polls", what, copy, polls));
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
+
+  realtime core_reset_at [COPIES];
 
   task automatic power_up();
     core_rst_n[0] = 1'b0;
@@ -402,6 +420,13 @@ module rsse_pair_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
     ring_check_on = 1'b1;
+  endtask
+
+  // A pin changes at the falling core edge after a falling ring edge, clear
+  // of the rising edges of both clocks.
+  task automatic reset_phase();
+    @(negedge ring_clk);
+    @(negedge core_clk);
   endtask
 
   // ==========================================================================
@@ -695,6 +720,7 @@ module rsse_pair_tb;
       smp_i[copy] = '0;
       smp_q[copy] = '0;
       core_rst_n[copy] = 1'b0;
+      core_reset_at[copy] = 0.0;
       stream_go[copy] = 1'b0;
       stream_next[copy] = 0;
       stream_hold[copy] = -1;
@@ -847,6 +873,56 @@ module rsse_pair_tb;
       note($sformatf("copy %0d: %0d decisions of case %s compared, %0d wrong", copy, checked[copy],
                      case_name[copy], wrong[copy]));
     end
+  endtask
+
+  // ==========================================================================
+  // Core reset of one copy
+  // ==========================================================================
+
+  // The copy's stream stops and random samples arrive while it is in
+  // reset. Its decisions are not judged until the stream restarts.
+  task automatic core_reset_start(int copy);
+    reset_phase();
+    checker_on[copy] = 1'b0;
+    stream_go[copy] = 1'b0;
+    stream_hold[copy] = -1;
+    stream_junk[copy] = 1'b1;
+    core_rst_n[copy] = 1'b0;
+    core_reset_at[copy] = $realtime;
+  endtask
+
+  // A sample marked smp_first meets the last edge in reset and must be
+  // dropped. The case restarts at its first block on the first accepting
+  // edge, and the copy numbers its blocks from 0 again.
+  task automatic core_restart_stream(int copy);
+    repeat (ACCEPT_EDGE - 2)
+      @(posedge core_clk);
+    stream_junk[copy] = 1'b0;
+    stream_probe[copy] = 1'b1;
+    @(posedge core_clk);
+    checker_new_epoch(copy);
+    checker_on[copy] = 1'b1;
+    stream_next[copy] = block_start[copy][0];
+    stream_go[copy] = 1'b1;
+  endtask
+
+  // A STATUS read meets the copy at the last ring edge in reset, and a
+  // COEF_ADDR write at the first accepting one. The ring must be empty.
+  task automatic core_first_access(int copy);
+    int read_ticket;
+    int write_ticket;
+    logic [47:0] reply;
+    repeat (ACCEPT_EDGE - 2 - copy)
+      @(posedge ring_clk);
+    ring_push(ring_word(copy, 1'b0, REG_STATUS, 32'd0), 1'b0, read_ticket);
+    @(posedge ring_clk);
+    ring_push(ring_word(copy, 1'b1, REG_COEF_ADDR, 32'd40), 1'b0, write_ticket);
+    ring_reply(read_ticket, reply);
+    if (!reply[ST_CORE_IN_RESET])
+      error($sformatf("copy %0d: CORE_IN_RESET clear at the third ring edge after the release, STATUS %08h",
+                      copy, reply[31:0]));
+    ring_reply(write_ticket, reply);
+    wait_window(copy, 1'b1, "first COEF_ADDR after the core reset");
   endtask
 
   // ==========================================================================
@@ -1081,6 +1157,94 @@ module rsse_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: core_reset
+  // ==========================================================================
+
+  // The copy under test is reset alone twice while the other copy decides
+  // the long workload case throughout. The first reset finds no transfer
+  // open, the second cuts a pending commit and a busy capture.
+  task automatic test_core_reset();
+    logic [31:0] status;
+    logic [31:0] bank_bits [COPIES];
+    int copy;
+    copy = test_copy;
+    load_case(copy, "basic", 1'b0);
+    load_case(other_copy, "workload", 1'b0);
+    require_plain(0);
+    require_plain(1);
+    power_up();
+    load_configs(0);
+    commit_all();
+    start_streams();
+    wait_commits();
+    for (int k = 0; k < COPIES; k++) begin
+      reg_read(k, REG_STATUS, status);
+      bank_bits[k] = status & 32'h0000_0020;
+    end
+
+    // Staging word for the first COEF_ADDR after the release
+    reg_write(copy, REG_COEF_DATA0, cfg_coef[copy][0][40][31:0]);
+    reg_write(copy, REG_COEF_DATA1, cfg_coef[copy][0][40][63:32]);
+    ring_drain();
+
+    // Reset in the middle of block 2, with no transfer open
+    while (stream_next[copy] < block_start[copy][2] + BLOCK / 2)
+      @(negedge ring_clk);
+    core_reset_start(copy);
+    repeat (6) @(posedge ring_clk);
+    expect_status(copy, STATUS_MASK, 32'h0000_0040, "core in reset");
+    expect_status(other_copy, STATUS_MASK, 32'd0, "while the other copy is in reset");
+
+    // The ring drops core requests with ERROR, and the other copy answers as usual
+    reg_write(copy, REG_CONTROL, CTRL_COMMIT);
+    expect_status(copy, 32'h0000_0141, 32'h0000_0140, "COMMIT during the core reset");
+    reg_write(copy, REG_STATUS, FLAG_ERROR);
+    reg_write(copy, REG_CAPTURE_ADDR, 32'd7);
+    expect_status(copy, 32'h0000_0150, 32'h0000_0140, "CAPTURE_ADDR during the core reset");
+    reg_write(copy, REG_STATUS, FLAG_ERROR);
+    expect_register(other_copy, REG_TAP1, cfg_regs[other_copy][0][1][31:0] & cfg_mask(1),
+                    "TAP1 of the other copy during the reset");
+    ring_drain();
+    while ($realtime - core_reset_at[copy] < RESET_LONG)
+      @(negedge ring_clk);
+
+    // Release, with the first accesses at the edges around the end of the reset
+    reset_phase();
+    core_rst_n[copy] = 1'b1;
+    fork
+      core_restart_stream(copy);
+      core_first_access(copy);
+    join
+    expect_status(copy, 32'h0000_0F7F, bank_bits[copy], "after the first core reset");
+
+    // A pending commit and a busy capture, cut by a reset of minimum length
+    while (blocks_done[copy] < 2)
+      @(negedge ring_clk);
+    stream_hold[copy] = stream_next[copy] + 100;
+    wait_holding(copy, "core reset");
+    reg_write(copy, REG_CONTROL, CTRL_COMMIT);
+    reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
+    ring_idle(10);
+    expect_status(copy, 32'h0000_0105, 32'h0000_0005, "commit and capture waiting for a block");
+    ring_drain();
+    core_reset_start(copy);
+    #(RESET_MIN);
+    core_rst_n[copy] = 1'b1;
+    fork
+      core_restart_stream(copy);
+      begin
+        repeat (ACCEPT_EDGE + 1) @(posedge ring_clk);
+        expect_status(copy, 32'h0000_0F7F, FLAG_RESET_DROP | bank_bits[copy], "commit and capture cut");
+        reg_write(copy, REG_STATUS, FLAG_RESET_DROP);
+      end
+    join
+
+    wait_decided(40000);
+    for (int k = 0; k < COPIES; k++)
+      expect_status(k, 32'h0000_0F7F, bank_bits[k], "at the end of the run");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1109,6 +1273,7 @@ module rsse_pair_tb;
       "workload": test_workload();
       "decode": test_decode();
       "framing": test_framing();
+      "core_reset": test_core_reset();
       default: error($sformatf("no test %s", test_name));
     endcase
     finish_bench();
