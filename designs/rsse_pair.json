@@ -92,7 +92,8 @@
       "+test=framing +copy=0",
       "+test=framing +copy=1",
       "+test=core_reset +copy=0",
-      "+test=core_reset +copy=1"
+      "+test=core_reset +copy=1",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

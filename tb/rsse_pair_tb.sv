@@ -155,6 +155,7 @@ module rsse_pair_tb;
 
   string   test_name = "workload";
   int      test_copy = 0;
+  bit      continuous = 1'b0;
   int      other_copy = 1;
   realtime core_period = 0.851;
   int      error_count = 0;
@@ -180,6 +181,15 @@ module rsse_pair_tb;
       $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
     $finish;
   endtask
+
+  function automatic int bitrev9(int value);
+    int result;
+    result = 0;
+    for (int k = 0; k < 9; k++)
+      if (value & (1 << k))
+        result |= 1 << (8 - k);
+    return result;
+  endfunction
 
   // ==========================================================================
   // Clocks
@@ -876,6 +886,89 @@ module rsse_pair_tb;
   endtask
 
   // ==========================================================================
+  // Capture readout
+  // ==========================================================================
+
+  // Polls both copies until CAPTURE_VALID. The capture of block `block` can
+  // only end once the forward transform has emitted its last bin, which
+  // takes the samples of the next block and a few more.
+  task automatic wait_capture_valid(int block, string what);
+    int valid_at [COPIES];
+    int polls;
+    int earliest;
+    for (int copy = 0; copy < COPIES; copy++)
+      valid_at[copy] = -1;
+    polls = 0;
+    while ((valid_at[0] < 0 || valid_at[1] < 0) && polls < 2000) begin
+      read_status_all();
+      for (int copy = 0; copy < COPIES; copy++) begin
+        if (valid_at[copy] < 0 && status_seen[copy][ST_CAPTURE_VALID]) begin
+          valid_at[copy] = stream_next[copy];
+          if (status_seen[copy][ST_CAPTURE_BUSY])
+            error($sformatf("%s: copy %0d CAPTURE_VALID with CAPTURE_BUSY, STATUS %08h",
+                            what, copy, status_seen[copy]));
+        end
+      end
+      polls++;
+    end
+    for (int copy = 0; copy < COPIES; copy++) begin
+      earliest = block_start[copy][block + 1] + BLOCK - 1;
+      if (valid_at[copy] < 0)
+        error($sformatf("%s: copy %0d capture not valid after %0d polls", what, copy, polls));
+      else if (valid_at[copy] < earliest || valid_at[copy] > earliest + 200)
+        error($sformatf("%s: copy %0d CAPTURE_VALID at sample %0d, expected soon after %0d",
+                        what, copy, valid_at[copy], earliest));
+    end
+  endtask
+
+  // Reads all 256 words of both capture banks and compares them with the
+  // model's forward transform of block `block`.
+  task automatic read_capture(int block, string what);
+    int ticket [COPIES][2];
+    int polls;
+    int mismatches [COPIES];
+    logic [47:0] reply;
+    logic [63:0] word;
+    logic [63:0] expected;
+    bit busy;
+    for (int copy = 0; copy < COPIES; copy++)
+      mismatches[copy] = 0;
+    for (int a = 0; a < 256; a++) begin
+      for (int copy = 0; copy < COPIES; copy++)
+        reg_write(copy, REG_CAPTURE_ADDR, 32'(a));
+      polls = 0;
+      do begin
+        read_status_all();
+        busy = status_seen[0][ST_WINDOW_BUSY] || status_seen[1][ST_WINDOW_BUSY];
+        polls++;
+      end while (busy && polls < 40);
+      if (busy)
+        error($sformatf("%s: WINDOW_BUSY still set %0d polls after CAPTURE_ADDR %0d", what, polls, a));
+      for (int copy = 0; copy < COPIES; copy++) begin
+        ring_push(ring_word(copy, 1'b0, REG_CAPTURE_DATA0, 32'd0), 1'b0, ticket[copy][0]);
+        ring_push(ring_word(copy, 1'b0, REG_CAPTURE_DATA1, 32'd0), 1'b0, ticket[copy][1]);
+      end
+      for (int copy = 0; copy < COPIES; copy++) begin
+        ring_reply(ticket[copy][0], reply);
+        word[31:0] = reply[31:0];
+        ring_reply(ticket[copy][1], reply);
+        word[63:32] = reply[31:0];
+        expected = {fft_mem[copy][block * BLOCK + bitrev9(a + 256)][31:0],
+                    fft_mem[copy][block * BLOCK + bitrev9(a)][31:0]};
+        if (word !== expected) begin
+          mismatches[copy]++;
+          if (mismatches[copy] <= 4)
+            error($sformatf("%s: copy %0d capture word %0d reads %016h, expected %016h",
+                            what, copy, a, word, expected));
+        end
+      end
+    end
+    for (int copy = 0; copy < COPIES; copy++)
+      if (mismatches[copy] > 0)
+        error($sformatf("%s: copy %0d has %0d of 256 capture words wrong", what, copy, mismatches[copy]));
+  endtask
+
+  // ==========================================================================
   // Core reset of one copy
   // ==========================================================================
 
@@ -1245,12 +1338,131 @@ module rsse_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: capture
+  // ==========================================================================
+
+  // Both copies capture a block and are read out in full, then a ring reset
+  // meets a capture half written and a new request follows it at once.
+  task automatic test_capture();
+    int ticket;
+    int data_ticket;
+    logic [47:0] reply;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      load_case(copy, "basic", 1'b1);
+      require_plain(copy);
+    end
+    power_up();
+    load_configs(0);
+    commit_all();
+
+    // Request in the middle of block 2, so block 2 is the next complete one
+    for (int copy = 0; copy < COPIES; copy++)
+      stream_hold[copy] = block_start[copy][2] + BLOCK / 2;
+    start_streams();
+    wait_commits();
+    for (int copy = 0; copy < COPIES; copy++)
+      wait_holding(copy, "capture");
+    for (int copy = 0; copy < COPIES; copy++)
+      reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_010C, 32'h0000_0004, "CAPTURE");
+
+    // Requests that meet a busy capture
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
+      expect_status(copy, 32'h0000_011C, 32'h0000_0104, "CAPTURE while busy");
+      reg_write(copy, REG_STATUS, FLAG_ERROR);
+      reg_write(copy, REG_CAPTURE_ADDR, 32'd5);
+      expect_status(copy, 32'h0000_011C, 32'h0000_0104, "CAPTURE_ADDR while the capture is busy");
+      reg_write(copy, REG_STATUS, FLAG_ERROR);
+    end
+    ring_idle(30);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_010C, 32'h0000_0004, "capture held while the stream pauses");
+
+    for (int copy = 0; copy < COPIES; copy++)
+      stream_hold[copy] = block_start[copy][4] + BLOCK / 2;
+    wait_capture_valid(2, "capture of block 2");
+    for (int copy = 0; copy < COPIES; copy++)
+      wait_holding(copy, "capture");
+
+    // A data read right behind CAPTURE_ADDR meets the busy window
+    ring_drain();
+    for (int copy = 0; copy < COPIES; copy++) begin
+      ring_push(ring_word(copy, 1'b1, REG_CAPTURE_ADDR, 32'd0), 1'b0, ticket);
+      ring_push(ring_word(copy, 1'b0, REG_CAPTURE_DATA0, 32'd0), 1'b0, data_ticket);
+      ring_reply(ticket, reply);
+      ring_reply(data_ticket, reply);
+      if (reply[31:0] !== 32'd0)
+        error($sformatf("copy %0d: CAPTURE_DATA0 read while WINDOW_BUSY returned %08h", copy, reply[31:0]));
+      expect_status(copy, FLAG_ERROR, FLAG_ERROR, "CAPTURE_DATA0 read while WINDOW_BUSY");
+      wait_window(copy, 1'b0, "CAPTURE_ADDR");
+      reg_write(copy, REG_STATUS, FLAG_ERROR);
+    end
+    read_capture(2, "capture of block 2");
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_011C, 32'h0000_0008, "after the readout");
+
+    // Capture of block 4, cut half written by a ring reset of minimum length
+    for (int copy = 0; copy < COPIES; copy++)
+      reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
+    for (int copy = 0; copy < COPIES; copy++)
+      stream_hold[copy] = block_start[copy][5] + BLOCK / 2;
+    for (int copy = 0; copy < COPIES; copy++)
+      wait_holding(copy, "capture");
+    for (int copy = 0; copy < COPIES; copy++) begin
+      expect_status(copy, 32'h0000_010C, 32'h0000_0004, "capture of block 4 under way");
+      compare_limit[copy] = 4;
+    end
+    ring_drain();
+    reset_phase();
+    ring_rst_n = 1'b0;
+    #(RESET_MIN);
+    ring_rst_n = 1'b1;
+
+    // The south copy takes CAPTURE at its first accepting edge, and the
+    // north copy in the word behind it.
+    repeat (ACCEPT_EDGE - 1) @(posedge ring_clk);
+    for (int copy = 0; copy < COPIES; copy++)
+      reg_write(copy, REG_CONTROL, CTRL_CAPTURE);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      expect_status(copy, 32'h0000_0F7F, 32'h0000_0004, "CAPTURE after the ring reset");
+      expect_register(copy, REG_TAP1, 32'd0, "TAP1 after the ring reset");
+    end
+    ring_idle(30);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_010C, 32'h0000_0004, "capture held while the stream pauses");
+
+    // The forward transform emits the last bin of block 4 for input sample
+    // 512 * 4 + 511 + 519 and the first of block 5 for the next one. The
+    // streams stop between the two, where the cut block ends its writes and
+    // the new capture must go on. Run +continuous leaves this stop out.
+    if (!continuous) begin
+      for (int copy = 0; copy < COPIES; copy++)
+        stream_hold[copy] = block_start[copy][0] + 4 * BLOCK + 511 + 519 + 1;
+      for (int copy = 0; copy < COPIES; copy++)
+        wait_holding(copy, "capture");
+      ring_idle(30);
+      for (int copy = 0; copy < COPIES; copy++)
+        expect_status(copy, 32'h0000_010C, 32'h0000_0004, "cut block written to its end");
+    end
+    for (int copy = 0; copy < COPIES; copy++)
+      stream_hold[copy] = -1;
+    wait_capture_valid(5, "capture of block 5");
+    read_capture(5, "capture of block 5");
+    wait_decided(40000);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, STATUS_MASK, 32'h0000_0008, "at the end of the run");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("copy=%d", test_copy));
+    continuous = $test$plusargs("continuous");
     void'($value$plusargs("period_ns=%f", core_period));
     if (test_copy < 0 || test_copy >= COPIES) begin
       error($sformatf("no copy %0d", test_copy));
@@ -1274,6 +1486,7 @@ module rsse_pair_tb;
       "decode": test_decode();
       "framing": test_framing();
       "core_reset": test_core_reset();
+      "capture": test_capture();
       default: error($sformatf("no test %s", test_name));
     endcase
     finish_bench();
