@@ -93,7 +93,8 @@
       "+test=framing +copy=1",
       "+test=core_reset +copy=0",
       "+test=core_reset +copy=1",
-      "+test=capture"
+      "+test=capture",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

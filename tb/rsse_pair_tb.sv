@@ -1456,6 +1456,101 @@ module rsse_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: commit
+  // ==========================================================================
+
+  // Both copies take the commit case, whose configuration 1 must act from
+  // block 4. Configuration 1 is armed in both copies with the streams held
+  // in block 4, and one sync_in pulse commits both.
+  task automatic test_commit();
+    int ticket;
+    int done_at [COPIES];
+    logic [31:0] bank_bits [COPIES];
+    logic [31:0] status;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      load_case(copy, "commit", 1'b0);
+      if (commit_block[copy] != 4 || dropped_count[copy] != 0 || block_start[copy][0] != UW_LENGTH)
+        error($sformatf("case commit has commit block %0d and %0d dropped blocks",
+                        commit_block[copy], dropped_count[copy]));
+    end
+    power_up();
+    load_configs(0);
+    commit_all();
+    for (int copy = 0; copy < COPIES; copy++)
+      stream_hold[copy] = block_start[copy][4] + BLOCK / 2;
+    start_streams();
+    wait_commits();
+    load_configs(1);
+    for (int copy = 0; copy < COPIES; copy++)
+      wait_holding(copy, "commit");
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_read(copy, REG_STATUS, status);
+      bank_bits[copy] = status & 32'h0000_0020;
+      if ((status & 32'h0000_0113) != 32'd0)
+        error($sformatf("copy %0d: STATUS %08h before the armed commit", copy, status));
+    end
+
+    // DISARM clears an ARM
+    reg_write(1, REG_CONTROL, CTRL_ARM);
+    expect_status(1, 32'h0000_0103, 32'h0000_0002, "ARM");
+    reg_write(1, REG_CONTROL, CTRL_DISARM);
+    expect_status(1, 32'h0000_0103, 32'h0000_0000, "DISARM");
+
+    // TAP1 is left wrong in both shadow sets, and the words of the pulse put
+    // it right
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_write(copy, REG_TAP1, cfg_regs[copy][1][1][31:0] ^ 32'h0001_0001);
+      reg_write(copy, REG_CONTROL, CTRL_ARM);
+    end
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_0103, 32'h0000_0002, "ARM");
+    ring_drain();
+
+    // sync_in reaches the north copy one ring cycle after the south copy,
+    // with the words. A shadow write in the word of the pulse or the next
+    // is part of the commit, and one two words later is dropped.
+    ring_push(ring_word(1, 1'b1, REG_TAP1, cfg_regs[1][1][1][31:0]), 1'b1, ticket);
+    ring_push(ring_word(0, 1'b1, REG_TAP1, cfg_regs[0][1][1][31:0]), 1'b0, ticket);
+    ring_push(ring_word(1, 1'b1, REG_TAP2, cfg_regs[1][1][2][31:0] ^ 32'h0001_0001), 1'b0, ticket);
+    ring_push(ring_word(0, 1'b1, REG_TAP2, cfg_regs[0][1][2][31:0] ^ 32'h0001_0001), 1'b0, ticket);
+    ring_drain();
+    for (int copy = 0; copy < COPIES; copy++) begin
+      expect_status(copy, 32'h0000_0103, 32'h0000_0101, "after the sync pulse");
+      expect_register(copy, REG_TAP1, cfg_regs[copy][1][1][31:0] & cfg_mask(1), "TAP1 written with the pulse");
+      expect_register(copy, REG_TAP2, cfg_regs[copy][1][2][31:0] & cfg_mask(2), "TAP2 written after the pulse");
+      reg_write(copy, REG_STATUS, FLAG_ERROR);
+    end
+    ring_idle(30);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, 32'h0000_0123, bank_bits[copy] | 32'h0000_0001, "commit held while the stream pauses");
+
+    // The commit takes effect at the first bin of block 4
+    for (int copy = 0; copy < COPIES; copy++) begin
+      stream_hold[copy] = -1;
+      done_at[copy] = -1;
+    end
+    for (int polls = 0; polls < 400 && (done_at[0] < 0 || done_at[1] < 0); polls++) begin
+      read_status_all();
+      for (int copy = 0; copy < COPIES; copy++) begin
+        if (done_at[copy] < 0 && !status_seen[copy][ST_PENDING]) begin
+          done_at[copy] = stream_next[copy];
+          if ((status_seen[copy] & 32'h0000_0020) === bank_bits[copy])
+            error($sformatf("copy %0d: ACTIVE_BANK unchanged by the armed commit, STATUS %08h",
+                            copy, status_seen[copy]));
+        end
+      end
+    end
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (done_at[copy] < block_start[copy][5] || done_at[copy] > block_start[copy][5] + 160)
+        error($sformatf("copy %0d: armed commit done at sample %0d, expected soon after %0d",
+                        copy, done_at[copy], block_start[copy][5]));
+    end
+    wait_decided(40000);
+    for (int copy = 0; copy < COPIES; copy++)
+      expect_status(copy, STATUS_MASK, 32'd0, "at the end of the run");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1487,6 +1582,7 @@ module rsse_pair_tb;
       "framing": test_framing();
       "core_reset": test_core_reset();
       "capture": test_capture();
+      "commit": test_commit();
       default: error($sformatf("no test %s", test_name));
     endcase
     finish_bench();
