@@ -94,6 +94,7 @@
       "+test=core_reset +copy=0",
       "+test=core_reset +copy=1",
       "+test=capture",
+      "+test=capture +continuous",
       "+test=commit"
     ]
   },

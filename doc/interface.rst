@@ -265,7 +265,9 @@ configuration, and every earlier block keeps the old one.
 A write of CAPTURE sets CAPTURE_BUSY and clears CAPTURE_VALID. The core
 writes the forward-transform output of the next complete block into the
 capture bank, and CAPTURE_BUSY then clears and CAPTURE_VALID sets.
-CAPTURE while CAPTURE_BUSY is set is dropped and sets ERROR.
+CAPTURE while CAPTURE_BUSY is set is dropped and sets ERROR. A ring reset
+cuts a capture in progress: the core stops writing the block, and the
+next CAPTURE writes a whole later block, as above.
 
 4.4 Flags
 ---------

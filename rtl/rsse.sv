@@ -174,6 +174,7 @@ module rsse
   rsse_prefilter u_prefilter (
     .clk           (core_clk),
     .rst           (core_rst),
+    .cfg_rst       (cfg_rst),
     .in_valid      (fft_valid),
     .in_first      (fft_first),
     .in_bad        (fft_bad),

@@ -7,6 +7,7 @@ module rsse_prefilter
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        cfg_rst,
 
   input  logic        in_valid,
   input  logic        in_first,
@@ -93,8 +94,10 @@ module rsse_prefilter
   assign g0   = f0 ? cfg_now.gain : block_gain;
   assign cap0 = f0 ? capture_start : capture_block;
 
+  // A ring reset cuts a capture in progress. The cut block stops writing,
+  // so its end cannot close a capture that starts on the next block.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | cfg_rst) begin
       capture_block <= 1'b0;
     end else if (rec_valid) begin
       capture_block <= capture_start;
