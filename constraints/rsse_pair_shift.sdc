@@ -34,9 +34,9 @@ create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_b
 
 # Outside clocks at each copy's mean clock arrival, as in functional mode
 set outside_arrival [dict get {
-  slow    {core_clk_c0_io 283 ring_clk_c0_io 192 core_clk_c1_io 495 ring_clk_c1_io 408}
-  typical {core_clk_c0_io 211 ring_clk_c0_io 144 core_clk_c1_io 365 ring_clk_c1_io 302}
-  fast    {core_clk_c0_io 171 ring_clk_c0_io 118 core_clk_c1_io 291 ring_clk_c1_io 241}
+  slow    {core_clk_c0_io 274 ring_clk_c0_io 180 core_clk_c1_io 492 ring_clk_c1_io 396}
+  typical {core_clk_c0_io 203 ring_clk_c0_io 137 core_clk_c1_io 362 ring_clk_c1_io 294}
+  fast    {core_clk_c0_io 164 ring_clk_c0_io 113 core_clk_c1_io 288 ring_clk_c1_io 235}
 } $role]
 
 create_clock -name core_clk_c0_io -period $shift_period
