@@ -3,16 +3,16 @@ rsse,bench_cycles,15241
 rsse,bench_symbols_per_cycle,1
 rsse,bench_window_end_ns,40054.2
 rsse,bench_window_start_ns,31780
-rsse,cell_area_um2,17840
+rsse,cell_area_um2,17843.9
 rsse,core_area_um2,59921.5
 rsse,die_area_um2,60466.2
 rsse,excepted_endpoints,1262
 rsse,exceptions,10
-rsse,hold_slack_ns,0.007943
+rsse,hold_slack_ns,0.008444
 rsse,max_delays_ns,0.851
 rsse,period_ns,0.851
-rsse,power_mw,106.264
-rsse,setup_slack_ns,0.028054
-rsse,synth_cells,101494
+rsse,power_mw,106.511
+rsse,setup_slack_ns,0.039993
+rsse,synth_cells,101019
 rsse,timed_endpoints,88226
-rsse,wire_length_um,570573
+rsse,wire_length_um,570267
