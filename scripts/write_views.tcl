@@ -24,8 +24,14 @@ set note [expr {$standin ? "Stand-in view from the clock tree database $database
 # repeats the pin's own wiring there as obstruction, and a checker that reads
 # the abstract then finds the end of the harness wire too near it. The
 # harness wires stop at the pins, so no wire of the harness comes nearer.
+# It also drops a sliver, thinner than a wire, that touches a pin: growth
+# closes the gap between a neighbour's wire end and the pin's end that way,
+# and a checker then finds the pin's end against an obstruction (M5 EOL
+# keep-out at two south pins). Touching metal is the pin's own net, and the
+# neighbour keeps its own obstruction.
 proc drop_pin_obstructions {path} {
   set reach 0.3
+  set sliver 0.024
   set handle [open $path r]
   set lines [split [read $handle] \n]
   close $handle
@@ -60,6 +66,16 @@ proc drop_pin_obstructions {path} {
         if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
           set inside 1
           break
+        }
+      }
+      set thickness [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {!$inside && $thickness < $sliver} {
+        foreach pin [dict get $pins $layer] {
+          lassign $pin px0 py0 px1 py1
+          if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+            set inside 1
+            break
+          }
         }
       }
       if {$inside} {
