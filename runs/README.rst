@@ -163,3 +163,30 @@ first column.
      - 
      - 0
      - 30,712
+   * - ``07_harness.rst``
+     - block rebuilt after the capture fix, commit a6de9cc
+     - sign-off
+     - +40.0 (func)
+     - 0.0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 30,716
+   * - ``07_harness.rst``
+     - harness, first whole run, commit 488a7f9
+     - sign-off
+     - +75.0 (func)
+     - 0.0
+     - +31.5 (FF)
+     - 
+     - 0
+     - 
+   * - ``07_harness.rst``
+     - harness, whole run, commit ee6ba33
+     - sign-off
+     - +132.5 (func)
+     - 0.0
+     - +39.9 (FF)
+     - 
+     - 0
+     - 

@@ -16,3 +16,17 @@ rsse,setup_slack_ns,0.039993
 rsse,synth_cells,101019
 rsse,timed_endpoints,88226
 rsse,wire_length_um,570267
+rsse_pair,bench_cycles,5229
+rsse_pair,cell_area_um2,26.0399
+rsse_pair,core_area_um2,132532
+rsse_pair,die_area_um2,133324
+rsse_pair,excepted_endpoints,24
+rsse_pair,exceptions,14
+rsse_pair,hold_slack_ns,0.039938
+rsse_pair,max_delays_ns,0.851
+rsse_pair,period_ns,0.851
+rsse_pair,power_mw,213.05
+rsse_pair,setup_slack_ns,0.132534
+rsse_pair,synth_cells,0
+rsse_pair,timed_endpoints,608
+rsse_pair,wire_length_um,5526.42
