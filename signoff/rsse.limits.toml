@@ -61,3 +61,8 @@ output_pct = [0, 50]
 [[goal]]                        # one symbol per cycle, from FIGURE symbols_per_cycle
 figure = "bench_symbols_per_cycle"
 min = 0.995
+
+[[goal]]                        # outline fixed at RTL freeze: 311.04 x 194.40 um box (1.6:1), northeast quarter notched, 62% starting utilization of the L
+figure = "die_area_um2"
+min = 60465
+max = 60467
