@@ -91,6 +91,22 @@ proc drop_pin_obstructions {path} {
   return $dropped
 }
 
+# The writer opens each view with a comment naming itself. That comment is
+# replaced by one naming this script, so that the committed copies under
+# views/ say how they were made.
+proc set_header {path line} {
+  set handle [open $path r]
+  set lines [split [read $handle] \n]
+  close $handle
+  while {[regexp {^(#|/\*.*\*/$)} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set handle [open $path w]
+  puts $handle $line
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}
+
 proc prepend_line {path line} {
   set handle [open $path r]
   set text [read $handle]
@@ -144,6 +160,7 @@ if {$step eq "abstract"} {
   # router then cannot reach.
   write_abstract_lef -bloat_factor 2 -edge_detail 2.0 $out_dir/$view_prefix.lef
   puts "views: [drop_pin_obstructions $out_dir/$view_prefix.lef] obstructions inside pins dropped"
+  set_header $out_dir/$view_prefix.lef "# $view_prefix.lef  Abstract of the routed block, written by scripts/write_views.tcl"
   if {$standin} {
     prepend_line $out_dir/$view_prefix.lef "# $note"
   }
@@ -206,6 +223,7 @@ set kit_corner [dict get $corner_files $step]
 set library ${view_prefix}_$kit_corner
 set lib_file [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$out_dir/$library.lib"}]
 write_timing_model -corner $step -library_name $library -cell_name $design $lib_file
+set_header $lib_file "/* [file tail $lib_file]  Timing model of the routed block at $kit_corner, written by scripts/write_views.tcl */"
 if {$standin} {
   prepend_line $lib_file "/* $note */"
 }
