@@ -133,3 +133,17 @@ reason = "window words are held from before the request until the acknowledge, a
 scheme = "qualified"
 from   = ["u_ring.shadow_*"]
 reason = "the shadow configuration is frozen while a commit is pending, and the core takes it only at the swap that follows the synchronized commit request"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and timing models under views/ are copies of the built ones,
+# made by make handoff-views.
+[[rebuilt]]
+committed = "views/rsse.lef"
+built     = "build/views/rsse.lef"
+
+[[rebuilt]]
+committed = "views/rsse_*.lib"
+built     = "build/views/rsse_*.lib"
