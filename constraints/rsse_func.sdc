@@ -88,11 +88,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # The copy below launches ring_in and sync_in on a ring clock edge that is
-# early by this copy's ring clock feedthrough. The minimum input delay takes
-# that feedthrough and 20 ps more off zero. The values are estimates per corner
-# until a routed feedthrough is measured.
-set ring_feedthrough [dict get {slow 210 typical 150 fast 111} $role]
-set ring_min_input [expr {-$ring_feedthrough - 20}]
+# early by this copy's ring clock feedthrough. The values per corner are the
+# routed feedthrough from ring_clk to ring_clk_out of the copy below, as flat
+# timing of the harness measures it into the next copy's clock pin, with the
+# 5% late derate and rounded up to the ps. The minimum input delay takes 15 ps
+# more off, for the drift of a rebuild, and make check-arrivals fails once a
+# fresh measurement is more than 5 ps from the value here.
+set ring_feedthrough [dict get {slow 228 typical 166 fast 130} $role]
+set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]
 set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_inputs

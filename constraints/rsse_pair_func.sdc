@@ -35,13 +35,10 @@ create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_b
 # which it balances against the copies. Each copy's ports therefore count
 # from a virtual clock whose source latency is that arrival, as the block's
 # own budgets count from its registers. The values are the routed block's
-# means at the pair's clock ports, in ps, and flat timing of the pair fails
-# where one is more than 10 ps off.
-set outside_arrival [dict get {
-  slow    {core_clk_c0_io 274 ring_clk_c0_io 180 core_clk_c1_io 492 ring_clk_c1_io 396}
-  typical {core_clk_c0_io 203 ring_clk_c0_io 137 core_clk_c1_io 362 ring_clk_c1_io 294}
-  fast    {core_clk_c0_io 164 ring_clk_c0_io 113 core_clk_c1_io 288 ring_clk_c1_io 235}
-} $role]
+# means at the pair's clock ports, generated from flat timing of the pair,
+# and make check-arrivals fails where a fresh generation is 1 ps off.
+source [file join [file dirname [file normalize [info script]]] rsse_pair_clocks.tcl]
+set outside_arrival [dict get $copy_clock_arrivals $role]
 
 create_clock -name core_clk_c0_io -period $core_period
 create_clock -name core_clk_c1_io -period $core_period
@@ -134,12 +131,13 @@ set_output_delay {*}$core1_outside -min 0 [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # The copy below the pair launches ring_in and sync_in on a ring clock edge
-# that is early by one copy's ring clock feedthrough. The minimum input delay
-# takes that feedthrough and 20 ps more off zero. The values per corner are
-# the routed block's feedthrough, rounded up from the difference in ring
-# clock arrival between the copies in flat timing of the pair.
-set ring_feedthrough [dict get {slow 221 typical 161 fast 125} $role]
-set ring_min_input [expr {-$ring_feedthrough - 20}]
+# that is early by one copy's ring clock feedthrough. As in the block's own
+# constraints, that is the south copy's routed feedthrough into the north
+# copy's clock pin with the 5% late derate, rounded up, and 15 ps more for the
+# drift of a rebuild.
+set south_feedthrough [dict get [dict get $copy_feedthroughs $role] u_copy0/ring_clk]
+set ring_feedthrough [expr {int(ceil(1.05 * [dict get $south_feedthrough rise]))}]
+set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]
 set_input_delay {*}$ring0_outside -max [expr {0.50 * $ring_period}] $ring_inputs

@@ -33,11 +33,8 @@ create_generated_clock -name core_clk_out -source [get_ports core_clk] -divide_b
 create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_by 1 [get_ports ring_clk_out]
 
 # Outside clocks at each copy's mean clock arrival, as in functional mode
-set outside_arrival [dict get {
-  slow    {core_clk_c0_io 274 ring_clk_c0_io 180 core_clk_c1_io 492 ring_clk_c1_io 396}
-  typical {core_clk_c0_io 203 ring_clk_c0_io 137 core_clk_c1_io 362 ring_clk_c1_io 294}
-  fast    {core_clk_c0_io 164 ring_clk_c0_io 113 core_clk_c1_io 288 ring_clk_c1_io 235}
-} $role]
+source [file join [file dirname [file normalize [info script]]] rsse_pair_clocks.tcl]
+set outside_arrival [dict get $copy_clock_arrivals $role]
 
 create_clock -name core_clk_c0_io -period $shift_period
 create_clock -name core_clk_c1_io -period $shift_period
@@ -134,8 +131,9 @@ set_output_delay {*}$core1_outside -min 0 $c1_decisions
 
 # The copy below the pair launches on a ring clock edge that is early by one
 # copy's ring clock feedthrough, the routed block's as in functional mode.
-set ring_feedthrough [dict get {slow 221 typical 161 fast 125} $role]
-set ring_min_input [expr {-$ring_feedthrough - 20}]
+set south_feedthrough [dict get [dict get $copy_feedthroughs $role] u_copy0/ring_clk]
+set ring_feedthrough [expr {int(ceil(1.05 * [dict get $south_feedthrough rise]))}]
+set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]
 set_input_delay {*}$ring0_outside -max [expr {0.50 * $shift_period}] $ring_inputs

@@ -92,10 +92,9 @@ set_output_delay {*}$core_outside -min 0 $dec_ports
 # ----------------------------------------------------------------------------
 
 # The copy below launches on a ring clock edge that is early by this copy's
-# ring clock feedthrough. The values are estimates per corner until a routed
-# feedthrough is measured.
-set ring_feedthrough [dict get {slow 210 typical 150 fast 111} $role]
-set ring_min_input [expr {-$ring_feedthrough - 20}]
+# ring clock feedthrough, taken and checked as in functional mode.
+set ring_feedthrough [dict get {slow 228 typical 166 fast 130} $role]
+set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]
 set_input_delay {*}$ring_outside -max [expr {0.50 * $shift_period}] $ring_inputs

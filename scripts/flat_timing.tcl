@@ -261,6 +261,19 @@ if {$mode eq "func"} {
   foreach port {core_clk_out ring_clk_out} {
     lappend rows [list forwarded $port [format %.2f [get_property [get_ports $port] arrival_max_rise]]]
   }
+
+  # Feedthrough of each copy, from its clock pin to the clock pin north of it
+  foreach copy $copies north [list [lindex $copies 1]/%s %s_out] {
+    foreach clock_pin {core_clk ring_clk} {
+      set from [get_pins $copy/$clock_pin]
+      set to [format $north $clock_pin]
+      set to [expr {[string match */* $to] ? [get_pins $to] : [get_ports $to]}]
+      foreach edge {rise fall} {
+        set delay [expr {[get_property $to arrival_max_$edge] - [get_property $from arrival_max_$edge]}]
+        lappend rows [list feedthrough_$edge $copy/$clock_pin [format %.2f $delay]]
+      }
+    }
+  }
 }
 
 set handle [open $rows_file w]
@@ -321,7 +334,7 @@ foreach row $rows {
     set worst $difference
   }
   set verdict [expr {abs($difference) <= $tolerance ? "" : "MISS"}]
-  if {$verdict ne "" || $kind in {latency_min latency_max outside forwarded}} {
+  if {$verdict ne "" || $kind in {latency_min latency_max outside forwarded feedthrough_rise feedthrough_fall}} {
     lappend lines [format "%-12s %-28s %10.2f %10.2f %8.2f  %s" $kind $object $flat_value $view_value $difference $verdict]
   }
   if {$verdict ne ""} {

@@ -38,7 +38,7 @@ export PAIR_VIEWS PAIR_VIEW_STEM
 pair_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/rsse_pair.json")); print(" ".join($(1)))')
 
 PAIR_RTL    := $(call pair_list,d["files"])
-PAIR_SDC    := constraints/rsse_pair_func.sdc constraints/rsse_pair_shift.sdc
+PAIR_SDC    := constraints/rsse_pair_func.sdc constraints/rsse_pair_shift.sdc constraints/rsse_pair_clocks.tcl
 PAIR_COMMON := flow/settings.tcl flow/libs.tcl flow/pair/settings.tcl flow/pair/libs.tcl $(PAIR_SDC)
 VIEW_LIBS    = $(foreach corner,SS TT FF,$(PAIR_VIEWS)/$(PAIR_VIEW_STEM)_$(corner).lib)
 VIEW_FILES   = $(PAIR_VIEWS)/$(PAIR_VIEW_STEM).lef $(PAIR_VIEWS)/$(PAIR_VIEW_STEM).v $(PAIR_VIEWS)/$(PAIR_VIEW_STEM).spef $(VIEW_LIBS)
@@ -53,7 +53,7 @@ CHECK_PINS = $(PYTHON) scripts/check_pins.py --cell rsse --south u_copy0 --north
 
 .PHONY: views standin pair-netlist pair-floorplan pair-pdn pair-place pair-route pair-gds pair-ir \
         pair-early pair-signoff pair-checks check-feed-points check-pins flat-timing abutment-hold \
-        pair-faults
+        pair-arrivals check-arrivals pair-faults
 
 # ----------------------------------------------------------------------------
 # Views of the block
@@ -106,7 +106,7 @@ $(PAIR_NETLIST): $(PAIR_SYNTH)/inputs.sha $(PAIR_VIEWS)/$(PAIR_VIEW_STEM)_SS.lib
 pair-floorplan: $(PAIR_FLOW_DIR)/1_floorplan.odb
 pair-pdn: check-feed-points
 pair-place: $(PAIR_FLOW_DIR)/3_place.odb
-pair-route: $(PAIR_FLOW_DIR)/final.odb
+pair-route: $(PAIR_FLOW_DIR)/final.odb check-arrivals
 pair-gds: $(PAIR_FLOW_DIR)/final.gds
 
 $(PAIR_FLOW_DIR)/1_floorplan.sha: $(PAIR_NETLIST) $(PAIR_VIEWS)/views.done FORCE
@@ -172,7 +172,7 @@ pair-signoff: $(PAIR_FLOW_DIR)/final.gds check-feed-points
 # Cross-level checks
 # ----------------------------------------------------------------------------
 
-pair-checks: check-pins flat-timing abutment-hold
+pair-checks: check-pins check-arrivals flat-timing abutment-hold
 
 check-pins: $(PAIR_FLOW_DIR)/final.def
 	$(CHECK_PINS) --lef $(PAIR_VIEWS)/$(PAIR_VIEW_STEM).lef --def $< > $(PAIR_FLOW_DIR)/check_pins.txt \
@@ -203,6 +203,28 @@ abutment-hold: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES
 	@grep -h "^abutment_hold:" $(foreach mode,func shift,$(foreach role,fast slow,$(FLAT_DIR)/abutment_hold_$(mode)_$(role).txt))
 	@test ! -f $(FLAT_DIR)/abutment_hold.failed
 
+# The copies' clock arrivals and feedthroughs, from the flat side of flat
+# timing in functional mode. pair-arrivals writes them into the constraints,
+# and check-arrivals fails where the committed file is more than 1 ps off a
+# fresh measurement, or a block constraint's feedthrough more than 5 ps.
+ARRIVALS_DIR  := $(PAIR_FLOW_DIR)/arrivals
+ARRIVALS_FILE := constraints/rsse_pair_clocks.tcl
+CLOCK_ARRIVALS = $(PYTHON) scripts/clock_arrivals.py
+
+$(ARRIVALS_DIR)/measured.done: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES) scripts/flat_timing.tcl
+	@mkdir -p $(ARRIVALS_DIR)
+	@rm -f $@ $(ARRIVALS_DIR)/flat_timing_*
+	$(foreach role,slow typical fast, \
+	  FLAT_MODE=func FLAT_ROLE=$(role) FLAT_SIDE=flat FLAT_OUT=$(ARRIVALS_DIR) \
+	  $(call layout,scripts/flat_timing.tcl,$(ARRIVALS_DIR)/flat_timing_func_$(role)_flat.log) &&) true
+	touch $@
+
+pair-arrivals: $(ARRIVALS_DIR)/measured.done
+	$(CLOCK_ARRIVALS) write --flat-dir $(ARRIVALS_DIR) --file $(ARRIVALS_FILE)
+
+check-arrivals: $(ARRIVALS_DIR)/measured.done
+	$(CLOCK_ARRIVALS) check --flat-dir $(ARRIVALS_DIR) --file $(ARRIVALS_FILE)
+
 # ----------------------------------------------------------------------------
 # Cross-level checks on bad inputs
 # ----------------------------------------------------------------------------
@@ -211,7 +233,7 @@ abutment-hold: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES
 # tests/cases/pair. The pin check first passes on the good small case.
 PAIR_CASES := tests/cases/pair
 
-pair-faults: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES)
+pair-faults: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES) $(ARRIVALS_DIR)/measured.done
 	@mkdir -p $(FAULT_DIR)
 	$(CHECK_PINS) --lef $(PAIR_CASES)/column.lef --def $(PAIR_CASES)/column.def > $(FAULT_DIR)/pins_good.log
 	! $(CHECK_PINS) --lef $(PAIR_CASES)/shifted_pin.lef --def $(PAIR_CASES)/column.def > $(FAULT_DIR)/pins_shifted.log
@@ -229,4 +251,9 @@ pair-faults: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES)
 	! FLAT_MODE=func FLAT_ROLE=fast FLAT_OUT=$(FAULT_DIR) FLAT_NORTH_SPEF_EXTRA=$(PAIR_CASES)/heavy_north_ring_clock.spef \
 	  $(call layout,scripts/abutment_hold.tcl,$(FAULT_DIR)/abutment_hold.log)
 	grep -c " MISS$$" $(FAULT_DIR)/abutment_hold_func_fast.txt
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"core_clk_c0_io ([0-9.]+)", lambda m: f"core_clk_c0_io {float(m.group(1)) + 2.0:.1f}", text, count=1), end="")' \
+	  $(ARRIVALS_FILE) > $(FAULT_DIR)/stale_clocks.tcl
+	! $(CLOCK_ARRIVALS) check --flat-dir $(ARRIVALS_DIR) --file $(FAULT_DIR)/stale_clocks.tcl > $(FAULT_DIR)/stale_clocks.log
+	grep "^clock_arrivals: MISS slow arrival core_clk_c0_io" $(FAULT_DIR)/stale_clocks.log
 	@echo "pair-faults: each cross-level check failed on its bad input"
