@@ -19,6 +19,26 @@ set_thread_count $threads
 global_connect
 check_placement
 
+# M7 blockages along the side pins, from the route stage. The notch keeps
+# its blockages on every layer.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set strip [expr {round($side_pin_m7_strip * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M7" || [$box getDX] != $strip} {
+    continue
+  }
+  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != 2} {
+  error "final: $removed M7 blockages along the side pins, not 2"
+}
+
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------

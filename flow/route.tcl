@@ -18,6 +18,52 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# M7 along the side pins
+# ----------------------------------------------------------------------------
+
+# The top reaches each west and east pin from M7, through a V6 cut onto the
+# pin and an M7 wire along the edge. An M7 wire of the block there would shut
+# the pin in (DRT-0073 in the harness), so M7 is blocked in a strip along each
+# edge over the pin column. The final stage removes these blockages, which
+# only steer the router, before the abstract is written.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set strip [expr {round($side_pin_m7_strip * $dbu)}]
+set margin [expr {round($side_pin_m7_margin * $dbu)}]
+foreach side {west east} {
+  set low ""
+  set high ""
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $pin_layer_horizontal} {
+          continue
+        }
+        if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])} {
+          continue
+        }
+        if {$low eq "" || [$box yMin] < $low} {
+          set low [$box yMin]
+        }
+        if {$high eq "" || [$box yMax] > $high} {
+          set high [$box yMax]
+        }
+      }
+    }
+  }
+  if {$low eq ""} {
+    error "route: no $pin_layer_horizontal pin on the $side edge"
+  }
+  set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $strip}]
+  set y0 [expr {max([$die yMin], $low - $margin)}]
+  set y1 [expr {min([$die yMax], $high + $margin)}]
+  odb::dbObstruction_create $block $m7 $x0 $y0 [expr {$x0 + $strip}] $y1
+  puts [format "route: M7 blocked along the %s pins, y %.3f to %.3f um" $side [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 

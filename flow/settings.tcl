@@ -190,6 +190,13 @@ set route_adjustment   0.25
 # wires add
 set route_setup_margin 10
 
+# M7 kept clear of the block's wires along the west and east edges, in um:
+# the strip that the harness leaves the top for its M7 wires onto the side
+# pins (flow/pair/settings.tcl), one M7 pitch more, and the length of edge
+# past the first and last pin
+set side_pin_m7_strip  0.428
+set side_pin_m7_margin 5.0
+
 # Decaps first, then plain fillers for the gaps that are left, in each
 # threshold flavour, since the placer fills each cell's gap with its own
 set filler_cells {}
