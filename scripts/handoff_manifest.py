@@ -53,7 +53,7 @@ def recorded_figures(path, level):
     return ", ".join(shown) if shown else "no slack figures"
 
 
-def last_run(path, packaged, tree_hashes):
+def last_run(level, path, packaged, tree_hashes):
     """Verdict of a sign-off report and whether it judged the packaged files."""
     if not os.path.exists(path):
         return [f"not run ({path} is absent)"]
@@ -62,6 +62,8 @@ def last_run(path, packaged, tree_hashes):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         return [f"unreadable ({path}: {error})"]
+    if report.get("name") != level:
+        return [f"not run ({path} is a report of {report.get('name')}, not of {level})"]
     verdict = report.get("verdict", "none")
     not_run = report.get("not_run") or []
     checks = report.get("checks", {})
@@ -147,7 +149,7 @@ def main():
                             tree_hashes[input_path] = digest(input_path)
             except (OSError, ValueError):
                 pass
-    runs = [(level, recorded_figures(args.record, level), last_run(path, packaged, tree_hashes))
+    runs = [(level, recorded_figures(args.record, level), last_run(level, path, packaged, tree_hashes))
             for level, path in args.report]
     if os.path.exists(args.check):
         with open(args.check) as handle:
