@@ -28,7 +28,7 @@ HANDOFF_FILES  = $(HANDOFF_GDS) $(HANDOFF_VIEWS)/rsse.lef $(HANDOFF_VIEWS)/rsse.
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 handoff: check-views $(HANDOFF_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
-	  --file rsse.gds $(HANDOFF_GDS) GDS "layout, merged with the kit's cell layouts" \
+	  --file rsse.gds $(HANDOFF_GDS) GDS "layout with the kit's cell layouts, the memories as empty cells (the kit has their abstracts only)" \
 	  --file rsse.lef $(HANDOFF_VIEWS)/rsse.lef LEF "abstract with the L outline, pins, obstructions and M7 supply pins" \
 	  --file rsse.v $(HANDOFF_VIEWS)/rsse.v Netlist "routed netlist with the scan chains, without taps and fill" \
 	  $(foreach corner,$(VIEW_CORNERS),--file rsse_$(corner).lib $(HANDOFF_VIEWS)/rsse_$(corner).lib Liberty "timing model at $(corner)") \
