@@ -202,7 +202,7 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 
 # Both levels to GDS, the sign-off command on each in turn, then the
 # project's own checks. A step that fails stops the rest.
-signoff: gds
+signoff: gds views
 	timeout 5400 signoff run signoff/rsse.toml --out $(BUILD)/signoff/rsse
 	$(MAKE) checks gate
 	$(MAKE) pair-signoff pair-checks
@@ -220,7 +220,8 @@ model-check:
 
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
-            equiv equiv-selftest checks checks-selftest pair-route pair-checks pair-faults pair-early
+            equiv equiv-selftest checks checks-selftest pair-route check-views check-views-selftest \
+            pair-checks pair-faults pair-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -233,9 +234,10 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/bench $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/bench $(BUILD)/signoff_early $(BUILD)/handoff $(BUILD)/check_views
 
 FORCE:
 
 include scripts/checks.mk
 include flow/pair/pair.mk
+include flow/handoff.mk
