@@ -52,11 +52,26 @@ registers on the sample and decision paths of each copy against that
 copy's latency, taken from the Liberty views.
 
 The feedthrough delays of ``core_clk`` and ``ring_clk`` are arcs of the
-Liberty views, from the clock pin to its ``*_out`` pin. Until the routed
-block is characterized, the block's constraints take the ring clock
-feedthrough as 210 ps at SS, 150 ps at TT and 111 ps at FF. Across the
-column of four, copy 3's clocks then lag copy 0's by three feedthroughs,
-about 630 ps at SS.
+Liberty views, from the clock pin to its ``*_out`` pin. The routed
+feedthroughs into the next copy's clock pin are listed below, from flat
+timing of the two-copy harness (``make pair-arrivals``, which writes them
+with each copy's mean clock arrival into
+``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
+the block of commit 4872bf6.
+
+==========  ==============  ==============  ==============  ==============
+Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
+            rise (ps)       fall (ps)       rise (ps)       fall (ps)
+==========  ==============  ==============  ==============  ==============
+SS          213.2           232.7           218.9           237.9
+TT          155.3           163.0           159.3           167.0
+FF          121.5           124.4           124.6           127.6
+==========  ==============  ==============  ==============  ==============
+
+Across the column of four, copy 3's clocks lag copy 0's by three
+feedthroughs, 640 ps of rising edge at SS for ``core_clk``. The falling
+edge is slower than the rising one in each copy, so the high phase of
+``core_clk`` narrows by 19.5 ps per copy at SS.
 
 2.2 Abutment timing
 -------------------
@@ -66,11 +81,32 @@ abutment is a register-to-register path from one copy to the next on the
 ring clock. The receiving copy's clock is later by the sending copy's
 feedthrough, which helps setup and hurts hold. Each copy therefore
 constrains ``ring_in`` and ``sync_in`` with a minimum input delay of
-minus the feedthrough less 20 ps, and meets hold inside itself against
-that. The top adds no buffers on these nets, which are joined by
-abutment alone. The scan chains end in lockup latches for the same
+minus the routed ring clock feedthrough with its 5% late derate (228,
+166 and 130 ps at SS, TT and FF), less another 15 ps for the drift of a
+rebuild, and meets hold inside itself against that. ``make
+check-arrivals`` fails once a rebuilt block's feedthrough is more than
+5 ps from those values. The top adds no buffers on these nets, which are
+joined by abutment alone. The scan chains end in lockup latches for the same
 reason, and their shift timing leaves 40% of the 10 ns period on either
 side of the abutment.
+
+2.3 Seam nets
+-------------
+
+The 61 nets between two copies (``ring_*``, ``sync_*``, ``scan_*``,
+``scan_en``, ``ring_rst_n`` and the two clocks) join a north pin of one
+copy to the south pin of the next that it touches, and carry no wire of
+the top. The top's extraction therefore finds no parasitics on them, and
+its netlist must still hold each as a net between the two pins, so that
+the timing run joins the copies' arcs across the seam. The load on each
+seam net is then the receiving pin's capacitance from the Liberty view,
+and the driving copy's output arc carries the wire inside that copy up
+to its pin. The top adds no wire, buffer or via on these nets, and its
+router must treat them as routed. The two-copy harness joins its copies
+in the same way, so the sign-off command's parasitics check, which looks
+for wire on every net, cannot pass there and stays open as a fault of the
+command. Flat timing of the harness, which reads each copy's own
+parasitics, and the pin check of ``make check-pins`` stand in for it.
 
 3. Pins
 =======
