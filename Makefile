@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture readme-picture signoff lint bench function model-check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds early check-floorplan floorplan-selftest gate gate-selftest picture readme-picture worst-paths signoff lint bench function model-check ci clean FORCE
 
 all: place
 
@@ -180,6 +180,26 @@ readme-picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 	  QT_QPA_PLATFORM=offscreen timeout 900 openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
+# Ten worst setup paths at SS in functional mode and ten worst hold paths at
+# FF in each mode, on the parasitics of the last sign-off run of each level
+PATHS_DIR := $(BUILD)/paths
+BLOCK_SIGNOFF_SPEF = $(BUILD)/signoff/rsse/parasitics
+PAIR_SIGNOFF_SPEF  = $(PAIR_DIR)/signoff/parasitics
+
+# $(call worst_paths,DESIGN,DATABASE,SPEF_DIR,ROLE,MODE,DELAY)
+define worst_paths
+PATHS_DESIGN=$(1) PATHS_DB=$(2) PATHS_SPEF=$(3)/$(if $(filter slow,$(4)),SS,FF).spef PATHS_ROLE=$(4) \
+	  PATHS_MODE=$(5) PATHS_DELAY=$(6) PATHS_OUT=$(PATHS_DIR)/$(1)_$(5)_$(4)_$(6).txt \
+	  $(call layout,scripts/worst_paths.tcl,$(PATHS_DIR)/$(1)_$(5)_$(4)_$(6).log)
+endef
+
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	$(foreach design,rsse rsse_pair, \
+	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),slow,func,max) && \
+	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),fast,func,min) && \
+	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),fast,shift,min) &&) true
+
 lint:
 	timeout 600 verilator --lint-only -Wall --top-module rsse $(RTL) $(MODELS)
 
@@ -221,7 +241,7 @@ model-check:
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
             equiv equiv-selftest checks checks-selftest pair-route check-views check-views-selftest \
-            pair-checks pair-faults pair-early
+            pair-checks pair-faults pair-early column-timing column-faults
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -241,3 +261,5 @@ FORCE:
 include scripts/checks.mk
 include flow/pair/pair.mk
 include flow/handoff.mk
+include flow/column/column.mk
+include scripts/pictures.mk

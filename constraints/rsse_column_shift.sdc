@@ -90,13 +90,16 @@ set_input_delay -clock core_clk_c0_io -min 0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk_c3_io -max [expr {0.40 * $shift_period}] [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk_c3_io -min 0 [get_ports {scan_out[*]}]
 
-# Scan enable is not held high here. The tester changes it between the last
-# shift edge and the capture edge with the timing of the scan inputs, and it
-# reaches each copy through the scan enable feedthroughs of the copies
-# below, so it is timed against every copy's clocks. The views were written
-# with scan enable free, so their arcs hold the shift paths either way.
-set_input_delay -clock core_clk_c0_io -max [expr {0.40 * $shift_period}] [get_ports scan_en]
-set_input_delay -clock core_clk_c0_io -min 0 [get_ports scan_en]
+# Scan enable is high all along the column while shifting. The tester changes
+# it only while both clocks are stopped, at least one shift period from any
+# clock edge (Feltre-RSSE integration notes, section 8), so it has no timing
+# against the clocks in either mode. A timing view passes no constant through
+# its arcs, so every copy's scan enable pins are set too.
+set_case_analysis 1 [get_ports scan_en]
+foreach copy $copies {
+  set_case_analysis 1 [get_pins u_copy$copy/scan_en]
+  set_case_analysis 1 [get_pins u_copy$copy/scan_en_out]
+}
 
 # ----------------------------------------------------------------------------
 # Core clock interfaces

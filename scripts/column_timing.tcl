@@ -86,11 +86,11 @@ set seam_groups {
 }
 
 # Paths that the constraints leave untimed on purpose: scan enable is
-# constant in functional mode, the reset pins carry no hold check, and the
-# scan paths from a core clock latch into the ring domain above have no hold
+# constant in each mode, the reset pins carry no hold check, and the scan
+# paths from a core clock latch into the ring domain above have no hold
 # check in functional mode.
 proc expected_untimed {group check mode cross_clock} {
-  if {$group eq "scan_en" && $mode eq "func"} {
+  if {$group eq "scan_en"} {
     return "constant in this mode"
   }
   if {$group eq "ring_rst_n" && $check eq "hold"} {
