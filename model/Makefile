@@ -6,7 +6,7 @@ CC          ?= cc
 CFLAGS      ?= -std=c99 -O2 -Wall -Wextra -pedantic -ffp-contract=off
 BUILD       ?= ../build/model
 CASES       ?= ../tests/cases
-CASE_NAMES  := basic workload commit framing qam16 qam64 grid7 noisy stress init
+CASE_NAMES  := basic workload commit framing qam16 qam64 grid7 noisy stress init clamp
 STATE_COUNTS := 2 8 4
 
 .PHONY: all check cases sweep clean

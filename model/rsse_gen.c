@@ -41,6 +41,7 @@ typedef struct {
 #define PATTERN_NONE    0
 #define PATTERN_STRESS  1
 #define PATTERN_INIT    2
+#define PATTERN_CLAMP   3
 
 static const case_def cases[] = {
     /* name        decided commit cut lost  cfg0                     cfg1                     seed  pattern */
@@ -54,6 +55,7 @@ static const case_def cases[] = {
     { "noisy",     16,     -1,    -1, -1,  { 3, 0, 16, 4, 28.0 },  { 3, 0, 16, 4, 28.0 },  108,  PATTERN_NONE },
     { "stress",    4,      -1,    -1, -1,  { 3, 1, 17, 4, 40.0 },  { 3, 1, 17, 4, 40.0 },  109,  PATTERN_STRESS },
     { "init",      8,      -1,    -1, -1,  { 3, 0, 18, 4, 40.0 },  { 3, 0, 18, 4, 40.0 },  110,  PATTERN_INIT },
+    { "clamp",     4,      -1,    -1, -1,  { 3, 0, 57, 4, 40.0 },  { 3, 0, 57, 4, 40.0 },  111,  PATTERN_CLAMP },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -346,6 +348,369 @@ static void apply_init_search(stream *st, const rsse_config *cfg, uint64_t seed)
     }
 }
 
+/* ============================================================================
+ * Slicer clamp search
+ * ========================================================================= */
+
+/* A cancelled sample exactly 512 below the lowest point of a residue, whose
+ * fine part z[5:0] is then zero, is the only one that squares to 4096 in the
+ * slicer and is caught by its clamp to 4095. A target names the predecessor,
+ * dimension and residue of one two-state slicer, and the block and the first
+ * step at which the search tries to put such a sample on it. Predecessor -1
+ * names the start slicers, which serve step 0 alone. */
+typedef struct {
+    int block;
+    int step;
+    int state;
+    int dim;
+    int residue;
+} clamp_target;
+
+static const clamp_target clamp_targets[] = {
+    /* block  step  state  dim (0 I, 1 Q)  residue */
+    { 0,      40,   0,     0,              0 },
+    { 0,      150,  0,     0,              1 },
+    { 0,      260,  0,     0,              2 },
+    { 0,      370,  0,     0,              3 },
+    { 0,      0,    -1,    0,              0 },
+    { 0,      0,    -1,    1,              3 },
+    { 1,      40,   0,     1,              0 },
+    { 1,      150,  0,     1,              1 },
+    { 1,      260,  0,     1,              2 },
+    { 1,      370,  0,     1,              3 },
+    { 1,      0,    -1,    0,              1 },
+    { 1,      0,    -1,    1,              1 },
+    { 2,      40,   1,     0,              0 },
+    { 2,      150,  1,     0,              1 },
+    { 2,      260,  1,     0,              2 },
+    { 2,      370,  1,     0,              3 },
+    { 2,      0,    -1,    0,              2 },
+    { 2,      0,    -1,    1,              2 },
+    { 3,      40,   1,     1,              0 },
+    { 3,      150,  1,     1,              1 },
+    { 3,      260,  1,     1,              2 },
+    { 3,      370,  1,     1,              3 },
+    { 3,      0,    -1,    0,              3 },
+    { 3,      0,    -1,    1,              0 },
+};
+
+#define CLAMP_TARGETS ((int)(sizeof clamp_targets / sizeof clamp_targets[0]))
+#define CLAMP_WINDOW  60
+#define CLAMP_PULSE   48
+#define CLAMP_SPREAD  3
+#define CLAMP_DRAWS   3000
+
+static int clamp_step_found[CLAMP_TARGETS];
+
+static int clamp_value(int qam, int residue)
+{
+    return 64 * (2 * residue - (rsse_levels(qam) - 1)) - 512;
+}
+
+/* Cancelled sample of every step, predecessor and dimension */
+typedef struct {
+    int z[RSSE_N][RSSE_MAX_STATES][2];
+} clamp_trace;
+
+/* Branch metrics as in the model, with the square of the target residue
+ * taken as 0 where the target slicer meets its clamp value */
+static void clamp_metrics(int z_i, int z_q, int qam, int log_states, int faulty,
+                          const clamp_target *tg, int bm[RSSE_MAX_STATES],
+                          uint16_t decision[RSSE_MAX_STATES])
+{
+    int m = rsse_levels(qam);
+    int idx[2][4];
+    int sq[2][4];
+    int z[2];
+    int x, c;
+
+    z[0] = z_i;
+    z[1] = z_q;
+    rsse_slice(z_i, m, idx[0], sq[0]);
+    rsse_slice(z_q, m, idx[1], sq[1]);
+    if (faulty && z[tg->dim] == clamp_value(qam, tg->residue))
+        sq[tg->dim][tg->residue] = 0;
+
+    for (x = 0; x < (1 << log_states); x++)
+        bm[x] = -1;
+    for (c = 0; c < 16; c++) {
+        int ru = c >> 2;
+        int rv = c & 3;
+        int sub = rsse_subset((ru << 5) | rv, log_states);
+        int metric = sq[0][ru] + sq[1][rv];
+
+        if (bm[sub] < 0 || metric < bm[sub]) {
+            bm[sub] = metric;
+            decision[sub] = (uint16_t)((idx[0][ru] << 5) | idx[1][rv]);
+        }
+    }
+}
+
+/* One trellis step as in the model. Step 0 takes its metrics from the
+ * start slicers in the hardware, so a fault of a predecessor's slicer acts
+ * from step 1 and one of a start slicer at step 0 alone. */
+static void clamp_step(rsse_trellis *tr, const rsse_record *rec, int step, int yt_i, int yt_q,
+                       const clamp_target *tg, uint16_t entries[RSSE_MAX_STATES],
+                       int z[RSSE_MAX_STATES][2])
+{
+    int states = tr->states;
+    int l = rsse_log_states(states);
+    int bm[RSSE_MAX_STATES][RSSE_MAX_STATES];
+    uint16_t decision[RSSE_MAX_STATES][RSSE_MAX_STATES];
+    uint16_t pm[RSSE_MAX_STATES];
+    uint16_t hist[RSSE_MAX_STATES][3];
+    int p, x;
+
+    if (step == 0)
+        rsse_trellis_init(tr, states, rec);
+
+    for (p = 0; p < states; p++) {
+        int faulty = tg && (tg->state < 0 ? step == 0 : step > 0 && p == tg->state);
+
+        rsse_cancel(yt_i, yt_q, rec, tr->hist[p], &z[p][0], &z[p][1]);
+        clamp_metrics(z[p][0], z[p][1], rec->qam, l, faulty, tg, bm[p], decision[p]);
+    }
+
+    if (step >= RSSE_DATA_LEN) {
+        int forced = rsse_subset(rec->uw[step - RSSE_DATA_LEN], l);
+
+        for (p = 0; p < states; p++)
+            for (x = 0; x < states; x++)
+                if (x != forced)
+                    bm[p][x] = 8191;
+    }
+
+    for (x = 0; x < states; x++) {
+        int best = 0;
+        uint16_t best_metric = (uint16_t)(tr->pm[0] + bm[0][x]);
+
+        for (p = 1; p < states; p++) {
+            uint16_t metric = (uint16_t)(tr->pm[p] + bm[p][x]);
+            int16_t diff = (int16_t)(uint16_t)(metric - best_metric);
+
+            if (diff < 0) {
+                best = p;
+                best_metric = metric;
+            }
+        }
+        pm[x] = best_metric;
+        hist[x][0] = decision[best][x];
+        hist[x][1] = tr->hist[best][0];
+        hist[x][2] = tr->hist[best][1];
+        entries[x] = (uint16_t)((best << (10 - l)) | rsse_subset_index(decision[best][x], l));
+    }
+
+    memcpy(tr->pm, pm, sizeof pm);
+    memcpy(tr->hist, hist, sizeof hist);
+}
+
+/* Two-state decisions of a filtered block, with the fault of `tg` or none */
+static void clamp_decide(const rsse_record *rec, const clamp_target *tg,
+                         rsse_block_result *res, clamp_trace *trace)
+{
+    rsse_trellis tr;
+    int k;
+
+    tr.states = 2;
+    memset(res->entries, 0, sizeof res->entries);
+    for (k = 0; k < RSSE_N; k++) {
+        int yt_i = rsse_trellis_sample(res->ifft_out[k].i, rec->grid, 0);
+        int yt_q = rsse_trellis_sample(res->ifft_out[k].q, rec->grid, 0);
+
+        clamp_step(&tr, rec, k, yt_i, yt_q, tg, res->entries[k], trace->z[k]);
+    }
+    rsse_traceback(res->entries, 2, rec, res->decision);
+    rsse_output(res->ifft_out, res->decision, rec, res->z12);
+}
+
+/* Adds amount (input LSB) times shape[n] to received sample t + n */
+static void add_shaped(stream *st, long t, const rsse_double *shape, int length,
+                       rsse_double amount)
+{
+    int n;
+
+    for (n = 0; n < length; n++) {
+        double re = shape[n].re * amount.re - shape[n].im * amount.im;
+        double im = shape[n].re * amount.im + shape[n].im * amount.re;
+
+        st->smp[t + n].i = rsse_sat(st->smp[t + n].i + lround(re), 12, 0);
+        st->smp[t + n].q = rsse_sat(st->smp[t + n].q + lround(im), 12, 0);
+    }
+}
+
+static rsse_double dim_amount(int dim, double value)
+{
+    rsse_double a;
+
+    a.re = dim == 0 ? value : 0.0;
+    a.im = dim == 0 ? 0.0 : value;
+    return a;
+}
+
+/* Every target of the block found so far meets its clamp value, and each
+ * one's fault alone changes the block's decisions */
+static int clamp_block_ok(const rsse_config *cfg, const rsse_block_result *filtered,
+                          int first, int last, int step_last)
+{
+    static rsse_block_result clean;
+    static rsse_block_result faulty;
+    static clamp_trace trace;
+    static clamp_trace faulty_trace;
+    int j;
+
+    clean = *filtered;
+    clamp_decide(&cfg->rec, 0, &clean, &trace);
+    for (j = first; j <= last; j++) {
+        const clamp_target *tg = &clamp_targets[j];
+        int step = j == last ? step_last : clamp_step_found[j];
+
+        if (trace.z[step][tg->state < 0 ? 0 : tg->state][tg->dim] !=
+            clamp_value(cfg->rec.qam, tg->residue))
+            return 0;
+    }
+    for (j = first; j <= last; j++) {
+        faulty = *filtered;
+        clamp_decide(&cfg->rec, &clamp_targets[j], &faulty, &faulty_trace);
+        if (same_decisions(&clean, &faulty))
+            return 0;
+    }
+    return 1;
+}
+
+/* For each target in turn, a step of its window whose target predecessor can
+ * reach the clamp value on the trellis grid is taken. The transmitted level
+ * of that step is moved to the lowest point by a pulse of the channel's
+ * shape, and the equalized sample alone is then pushed to the clamp value by
+ * a pulse that the channel and the inverse of the target response shape.
+ * Small changes of the received samples of that step and the next then make
+ * the value exact while the earlier targets of the block still hold. For
+ * residue 0 every residue is clamped, and the fault changes only the states
+ * whose best point lies in another residue, so the level is moved to the
+ * lowest point of residue 1 instead. */
+static void apply_clamp_search(stream *st, const rsse_config *cfg, const scenario *sc,
+                               uint64_t seed)
+{
+    static rsse_block_result res;
+    static clamp_trace trace;
+    static rsse_cplx saved[RSSE_N];
+    rsse_cplx coarse[2];
+    const rsse_double *h = channel_taps(sc->channel);
+    const rsse_record *rec = &cfg->rec;
+    int m = rsse_levels(rec->qam);
+    int unit = rec->grid <= 6 ? 1 << (6 - rec->grid) : 1;
+    int in_step = input_step(sc->qam);
+    rsse_double inverse[CLAMP_PULSE];
+    rsse_double pulse[CLAMP_PULSE];
+    rsse_rng rng;
+    int first = 0;
+    int j, n, i;
+
+    /* Pulse shape: the channel after the inverse of the target response */
+    for (n = 0; n < CLAMP_PULSE; n++) {
+        inverse[n].re = n == 0 ? 1.0 : 0.0;
+        inverse[n].im = 0.0;
+        for (i = 1; i <= 3 && i <= n; i++) {
+            double tr = rec->h_i[i - 1] / 512.0;
+            double ti = rec->h_q[i - 1] / 512.0;
+
+            inverse[n].re -= tr * inverse[n - i].re - ti * inverse[n - i].im;
+            inverse[n].im -= tr * inverse[n - i].im + ti * inverse[n - i].re;
+        }
+    }
+    for (n = 0; n < CLAMP_PULSE; n++) {
+        pulse[n].re = 0.0;
+        pulse[n].im = 0.0;
+        for (i = 0; i < RSSE_CHANNEL_TAPS && i <= n; i++) {
+            pulse[n].re += h[i].re * inverse[n - i].re - h[i].im * inverse[n - i].im;
+            pulse[n].im += h[i].re * inverse[n - i].im + h[i].im * inverse[n - i].re;
+        }
+    }
+
+    rsse_rng_seed(&rng, seed);
+    for (j = 0; j < CLAMP_TARGETS; j++) {
+        const clamp_target *tg = &clamp_targets[j];
+        long t0 = RSSE_UW_LEN + (long)tg->block * RSSE_N;
+        int target = clamp_value(rec->qam, tg->residue);
+        int p = tg->state < 0 ? 0 : tg->state;
+        int window = tg->state < 0 ? 1 : CLAMP_WINDOW;
+        int found = 0;
+        int k;
+
+        if (j > 0 && clamp_targets[j - 1].block != tg->block)
+            first = j;
+        memcpy(saved, &st->smp[t0], sizeof saved);
+
+        for (k = tg->step; k < tg->step + window && !found; k++) {
+            const tx_block *tb = &st->tx[tg->block];
+            rsse_double level_now = level(tb->symbol[k], m);
+            double lowest = -(m - 1) + (tg->residue == 0 ? 2 : 0);
+            double move = lowest - (tg->dim == 0 ? level_now.re : level_now.im);
+            int z, iter, draw;
+
+            memcpy(&st->smp[t0], saved, sizeof saved);
+            rsse_filter_block(&st->smp[t0], cfg, &res, 0);
+            clamp_decide(rec, 0, &res, &trace);
+            z = trace.z[k][p][tg->dim];
+            if (((z % unit) + unit) % unit != 0)
+                continue;
+
+            /* coarse placement */
+            add_shaped(st, t0 + k, h, RSSE_CHANNEL_TAPS, dim_amount(tg->dim, move * in_step));
+            for (iter = 0; iter < 6; iter++) {
+                rsse_filter_block(&st->smp[t0], cfg, &res, 0);
+                clamp_decide(rec, 0, &res, &trace);
+                z = trace.z[k][p][tg->dim];
+                if (abs(target - z) < 16)
+                    break;
+                add_shaped(st, t0 + k, pulse, CLAMP_PULSE,
+                           dim_amount(tg->dim, (target - z) / 64.0 * in_step));
+            }
+            if (abs(target - z) >= 16)
+                continue;
+
+            /* exact value */
+            memcpy(coarse, &st->smp[t0 + k], sizeof coarse);
+            for (draw = 0; draw <= CLAMP_DRAWS && !found; draw++) {
+                for (n = 0; n < 2; n++) {
+                    int d_i = draw ? rsse_rng_below(&rng, 2 * CLAMP_SPREAD + 1) - CLAMP_SPREAD : 0;
+                    int d_q = draw ? rsse_rng_below(&rng, 2 * CLAMP_SPREAD + 1) - CLAMP_SPREAD : 0;
+
+                    st->smp[t0 + k + n].i = rsse_sat(coarse[n].i + d_i, 12, 0);
+                    st->smp[t0 + k + n].q = rsse_sat(coarse[n].q + d_q, 12, 0);
+                }
+                rsse_filter_block(&st->smp[t0], cfg, &res, 0);
+                found = clamp_block_ok(cfg, &res, first, j, k);
+            }
+            if (found)
+                clamp_step_found[j] = k;
+        }
+        if (!found) {
+            fprintf(stderr, "rsse_gen: clamp: no step from %d reaches target %d\n", tg->step, j);
+            exit(1);
+        }
+        fprintf(stderr, "rsse_gen: clamp: target %d at block %d step %d\n", j, tg->block,
+                clamp_step_found[j]);
+    }
+
+    /* The copied trellis must decide as the model's own */
+    for (j = 0; j < CLAMP_TARGETS; j++) {
+        static rsse_block_result own;
+        const clamp_target *tg = &clamp_targets[j];
+        long t0 = RSSE_UW_LEN + (long)tg->block * RSSE_N;
+
+        rsse_filter_block(&st->smp[t0], cfg, &res, 0);
+        own = res;
+        rsse_decide_block(rec, 2, &own, 0);
+        clamp_decide(rec, 0, &res, &trace);
+        if (!same_decisions(&own, &res) || memcmp(own.entries, res.entries, sizeof own.entries) ||
+            trace.z[clamp_step_found[j]][tg->state < 0 ? 0 : tg->state][tg->dim] !=
+            clamp_value(rec->qam, tg->residue)) {
+            fprintf(stderr, "rsse_gen: clamp: target %d does not hold in the final stream\n", j);
+            exit(1);
+        }
+    }
+}
+
 static void build_stream(const case_def *cd, const rsse_config cfg[2],
                          const scenario *sc[2], stream *st)
 {
@@ -439,6 +804,8 @@ static void build_stream(const case_def *cd, const rsse_config cfg[2],
         apply_stress(st);
     if (cd->pattern == PATTERN_INIT)
         apply_init_search(st, &cfg[0], cd->seed);
+    if (cd->pattern == PATTERN_CLAMP)
+        apply_clamp_search(st, &cfg[0], sc[0], cd->seed);
 }
 
 /* ============================================================================
