@@ -95,7 +95,8 @@
       "+test=core_reset +copy=1",
       "+test=capture",
       "+test=capture +continuous",
-      "+test=commit"
+      "+test=commit",
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,8 +38,11 @@ module rsse_pair_tb;
   localparam int NORTH_OFFSET = 157;
 
   // A reset synchronizer releases its domain after the third rising edge
-  // with the pin high, so the fourth edge is the first that accepts.
+  // with the pin high, so the fourth edge is the first that accepts. It
+  // asserts its reset at the third rising edge with the pin low, so the
+  // fourth is also the first edge that clears the logic.
   localparam int ACCEPT_EDGE = 4;
+  localparam int RESET_EDGE  = 4;
 
   localparam logic [8:0] REG_ID            = 9'h000;
   localparam logic [8:0] REG_CONTROL       = 9'h001;
@@ -870,6 +873,40 @@ module rsse_pair_tb;
     end
   end
 
+  // With dec_valid low, dec_first is low and the other fields keep the
+  // values of the cycle before. The first core edge of a reset clears
+  // dec_tag and may load dec_symbol, dec_zi and dec_zq with an output that
+  // the reset drops, so only dec_tag is judged there. Judging starts in the
+  // first reset, once the copy is surely in it.
+  logic [35:0] fields_before [COPIES];
+  bit          fields_known  [COPIES];
+
+  initial begin
+    for (int copy = 0; copy < COPIES; copy++)
+      fields_known[copy] = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      logic [35:0] fields;
+      fields = {dec_tag[copy], dec_symbol[copy], dec_zi[copy], dec_zq[copy]};
+      if (fields_known[copy] && dec_valid[copy] !== 1'b1) begin
+        if (dec_first[copy] !== 1'b0)
+          error($sformatf("copy %0d: dec_first %b with dec_valid low", copy, dec_first[copy]));
+        if (core_low_edges[copy] == RESET_EDGE) begin
+          if (dec_tag[copy] !== 2'd0)
+            error($sformatf("copy %0d: dec_tag %b at the first core edge of a reset", copy, dec_tag[copy]));
+        end else if (fields !== fields_before[copy]) begin
+          error($sformatf("copy %0d: with dec_valid low, tag, symbol, zi and zq changed from %h to %h",
+                          copy, fields_before[copy], fields));
+        end
+      end
+      fields_before[copy] = fields;
+      if (core_low_edges[copy] >= RESET_EDGE)
+        fields_known[copy] = 1'b1;
+    end
+  end
+
   task automatic wait_decided(int limit_cycles);
     longint start;
     start = core_cycle;
@@ -1120,12 +1157,14 @@ module rsse_pair_tb;
   // Test: decode
   // ==========================================================================
 
-  // The copy under test decides the noisy case, where most decisions rest
-  // on close metrics, and the other copy the init case, whose decisions
-  // rest on single bits of the step-0 squares.
-  task automatic test_decode();
-    load_case(test_copy, "noisy", 1'b0);
-    load_case(other_copy, "init", 1'b0);
+  // In run decode the copy under test decides the noisy case, where most
+  // decisions rest on close metrics, and the other copy the init case, whose
+  // decisions rest on single bits of the step-0 squares. In run clamp both
+  // copies decide the clamp case, which puts each two-state slicer once on
+  // the square that its clamp to 4095 catches.
+  task automatic test_decode(string tested_case, string other_case);
+    load_case(test_copy, tested_case, 1'b0);
+    load_case(other_copy, other_case, 1'b0);
     require_plain(0);
     require_plain(1);
     power_up();
@@ -1578,7 +1617,8 @@ module rsse_pair_tb;
     case (test_name)
       "ring": test_ring();
       "workload": test_workload();
-      "decode": test_decode();
+      "decode": test_decode("noisy", "init");
+      "clamp": test_decode("clamp", "clamp");
       "framing": test_framing();
       "core_reset": test_core_reset();
       "capture": test_capture();

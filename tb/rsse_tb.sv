@@ -750,6 +750,33 @@ module rsse_tb;
     end
   end
 
+  // With dec_valid low, dec_first is low and the other fields keep the
+  // values of the cycle before. The first core edge of a reset clears
+  // dec_tag and may load dec_symbol, dec_zi and dec_zq with an output that
+  // the reset drops, so only dec_tag is judged there.
+  logic [35:0] fields_before;
+  bit          fields_known = 1'b0;
+  bit          reset_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    logic [35:0] fields;
+    fields = {dec_tag, dec_symbol, dec_zi, dec_zq};
+    if (fields_known && dec_valid !== 1'b1) begin
+      if (dec_first !== 1'b0)
+        error($sformatf("dec_first %b with dec_valid low", dec_first));
+      if (core_edge_reset && !reset_before) begin
+        if (dec_tag !== 2'd0)
+          error($sformatf("dec_tag %b at the first core edge of a reset", dec_tag));
+      end else if (fields !== fields_before) begin
+        error($sformatf("with dec_valid low, tag, symbol, zi and zq changed from %h to %h",
+                        fields_before, fields));
+      end
+    end
+    fields_before = fields;
+    reset_before = core_edge_reset;
+    fields_known = monitor_on;
+  end
+
   // Waits until every required block is decided and the rest have had time
   task automatic wait_decided(int limit_cycles);
     longint start;
@@ -2116,6 +2143,7 @@ module rsse_tb;
     run_case("noisy", 3, 3, 4, 1'b0);
     run_case("stress", 3, 3, 4, 1'b0);
     run_case("init", 3, 3, 4, 1'b0);
+    run_case("clamp", 3, 3, 4, 1'b0);
   endtask
 
   // ==========================================================================
