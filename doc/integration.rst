@@ -108,6 +108,51 @@ for wire on every net, cannot pass there and stays open as a fault of the
 command. Flat timing of the harness, which reads each copy's own
 parasitics, and the pin check of ``make check-pins`` stand in for it.
 
+2.4 Timing of the column of four
+--------------------------------
+
+The column of four is timed from the block's abstract and Liberty views
+alone (``make column-timing``), with each seam's 61 pins joined by
+abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
+results below come from the views of commit 4872bf6, with the column run
+of commit 947fdf9 (run 08). Every ring, sync and scan seam met setup and
+hold in both modes at SS, TT and FF.
+
+=========  ===========  ==========  ===========  ==========
+Corner     func setup   func hold   shift setup  shift hold
+=========  ===========  ==========  ===========  ==========
+SS         +109.5 ps    +33.1 ps    +733.2 ps    +33.1 ps
+TT         +192.9 ps    +17.4 ps    +796.8 ps    +17.4 ps
+FF         +234.1 ps    +8.2 ps     +826.0 ps    +8.2 ps
+=========  ===========  ==========  ===========  ==========
+
+The worst hold slack in both modes is on the decision outputs of copy 3
+against the top's registers, which lose about 7 ps of hold per copy at FF.
+Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
+under the 5% early derate, while the top's clock for that copy is taken
+at the copy's mean arrival, so the top must keep that much margin or
+balance its registers per copy against the early arrival. The worst ring hold
+across a seam is +521 ps at SS. The clock latency of each copy from the
+column's clock ports at SS, with no derate, is listed below.
+
+=======  =======================  =======================
+Copy     ``core_clk`` registers   ``ring_clk`` registers
+=======  =======================  =======================
+0        244 to 304 ps            150 to 169 ps
+1        454 to 518 ps            366 to 390 ps
+2        664 to 732 ps            583 to 610 ps
+3        874 to 946 ps            799 to 831 ps
+=======  =======================  =======================
+
+The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
+over three copies the high phase of the clock grows by 57.1 ps at SS
+(6.7% of the period). At copy 3's registers the low phase is 360.7 ps,
+against at most 57.9 ps that any sequential cell of the kit needs at a
+40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
+minimum period of 157 ps only, half of which was taken as their pulse
+width (an estimate). The scan chains shift through the four copies with at
+least +4,719 ps of setup and +4,888 ps of hold on every seam link at SS.
+
 3. Pins
 =======
 
@@ -197,6 +242,14 @@ Chip grid         2%     12.6 mV
 The 16 SRAM macros of a copy count 28 mW in power and IR (2 mW for each
 single-port macro and 1 mW for each two-port macro).
 
+The chip grid that the harness models, and that the top should provide,
+has M8 straps at a 10.8 um pitch and M9 straps at an 8 um pitch, joined
+with cuts at a 0.114 um pitch, and bumps of 16 um in a checkerboard at a
+25 um step, so that each rail's bumps are 50 um apart along both axes.
+Each bump feeds its net at every M9 strap of that net under its pad. The
+power of one copy and the drop of that grid over two copies are listed in
+section 5.1.
+
 6. Reset and bring-up
 =====================
 
@@ -284,3 +337,45 @@ it and, for a read, the register's value in its data. A word that comes
 back with done clear addressed no copy. The host may send a word in every
 ring cycle. The ring word and the register map are given in the
 Feltre-RSSE interface document, sections 2 and 3.
+
+8. Scan through the column
+==========================
+
+The eight scan chains of each copy run from ``scan_in[i]`` on its south
+edge to ``scan_out[i]`` on its north edge, so the column has eight chains
+through four copies, each four times as long as a copy's. In the layout of
+commit 4872bf6 each copy's chains hold 2,651 elements each. Chain 0
+starts with 612 flops on ``ring_clk`` and has a lockup latch where it
+changes to ``core_clk``, and every chain ends on a lockup latch
+(``DLLx1_ASAP7_75t_L``) that holds its last bit for the low half of the
+shift clock, because the next copy's clock arrives one feedthrough later.
+The chain order, element by element, is written by the layout flow to
+``scan_chains.txt`` beside the routed database. The flops have an
+inverting output only, so a bit inverts at every flop and a chain of one
+copy inverts its data once for an odd count of flops.
+
+In shift mode both clocks run at 100 MHz and ``scan_en`` is high in every
+copy. The tester changes ``scan_en`` only while both clocks are stopped,
+at least one shift period (10 ns) from any clock edge, and neither the
+block's constraints nor the column's time it against the clocks. With a
+minimum input delay of zero against the clock edge instead, the column
+run missed hold on ``scan_en`` by up to 32.5 ps at copy 3 at SS (run 08),
+because ``scan_en`` reaches each copy through early feedthrough arcs while
+the clock comes through late ones. The scan inputs of copy 0 take 40% of
+the shift period for setup at the tester and a minimum input delay of
+zero, and the scan outputs of copy 3 the same.
+
+9. Drawing over the block
+=========================
+
+The block uses M1 to M7 for its own wiring and supply, and its supply
+pins are the M7 straps. The top may draw only M8 and M9 over the block,
+and must join the M7 supply straps from M8 with cuts at a pitch that
+meets V7 spacing. In a strip 0.428 um wide along the west and east edges,
+over the side pins, the block has no M7 wire, so the top reaches each side
+pin from M7 by a V6 cut onto the M6 pin end and an M7 wire along the edge.
+The south and north pins on M5 are joined by abutment and need no wire.
+The notch, the northeast quarter of the box, holds no shape of the block
+on any layer and no pin on its two inner edges, and is free for the
+front-end capture block.
+
