@@ -351,8 +351,7 @@ changes to ``core_clk``, and every chain ends on a lockup latch
 shift clock, because the next copy's clock arrives one feedthrough later.
 The chain order, element by element, is written by the layout flow to
 ``scan_chains.txt`` beside the routed database. The flops have an
-inverting output only, so a bit inverts at every flop and a chain of one
-copy inverts its data once for an odd count of flops.
+inverting output only, so a bit inverts at every flop.
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is high in every
 copy. The tester changes ``scan_en`` only while both clocks are stopped,
@@ -376,6 +375,9 @@ over the side pins, the block has no M7 wire, so the top reaches each side
 pin from M7 by a V6 cut onto the M6 pin end and an M7 wire along the edge.
 The south and north pins on M5 are joined by abutment and need no wire.
 The notch, the northeast quarter of the box, holds no shape of the block
-on any layer and no pin on its two inner edges, and is free for the
-front-end capture block.
+in its GDS and no pin on its two inner edges, and is free for the
+front-end capture block. LEF has no outline but a box, so the abstract is
+the box of the L, with the notch covered by obstructions on every layer.
+The top must therefore let the front-end block overlap the abstract's box
+in the notch, and may draw there what that block needs.
 
