@@ -9,7 +9,9 @@
 HANDOFF_DIR    ?= $(BUILD)/handoff
 HANDOFF_VIEWS  ?= $(VIEWS_DIR)
 HANDOFF_GDS    ?= $(FLOW_DIR)/final.gds
-HANDOFF_SDC    := constraints/rsse_func.sdc constraints/rsse_shift.sdc
+HANDOFF_SDC_DIR = $(HANDOFF_DIR)/sdc
+SDC_CORNERS     := slow:SS typical:TT fast:FF
+HANDOFF_SDC      = $(foreach mode,func shift,$(foreach corner,$(SDC_CORNERS),$(HANDOFF_SDC_DIR)/rsse_$(mode)_$(lastword $(subst :, ,$(corner))).sdc))
 BLOCK_REPORT   ?= $(BUILD)/signoff/rsse/report.json
 PAIR_REPORT    ?= $(PAIR_DIR)/signoff/report.json
 VIEW_CHECK_DIR ?= $(BUILD)/check_views
@@ -33,10 +35,18 @@ handoff: check-views $(HANDOFF_FILES) scripts/handoff_manifest.py
 	  --file rsse.v $(HANDOFF_VIEWS)/rsse.v Netlist "routed netlist with the scan chains, without taps and fill" \
 	  $(foreach corner,$(VIEW_CORNERS),--file rsse_$(corner).lib $(HANDOFF_VIEWS)/rsse_$(corner).lib Liberty "timing model at $(corner)") \
 	  --file rsse.spef $(HANDOFF_VIEWS)/rsse.spef SPEF "parasitics of the routed block, for SS, TT and FF" \
-	  --file rsse_func.sdc constraints/rsse_func.sdc SDC "functional mode" \
-	  --file rsse_shift.sdc constraints/rsse_shift.sdc SDC "scan shift mode" \
+	  $(foreach mode,func shift,$(foreach corner,SS TT FF,--file rsse_$(mode)_$(corner).sdc $(HANDOFF_SDC_DIR)/rsse_$(mode)_$(corner).sdc SDC \
+	    "$(if $(filter func,$(mode)),functional,scan shift) mode at $(corner), as read on the routed block")) \
 	  --report rsse $(BLOCK_REPORT) --report rsse_pair $(PAIR_REPORT) --record runs/signoff.csv \
 	  --check $(VIEW_CHECK_DIR)/check_views.txt
+
+# The constraints as the timing engine holds them after reading, one file a
+# mode and corner, so that the top needs neither the sign-off command's
+# helper nor the corner switch
+$(HANDOFF_SDC_DIR)/rsse_%.sdc: $(FLOW_DIR)/final.odb scripts/write_sdc.tcl constraints/rsse_func.sdc constraints/rsse_shift.sdc
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	SDC_MODE=$(firstword $(subst _, ,$*)) SDC_ROLE=$(firstword $(subst :, ,$(filter %:$(lastword $(subst _, ,$*)),$(SDC_CORNERS)))) \
+	  SDC_DB=$(FLOW_DIR)/final.odb SDC_OUT=$@ $(call layout,scripts/write_sdc.tcl,$(HANDOFF_SDC_DIR)/rsse_$*.log)
 
 # Copies the built abstract and timing models to views/, for a commit. The
 # sign-off command's rebuilt check then holds them to the next build.
