@@ -12,6 +12,9 @@ import re
 import shlex
 import sys
 
+# The shift check's netlist reader is imported, and no byte code is left
+# beside it in the source tree.
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import (CHAINS, CLOCK_GATE, LOCKUP_LATCH, REPEATER, SCAN_FLOP, CheckError, canonical,  # noqa: E402
                         defined_modules, kit_models, loads_by_net, read_chains, read_netlist, run)
