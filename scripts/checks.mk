@@ -143,3 +143,71 @@ checks-selftest:
 	$(call expect,vt_truncated,fail,^vt_share: FAIL .* does not end,vt-share LAYOUT_DEF=$(CASES)/vt_truncated.def)
 	$(call expect,vt_timeout,fail,^vt_share: FAIL timed out,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.001)
 	@echo "checks-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Scan capture
+# ----------------------------------------------------------------------------
+
+# scan-capture loads the patterns with each clock at the mean register
+# arrival of its tree at the slow corner, from the clock report of
+# LAYOUT_DEF, on cell models without delays. scan-capture-sdf runs the same
+# test on the kit's timed cell models with the layout's delays at
+# CAPTURE_SDF_ROLE, which takes about 17 minutes, so it stays out of CI.
+CAPTURE_DIR      := $(CHECKS_DIR)/capture
+CAPTURE_SDF_DIR  := $(CHECKS_DIR)/capture_sdf
+CAPTURE_SPEF     ?= $(or $(LAYOUT_SPEF_slow),$(wildcard $(basename $(LAYOUT_DEF)).spef))
+CAPTURE_PATTERNS ?= 4
+CAPTURE_SDF_ROLE ?= fast
+CAPTURE_CASES    := tests/cases/scan_capture
+
+.PHONY: scan-capture scan-capture-sdf scan-capture-selftest
+
+scan-capture scan-capture-sdf: LAYOUT_TIMEOUT = $(CHECK_TIMEOUT)
+scan-capture-sdf: SIM_TIMEOUT = 3600
+
+# $(call capture,DIR,LAYOUT_STEP,TIMING_OPTIONS)
+define capture
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@test -f $(LAYOUT_DEF) || { echo "scan_capture: FAIL $(LAYOUT_DEF) is missing"; exit 1; }
+	$(if $(LAYOUT_NETLIST),,@( NETLIST_DEF=$(LAYOUT_DEF) NETLIST_OUT=$(1)/layout.v \
+	   $(call layout,scripts/write_netlist.tcl,$(1)/write_netlist.log) ) \
+	  || { echo "scan_capture: FAIL no netlist from $(LAYOUT_DEF), log $(1)/write_netlist.log"; exit 1; })
+	$(2)
+	@$(call bounded,scan_capture,$(PYTHON) scripts/scan_capture.py prepare \
+	  --netlist $(or $(LAYOUT_NETLIST),$(1)/layout.v) --chains $(LAYOUT_CHAINS) $(3) --out $(1) \
+	  --platform $(PLATFORM_DIR) --patterns $(CAPTURE_PATTERNS) --seed $(SCAN_SEED) --threads $(THREADS))
+	@$(call simulate,$(1)/files.f,,rsse_capture_tb,$(SCAN_SEED),$$(cat $(1)/plusargs),$(1)/capture.log); \
+	  echo $$? > $(1)/capture.rc
+	@$(call bounded,scan_capture,$(PYTHON) scripts/scan_capture.py judge --out $(1))
+endef
+
+# The clock report fails on a tree over its limits and still writes its
+# table, which the arrivals need. A missing table fails the preparation.
+scan-capture:
+	$(call capture,$(CAPTURE_DIR),@( CLOCK_ROLE=slow CLOCK_DEF=$(LAYOUT_DEF) CLOCK_OUT=$(CAPTURE_DIR)/clock_slow.txt \
+	   $(if $(CAPTURE_SPEF),CLOCK_SPEF=$(CAPTURE_SPEF)) \
+	   $(call layout,scripts/clock_report.tcl,$(CAPTURE_DIR)/clock_slow.log) ) > /dev/null || true,\
+	  --clock-report $(CAPTURE_DIR)/clock_slow.txt)
+
+# The fast corner is timed on the early delays and the others on the late.
+scan-capture-sdf:
+	@test -n "$(CAPTURE_SPEF)" || { echo "scan_capture: FAIL no parasitics of $(LAYOUT_DEF) for the delays"; exit 1; }
+	$(call capture,$(CAPTURE_SDF_DIR),@( SDF_ROLE=$(CAPTURE_SDF_ROLE) SDF_DEF=$(LAYOUT_DEF) SDF_SPEF=$(CAPTURE_SPEF) \
+	   SDF_OUT=$(CAPTURE_SDF_DIR)/layout.sdf $(call layout,scripts/scan_capture_sdf.tcl,$(CAPTURE_SDF_DIR)/sdf.log) ) \
+	  || { echo "scan_capture: FAIL no delays from $(LAYOUT_DEF) in $(CAPTURE_SDF_DIR)/sdf.log"; exit 1; },\
+	  --sdf $(CAPTURE_SDF_DIR)/layout.sdf --sdf-corner $(if $(filter fast,$(CAPTURE_SDF_ROLE)),MINIMUM,MAXIMUM))
+
+# The bad chain file is the layout's own with the two registers of the case
+# swapped, so it follows the layout under test.
+scan-capture-selftest:
+	@rm -rf $(SELFTEST_DIR)/capture_*
+	$(call expect,capture_good,pass,^scan_capture: PASS,scan-capture)
+	@mkdir -p $(SELFTEST_DIR)/capture_swapped_input
+	@awk 'NR == FNR { if ($$1 !~ /^#/) { pair[$$1] = $$2; pair[$$2] = $$1 }; next } ($$2 in pair) { $$2 = pair[$$2] } 1' \
+	  $(CAPTURE_CASES)/swapped_pair.txt $(LAYOUT_CHAINS) > $(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt
+	@! cmp -s $(LAYOUT_CHAINS) $(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt \
+	  || { echo "scan-capture-selftest: FAIL the pair of $(CAPTURE_CASES)/swapped_pair.txt is not in $(LAYOUT_CHAINS)"; exit 1; }
+	$(call expect,capture_swapped,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* registers differ from the RTL next state,scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_good/capture/layout.v LAYOUT_CHAINS=$(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt)
+	$(call expect,capture_missing,fail,^scan_capture: FAIL .* is missing,scan-capture LAYOUT_DEF=$(CASES)/none.def)
+	@echo "scan-capture-selftest: PASS"
