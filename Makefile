@@ -224,7 +224,7 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 # project's own checks. A step that fails stops the rest.
 signoff: gds views
 	timeout 5400 signoff run signoff/rsse.toml --out $(BUILD)/signoff/rsse
-	$(MAKE) checks gate
+	$(MAKE) checks gate scan-capture scan-capture-sdf
 	$(MAKE) pair-signoff pair-checks
 
 # ----------------------------------------------------------------------------
@@ -240,7 +240,7 @@ model-check:
 
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
-            equiv equiv-selftest checks checks-selftest pair-route check-views check-views-selftest \
+            equiv equiv-selftest checks checks-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
             pair-checks pair-faults pair-early column-timing column-faults
 
 ci:
