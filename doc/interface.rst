@@ -120,6 +120,41 @@ The block has 187 signal pins. The table lists them by interface.
 The feedthroughs are combinational (buffers only). ``scan_out`` is zero
 in the RTL and carries the chain ends after scan insertion.
 
+1.1 Decision outputs
+--------------------
+
+A decision is on ``dec_*`` in every core cycle in which ``dec_valid`` is
+high. ``dec_first`` is high only together with ``dec_valid``. The egress
+loads ``dec_tag``, ``dec_symbol``, ``dec_zi`` and ``dec_zq`` only in a cycle
+in which it takes an output, so between decisions they keep the values of
+the last one. The outputs in a cycle with ``dec_valid`` low are listed
+below, with their values after the first core edge of a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - With ``dec_valid`` low
+     - At the first core edge of a core reset
+   * - ``dec_first``
+     - low
+     - low
+   * - ``dec_tag``
+     - as in the cycle before
+     - 0
+   * - ``dec_symbol``, ``dec_zi``, ``dec_zq``
+     - as in the cycle before
+     - may take an output that the reset drops
+
+The first core edge of a core reset is the fourth rising edge of
+``core_clk`` with ``core_rst_n`` low. ``dec_valid``, ``dec_first`` and
+``dec_tag`` are cleared there, while ``dec_symbol``, ``dec_zi`` and
+``dec_zq`` have no reset and can still load the output that the egress
+takes at that edge, which never appears with ``dec_valid``. From then until
+the first decision after the release, ``dec_tag`` is 0 and the other three
+keep the value that they hold after that edge. After power-up they are
+undefined until the first decision.
+
 2. Ring word
 ============
 
