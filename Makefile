@@ -221,9 +221,11 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each in turn, then the
-# project's own checks. A step that fails stops the rest.
+# project's own checks. A step that fails stops the rest. SIGNOFF_FLAGS
+# passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	timeout 5400 signoff run signoff/rsse.toml --out $(BUILD)/signoff/rsse
+	timeout 7200 signoff run signoff/rsse.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse
 	$(MAKE) checks gate scan-capture scan-capture-sdf
 	$(MAKE) pair-signoff pair-checks
 

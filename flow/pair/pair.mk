@@ -166,7 +166,7 @@ pair-early: $(PAIR_FLOW_DIR)/3_place.def check-feed-points
 	  -D view_stem=$(PAIR_VIEW_STEM) --out $(PAIR_DIR)/signoff_early
 
 pair-signoff: $(PAIR_FLOW_DIR)/final.gds check-feed-points
-	timeout 10800 signoff run signoff/rsse_pair.toml --out $(PAIR_DIR)/signoff
+	timeout 10800 signoff run signoff/rsse_pair.toml $(SIGNOFF_FLAGS) --out $(PAIR_DIR)/signoff
 
 # ----------------------------------------------------------------------------
 # Cross-level checks
