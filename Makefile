@@ -181,7 +181,8 @@ readme-picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
 # Ten worst setup paths at SS in functional mode and ten worst hold paths at
-# FF in each mode, on the parasitics of the last sign-off run of each level
+# FF in each mode, on the parasitics of the last sign-off run of each level,
+# and the block's ten worst hold paths from the ring inputs
 PATHS_DIR := $(BUILD)/paths
 BLOCK_SIGNOFF_SPEF = $(BUILD)/signoff/rsse/parasitics
 PAIR_SIGNOFF_SPEF  = $(PAIR_DIR)/signoff/parasitics
@@ -199,6 +200,10 @@ worst-paths:
 	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),slow,func,max) && \
 	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),fast,func,min) && \
 	  $(call worst_paths,$(design),$(if $(filter rsse,$(design)),$(FLOW_DIR)/final.odb,$(PAIR_FLOW_DIR)/final.odb),$(if $(filter rsse,$(design)),$(BLOCK_SIGNOFF_SPEF),$(PAIR_SIGNOFF_SPEF)),fast,shift,min) &&) true
+	$(foreach mode,func shift, \
+	  PATHS_FROM='ring_in* sync_in' PATHS_DESIGN=rsse PATHS_DB=$(FLOW_DIR)/final.odb PATHS_SPEF=$(BLOCK_SIGNOFF_SPEF)/FF.spef \
+	  PATHS_ROLE=fast PATHS_MODE=$(mode) PATHS_DELAY=min PATHS_OUT=$(PATHS_DIR)/rsse_$(mode)_fast_min_ring.txt \
+	  $(call layout,scripts/worst_paths.tcl,$(PATHS_DIR)/rsse_$(mode)_fast_min_ring.log) &&) true
 
 lint:
 	timeout 600 verilator --lint-only -Wall --top-module rsse $(RTL) $(MODELS)

@@ -22,8 +22,9 @@ import sys
 
 import klayout.db as db
 
-# Via layers V1 to V3 of the kit's layer map, whose shapes the clip cuts
-LOWER_LAYERS = ((21, 0), (25, 0), (35, 0))
+# Via layers V1 to V8 of the kit's layer map, small shapes that the clip keeps
+# only where they lie in the window and its halo
+LOWER_LAYERS = ((21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0))
 
 
 def fail(message):
@@ -31,7 +32,7 @@ def fail(message):
     sys.exit(1)
 
 
-def window_of(path, pitch):
+def window_of(path, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -44,11 +45,15 @@ def window_of(path, pitch):
     if box.empty():
         return None
     box = box.to_dtype(layout.dbu)
-    return (math.floor(box.center().x / pitch), math.floor(box.center().y / pitch))
+    return (math.floor(box.center().x / pitch_x), math.floor(box.center().y / pitch_y))
 
 
-def die_windows(def_path, pitch):
-    """Windows of the die's box, and those that lie over the die itself."""
+def die_windows(def_path, size):
+    """Windows of the die's box, and those that lie over the die itself.
+
+    The box is cut into the fewest windows of at most size um along each
+    axis, so the pitch of each axis is its extent over that count.
+    """
     text = open(def_path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text)
@@ -61,24 +66,26 @@ def die_windows(def_path, pitch):
     else:
         outline = db.DPolygon(points)
     box = outline.bbox()
-    columns = math.ceil(box.width() / pitch - 1e-6)
-    rows = math.ceil(box.height() / pitch - 1e-6)
+    columns = math.ceil(box.width() / size - 1e-6)
+    rows = math.ceil(box.height() / size - 1e-6)
+    pitch_x = box.width() / columns
+    pitch_y = box.height() / rows
     boxed = {(i, j) for i in range(columns) for j in range(rows)}
-    inside = {(i, j) for i, j in boxed if outline.inside(db.DPoint((i + 0.5) * pitch, (j + 0.5) * pitch))}
-    return boxed, inside
+    inside = {(i, j) for i, j in boxed if outline.inside(db.DPoint((i + 0.5) * pitch_x, (j + 0.5) * pitch_y))}
+    return boxed, inside, pitch_x, pitch_y
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that the runs checked")
-    parser.add_argument("--pitch", type=float, default=9.72, help="window pitch in um")
+    parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
     parser.add_argument("--goal", type=float, default=0.90)
     parser.add_argument("runs", nargs="+", help="--out folders of signoff runs with drc")
     arguments = parser.parse_args()
 
-    boxed, used = die_windows(arguments.def_path, arguments.pitch)
+    boxed, used, pitch_x, pitch_y = die_windows(arguments.def_path, arguments.window)
     covered = set()
-    print(f"drc_coverage: die of {len(boxed)} windows of {arguments.pitch} um, {len(used)} of them over the die")
+    print(f"drc_coverage: die of {len(boxed)} windows of {pitch_x:.3f} x {pitch_y:.3f} um, {len(used)} of them over the die")
     for run in arguments.runs:
         clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not clips:
@@ -86,7 +93,7 @@ def main():
         drawn = set()
         blank = 0
         for clip in clips:
-            window = window_of(clip, arguments.pitch)
+            window = window_of(clip, pitch_x, pitch_y)
             if window is None:
                 blank += 1
                 continue
@@ -95,7 +102,7 @@ def main():
             drawn.add(window)
         new = drawn - covered
         covered |= drawn
-        print(f"drc_coverage: {run}: {len(clips)} windows, {blank} without cells, {len(new)} new, "
+        print(f"drc_coverage: {run}: {len(clips)} windows, {blank} with no via to place them by, {len(new)} new, "
               f"{len(covered) / len(boxed):.1%} of the box, {len(covered & used) / len(used):.1%} of the die's windows")
     share = len(covered & used) / len(used)
     verdict = "PASS" if share >= arguments.goal else "SHORT"

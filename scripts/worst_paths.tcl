@@ -54,7 +54,12 @@ set_thread_count $threads
 
 # The worst path to each endpoint, over every path group, sorted by slack.
 # Depth counts the cells after the startpoint, buffers included.
-set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+# PATHS_FROM, where set, names the input ports that the paths start at.
+set from {}
+if {[info exists ::env(PATHS_FROM)]} {
+  set from [list -from [get_ports $::env(PATHS_FROM)]]
+}
+set ends [find_timing_paths {*}$from -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 set rows {}
 foreach end $ends {
   set start [get_property $end startpoint]
@@ -75,7 +80,8 @@ set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
 
 set kind [dict get {max setup min hold} $delay]
 set handle [open $out w]
-puts $handle [format "%s of %s in %s mode at %s, %d worst endpoints" $kind $design $mode $role [llength $rows]]
+puts $handle [format "%s of %s in %s mode at %s, %d worst endpoints%s" $kind $design $mode $role [llength $rows] \
+  [expr {[info exists ::env(PATHS_FROM)] ? " from $::env(PATHS_FROM)" : ""}]]
 puts $handle [format "%9s  %5s  %-44s  %s" "slack ps" depth startpoint endpoint]
 foreach row $rows {
   lassign $row slack start endpoint cells
