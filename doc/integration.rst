@@ -250,6 +250,30 @@ Each bump feeds its net at every M9 strap of that net under its pad. The
 power of one copy and the drop of that grid over two copies are listed in
 section 5.1.
 
+5.1 Power and drop
+------------------
+
+The power of one copy at TT on the testbench's workload (a continuous
+stream at one symbol per cycle) is listed below, from the whole sign-off
+run of commit dba77f5. The memories' power is what their Liberty and the
+planning figures above give, so it is an estimate, and glitch power is
+left out because the activity comes from a simulation without cell
+delays.
+
+========================  ========
+Group                     Power
+========================  ========
+Memories (estimate)       74.7 mW
+Registers                 17.3 mW
+Combinational cells       8.1 mW
+Clock network             6.5 mW
+Total                     106.7 mW
+========================  ========
+
+Leakage at TT is 2.3 mW of the total. The block's own static drop is 0.26% (1.85 mV), with its M7 straps held at
+the supply. Over two copies, with the chip grid above, the harness's
+drop is 1.54% (whole sign-off run of dba77f5), within the chip grid's 2% share.
+
 6. Reset and bring-up
 =====================
 
