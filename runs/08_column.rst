@@ -205,3 +205,33 @@ The hold of the decision outputs falls by about 7 ps a copy at FF (27.88 ps
 at copy 0, 6.98 ps at copy 3), because each copy's outside clock steps by
 the mean feedthrough while the copy's early clock arrives on the derated
 early arcs.
+
+8. Scan enable, and the run on the closing views
+================================================
+
+The shift-mode misses above came from timing ``scan_en`` as a scan input,
+with a minimum input delay of zero against copy 0's clock. The block and
+the harness hold ``scan_en`` constant in each mode, and a tester changes it
+only while both clocks are stopped (Feltre-RSSE integration notes,
+section 8), so the column's shift constraints now hold it high at every
+copy, as the harness's do (commit 947fdf9). Its seams are then reported as
+constant, not as missing paths.
+
+On the views of the block of commit 4872bf6, which the closing runs use
+(run 11), with the arrivals that ``make pair-arrivals`` wrote for that
+block, the run passed in both modes at every corner, and
+``column-faults`` failed on each bad view by its own finding:
+
+.. code-block:: text
+
+   column_timing: func slow: 83 rows, 0 problems, worst setup 109.50 ps, worst hold 33.07 ps
+   column_timing: func typical: 83 rows, 0 problems, worst setup 192.91 ps, worst hold 17.41 ps
+   column_timing: func fast: 83 rows, 0 problems, worst setup 234.10 ps, worst hold 8.15 ps
+   column_timing: shift slow: 163 rows, 0 problems, worst setup 733.22 ps, worst hold 33.07 ps
+   column_timing: shift typical: 163 rows, 0 problems, worst setup 796.81 ps, worst hold 17.41 ps
+   column_timing: shift fast: 163 rows, 0 problems, worst setup 826.02 ps, worst hold 8.15 ps
+   column-faults: the column run failed on each bad view by its own finding
+
+The core clock reaches copy 3's registers 874 to 946 ps after the column's
+clock port at SS, the high phase grows by 57.1 ps over three copies, and
+the low phase at copy 3's registers is 360.7 ps against 57.9 ps needed.

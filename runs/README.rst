@@ -190,3 +190,48 @@ first column.
      - 
      - 0
      - 
+   * - ``08_column.rst``
+     - column of four from the views, commit 947fdf9
+     - static timing
+     - +109.5 (func)
+     - 0.0
+     - +8.2 (FF)
+     - 
+     - 
+     - 
+   * - ``09_side_pins_and_arrivals.rst``
+     - ring budget from the routed feedthrough, M7 clear of the side pins, commit 4872bf6
+     - route
+     - +32.5 (func)
+     - 0.0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 
+   * - ``10_rule_deck_draws.rst``
+     - rule deck on eleven further draws of the block and three of the harness
+     - sign-off, drc
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - ``11_closing.rst``
+     - block, closing run from a clean checkout, commit dba77f5
+     - sign-off
+     - +40.5 (func)
+     - 0.0
+     - +8.1 (FF)
+     - 
+     - 0
+     - 30,952
+   * - ``11_closing.rst``
+     - harness, closing run, commit dba77f5
+     - sign-off
+     - +126.3 (func)
+     - 0.0
+     - +38.3 (FF)
+     - 
+     - 0
+     - 
