@@ -42,15 +42,21 @@ block seed 8   128       0        131,496   6             71.5%
 block seed 9   128       0        132,552   8             73.1%
 block seed 10  128       0        130,749   6             74.4%
 block seed 11  128       0        132,618   4             75.2%
-harness, seed  271       0        288,954   @P1@
+harness,       271       0        294,247   225           16.6%
+whole run
+(default)
+harness seed   271       0        288,954   155           28.1%
 1
-harness, seed  271       0        307,395   @P2@
+harness seed   271       0        307,395   126           37.4%
 2
-@P3ROW@
+harness seed   271       0        288,955   97            44.6%
+3
 =============  ========  =======  ========  ============  ==========
 
 Each block draw took 38 to 44 minutes on two cores, and each harness draw
-about an hour. Every draw passed, with no marker in a rule that the
+43 to 64 minutes on two or three. In each harness draw 38 to 52 windows
+held no via, in the frame round the copies, and could not be placed, so
+the harness's coverage is counted without them. Every draw passed, with no marker in a rule that the
 command judges. The stock markers lie in the 13 or 14 rules that stock
 blocks break too (V4.M5.AUX.2, V2.M3.AUX.2 and V5.M6.AUX.2 are most of
 them), which the command notes and does not judge.
@@ -66,7 +72,8 @@ banks along the south edge and the block buffers, which hold few shapes,
 so the draw seems to favour windows with many shapes. Twelve draws covered
 361 of the 480 windows over the L (75.2%), against the 90% aimed at, and
 at the last rate another 30 or more draws would be needed. The harness,
-with three draws, covers @PAIR_COVER@ of its die.
+with four draws, covers 603 of its 1,353 windows (44.6%), and draws were
+stopped there for the machine time, about an hour each.
 
 The coverage stays short of 90% at both levels. No marker was found in
 any window drawn, so no flow change followed. The undrawn windows over
