@@ -100,7 +100,7 @@ its severity, the fix and the test or run that covers it.
      - The next copy's ring clock arrives later by the feedthrough delay,
        so hold fails across the abutment at FF.
      - ``ring_in`` and ``sync_in`` carry a minimum input delay of minus
-       the feedthrough delay less 20 ps.
+       the routed feedthrough delay with its late derate, less 15 ps.
      - Flat hold in the pair at FF and SS
    * - D12
      - major
