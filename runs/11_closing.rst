@@ -45,8 +45,8 @@ Hold, worst corner (ps)         +8.4          +8.1          +39.9         +38.3
 Placed cells                    116,606       117,408
 Power at TT (mW)                106.5         106.7         213.0         213.4
 Static IR drop                  0.26%         0.26%         1.54%         1.54%
-Mutants killed, all / control   93.3% / 90%   93.3% / 90%   90% / 85%     90% / 85%
-Coverage, lines / branches      99.87 / 99.86 99.87 / 99.87 98.6 / 98.3   98.6 / 98.3
+Mutants killed, all, control    93.3%, 90%    93.3%, 90%    90%, 85%      90%, 85%
+Coverage, lines and branches    99.9, 99.9    99.9, 99.9    98.6, 98.3    98.6, 98.3
 Rule deck and router markers    0             0             0             0
 ==============================  ============  ============  ============  ============
 
@@ -156,4 +156,14 @@ clock tree has 782 repeaters and 32 clock gates, with a clock slew of
 5. Release run
 ==============
 
-@RELEASE@
+``signoff run signoff/rsse.toml --release`` ran on commit 568a697 in the
+same checkout, with the record of section 2 committed. It applied the
+release bars and compared the main figures with the record:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rsse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 1,466 s. No harness release run was made, since the harness's
+open parasitics row fails any release.
