@@ -153,6 +153,16 @@ minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
 least +4,719 ps of setup and +4,888 ps of hold on every seam link at SS.
 
+Seam 1 of the column is the abutment of the two-copy harness. Its slack
+agrees with flat timing of the harness, which reads each copy's own
+netlist and parasitics, within -0.1 to +3.6 ps at every corner and in
+both modes, and stays 0.9 to 5.1 ps below the harness's abutment hold,
+which credits the shared clock up to its split inside the lower copy
+where the views credit it only up to that copy's clock pin
+(``make column-compare`` on the views of 4872bf6 and the harness of
+dba77f5). The column's clock latencies are 15 to 21 ps shorter than the
+harness's, whose copy 0 is fed through its own port buffers.
+
 3. Pins
 =======
 
