@@ -160,7 +160,7 @@ both modes, and stays 0.9 to 5.1 ps below the harness's abutment hold,
 which credits the shared clock up to its split inside the lower copy
 where the views credit it only up to that copy's clock pin
 (``make column-compare`` on the views of 4872bf6 and the harness of
-dba77f5). The column's clock latencies are 15 to 21 ps shorter than the
+dba77f5). The column's clock latencies are 11 to 21 ps shorter than the
 harness's, whose copy 0 is fed through its own port buffers.
 
 3. Pins
