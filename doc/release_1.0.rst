@@ -125,8 +125,8 @@ match ``signoff/pending`` and the README, section 5.
        parasitics check cannot pass at the harness. A fault of the
        command. The pin check and flat timing of the pair stand in.
    * - Rule deck coverage
-     - Twelve draws covered 75.2% of the block's windows and four
-       44.6% of the harness's, against 90%. All draws were clean.
+     - Twelve draws covered 75.2% of the block's windows and eight
+       63.3% of the harness's, against 90%. All draws were clean.
    * - Size
      - 117,408 placed cells against 116,600 planned at ``STATES = 2``,
        and 84,000 in the first plan at 8 states.

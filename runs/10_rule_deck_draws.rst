@@ -51,10 +51,18 @@ harness seed   271       0        307,395   126           37.4%
 2
 harness seed   271       0        288,955   97            44.6%
 3
+harness seed   271       0        296,687   84            50.8%
+4
+harness seed   271       0        286,832   66            55.7%
+5
+harness seed   271       0        299,335   56            59.8%
+6
+harness seed   271       0        279,154   48            63.3%
+7
 =============  ========  =======  ========  ============  ==========
 
 Each block draw took 38 to 44 minutes on two cores, and each harness draw
-43 to 64 minutes on two or three. In each harness draw 38 to 52 windows
+35 to 64 minutes on two or three cores. In each harness draw 38 to 52 windows
 held no via, in the frame round the copies, and could not be placed, so
 the harness's coverage is counted without them. Every draw passed, with no marker in a rule that the
 command judges. The stock markers lie in the 13 or 14 rules that stock
@@ -72,8 +80,8 @@ banks along the south edge and the block buffers, which hold few shapes,
 so the draw seems to favour windows with many shapes. Twelve draws covered
 361 of the 480 windows over the L (75.2%), against the 90% aimed at, and
 at the last rate another 30 or more draws would be needed. The harness,
-with four draws, covers 603 of its 1,353 windows (44.6%), and draws were
-stopped there for the machine time, about an hour each.
+with eight draws, covers 857 of its 1,353 windows (63.3%), and its last
+draws also added fewer windows each (48 of 496 for the eighth).
 
 The coverage stays short of 90% at both levels. No marker was found in
 any window drawn, so no flow change followed. The undrawn windows over
