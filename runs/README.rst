@@ -209,7 +209,7 @@ first column.
      - 0
      - 
    * - ``10_rule_deck_draws.rst``
-     - rule deck on eleven further draws of the block and three of the harness
+     - rule deck on eleven further draws of the block and seven of the harness
      - sign-off, drc
      - 
      - 
