@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan shift, clock tree and SLVT checks of a layout
+# checks.mk  Scan shift, clock tree, SLVT and whole-die rule deck checks of a layout
 # ============================================================================
 
 LAYOUT_DEF     ?= $(FLOW_DIR)/final.def
@@ -143,6 +143,45 @@ checks-selftest:
 	$(call expect,vt_truncated,fail,^vt_share: FAIL .* does not end,vt-share LAYOUT_DEF=$(CASES)/vt_truncated.def)
 	$(call expect,vt_timeout,fail,^vt_share: FAIL timed out,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.001)
 	@echo "checks-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Rule deck over the whole die
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs the rule deck on a draw of windows, which leaves
+# a quarter of the block's windows undrawn (runs/10). drc-full runs the
+# flow's own deck, unchanged, once over the whole GDS and fails on any marker
+# outside the rules that the command counts as broken by stock blocks too
+# (DRC_STOCK). The block takes hours on about two cores, so the check stays
+# out of CI and make signoff; its self-test is in CI.
+DRC_DECK    ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_STOCK   ?= tests/fixtures/drc_stock_rules.txt
+DRC_TIMEOUT ?= 21600
+DRC_GDS     ?= $(FLOW_DIR)/final.gds
+DRC_TOP     ?= rsse
+DRC_DIR      = $(CHECKS_DIR)/drc_full
+DRC_CASES   := $(SELFTEST_DIR)/drc_cases
+DRC_SELF    := tests/cases/drc_full
+
+.PHONY: drc-full drc-full-selftest
+
+drc-full:
+	@test -f $(DRC_GDS) || { echo "drc_full: FAIL $(DRC_GDS) is missing"; exit 1; }
+	$(PYTHON) scripts/drc_full.py --gds $(DRC_GDS) --top $(DRC_TOP) --deck $(DRC_DECK) \
+	  --stock $(DRC_STOCK) --timeout $(DRC_TIMEOUT) --out $(DRC_DIR)
+
+drc-full-selftest:
+	@rm -rf $(SELFTEST_DIR)/drc_*
+	@mkdir -p $(SELFTEST_DIR)
+	klayout -zz -r $(DRC_SELF)/make_cases.py -rd out=$(DRC_CASES)
+	$(call expect,drc_clean,pass,^drc_full: PASS 0 markers,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case)
+	$(call expect,drc_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case)
+	$(call expect,drc_stock,pass,^drc_full: M2.A.1 *1 markers .stock,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_m2.txt)
+	$(call expect,drc_garbled,fail,^drc_full: FAIL .*unparsed line,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_garbled.txt)
+	$(call expect,drc_top,fail,^drc_full: FAIL report .* is of top cell 'drc_case'. not 'rsse',drc-full DRC_GDS=$(DRC_CASES)/clean.gds)
+	$(call expect,drc_timeout,fail,^drc_full: FAIL the deck timed out,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TIMEOUT=0.5)
+	$(call expect,drc_missing,fail,^drc_full: FAIL .* is missing,drc-full DRC_GDS=$(DRC_CASES)/none.gds)
+	@echo "drc-full-selftest: PASS"
 
 # ----------------------------------------------------------------------------
 # Scan capture
