@@ -150,15 +150,23 @@ checks-selftest:
 
 # The sign-off command runs the rule deck on a draw of windows, which leaves
 # a quarter of the block's windows undrawn (runs/10). drc-full runs the
-# flow's own deck, unchanged, once over the whole GDS and fails on any marker
-# outside the rules that the command counts as broken by stock blocks too
-# (DRC_STOCK). The block takes hours on about two cores, so the check stays
+# flow's own deck, unchanged, on flat tiles of DRC_TILE um that each hold
+# every whole shape within DRC_HALO um, judges the markers whose centre lies
+# in the tile, and fails on any outside the rules that the command counts as
+# broken by stock blocks too (DRC_STOCK). DRC_ONLY names a list of tiles to
+# check instead of the whole die; DRC_TILE = 0 runs one session over the
+# whole die, which did not pass the deck's latch-up rule in over an hour on
+# the block (run 12). The whole die takes over an hour, so the check stays
 # out of CI and make signoff; its self-test is in CI.
 DRC_DECK    ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_STOCK   ?= tests/fixtures/drc_stock_rules.txt
-DRC_TIMEOUT ?= 21600
+DRC_TIMEOUT ?= 3600
 DRC_GDS     ?= $(FLOW_DIR)/final.gds
 DRC_TOP     ?= rsse
+DRC_TILE    ?= 10
+DRC_HALO    ?= 1
+DRC_ONLY    ?=
+DRC_JOBS    ?= $(THREADS)
 DRC_DIR      = $(CHECKS_DIR)/drc_full
 DRC_CASES   := $(SELFTEST_DIR)/drc_cases
 DRC_SELF    := tests/cases/drc_full
@@ -168,18 +176,23 @@ DRC_SELF    := tests/cases/drc_full
 drc-full:
 	@test -f $(DRC_GDS) || { echo "drc_full: FAIL $(DRC_GDS) is missing"; exit 1; }
 	$(PYTHON) scripts/drc_full.py --gds $(DRC_GDS) --top $(DRC_TOP) --deck $(DRC_DECK) \
-	  --stock $(DRC_STOCK) --timeout $(DRC_TIMEOUT) --out $(DRC_DIR)
+	  --stock $(DRC_STOCK) --timeout $(DRC_TIMEOUT) --tile $(DRC_TILE) --halo $(DRC_HALO) \
+	  $(if $(DRC_ONLY),--only $(DRC_ONLY)) --jobs $(DRC_JOBS) --out $(DRC_DIR)
 
 drc-full-selftest:
 	@rm -rf $(SELFTEST_DIR)/drc_*
 	@mkdir -p $(SELFTEST_DIR)
 	klayout -zz -r $(DRC_SELF)/make_cases.py -rd out=$(DRC_CASES)
-	$(call expect,drc_clean,pass,^drc_full: PASS 0 markers,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case)
-	$(call expect,drc_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case)
-	$(call expect,drc_stock,pass,^drc_full: M2.A.1 *1 markers .stock,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_m2.txt)
-	$(call expect,drc_garbled,fail,^drc_full: FAIL .*unparsed line,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_garbled.txt)
-	$(call expect,drc_top,fail,^drc_full: FAIL report .* is of top cell 'drc_case'. not 'rsse',drc-full DRC_GDS=$(DRC_CASES)/clean.gds)
-	$(call expect,drc_timeout,fail,^drc_full: FAIL the deck timed out,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TIMEOUT=0.5)
+	$(call expect,drc_clean,pass,^drc_full: PASS 0 markers,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TILE=0)
+	$(call expect,drc_tile_clean,pass,^drc_full: PASS 0 markers in judged rules over 2 tiles,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2)
+	$(call expect,drc_tile_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2)
+	$(call expect,drc_tile_halo,pass,^drc_full: PASS 0 markers in judged rules over 1 tiles,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_east.txt)
+	$(call expect,drc_tile_garbled,fail,^drc_full: FAIL clipping failed,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_garbled.txt)
+	$(call expect,drc_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=0)
+	$(call expect,drc_stock,pass,^drc_full: M2.A.1 *1 markers .stock,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_m2.txt DRC_TILE=0)
+	$(call expect,drc_garbled,fail,^drc_full: FAIL .*unparsed line,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_garbled.txt DRC_TILE=0)
+	$(call expect,drc_top,fail,^drc_full: FAIL report .* is of top cell 'drc_case'. not 'rsse',drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TILE=0)
+	$(call expect,drc_timeout,fail,^drc_full: FAIL the deck timed out,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TIMEOUT=0.5 DRC_TILE=0)
 	$(call expect,drc_missing,fail,^drc_full: FAIL .* is missing,drc-full DRC_GDS=$(DRC_CASES)/none.gds)
 	@echo "drc-full-selftest: PASS"
 

@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that the runs checked")
     parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
     parser.add_argument("--goal", type=float, default=0.90)
+    parser.add_argument("--undrawn", help="write here the windows of the die's box that no run drew, one 'I J' a line")
     parser.add_argument("runs", nargs="+", help="--out folders of signoff runs with drc")
     arguments = parser.parse_args()
 
@@ -104,6 +105,14 @@ def main():
         covered |= drawn
         print(f"drc_coverage: {run}: {len(clips)} windows, {blank} with no via to place them by, {len(new)} new, "
               f"{len(covered) / len(boxed):.1%} of the box, {len(covered & used) / len(used):.1%} of the die's windows")
+    if arguments.undrawn:
+        with open(arguments.undrawn, "w") as handle:
+            handle.write(f"# Windows of {arguments.def_path} that no rule deck draw covered, written by scripts/drc_coverage.py\n")
+            handle.write(f"# from {len(arguments.runs)} draws: {' '.join(os.path.basename(os.path.normpath(run)) for run in arguments.runs)}\n")
+            handle.write(f"# grid {len({i for i, _ in boxed})} x {len({j for _, j in boxed})} windows of {pitch_x:.4f} x {pitch_y:.4f} um\n")
+            for i, j in sorted(boxed - covered):
+                handle.write(f"{i} {j}\n")
+        print(f"drc_coverage: {len(boxed - covered)} windows of the box undrawn, listed in {arguments.undrawn}")
     share = len(covered & used) / len(used)
     verdict = "PASS" if share >= arguments.goal else "SHORT"
     print(f"drc_coverage: {verdict} {len(covered & used)} of {len(used)} windows over the die ({share:.1%}) against {arguments.goal:.0%}")

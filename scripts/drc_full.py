@@ -20,8 +20,10 @@ read.
 
 import argparse
 import collections
+import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -66,40 +68,176 @@ def rule_name(name, description):
     return name
 
 
-def read_report(path, top):
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def centre(text):
+    """Centre of the box round every point of a marker's value."""
+    if not text or ":" not in text:
+        return None
+    numbers = [float(value) for value in NUMBER.findall(text.split(":", 1)[1])]
+    if len(numbers) < 2 or len(numbers) % 2:
+        return None
+    xs, ys = numbers[0::2], numbers[1::2]
+    return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+
+
+def read_report(path, top, core=None):
+    """Rules, and markers by rule, of one report.
+
+    With core, a box (x0, y0, x1, y1, last_x, last_y) of a flat tile, only
+    markers whose centre lies in it count: x0 <= x < x1, or up to x1 where
+    the tile is the last of its row (last_x), and so for y. Any other
+    outcome that the check cannot read is returned as an error text.
+    """
     try:
         root = ElementTree.parse(path).getroot()
     except (ElementTree.ParseError, OSError) as error:
-        fail(f"report {path} cannot be read: {error}")
+        return f"report {path} cannot be read: {error}"
     top_cell = root.findtext("top-cell")
     if top_cell != top:
-        fail(f"report {path} is of top cell '{top_cell}', not '{top}'")
+        return f"report {path} is of top cell '{top_cell}', not '{top}'"
     names = {}
     listed = root.find("categories")
     if listed is None:
-        fail(f"report {path} has no rule list")
+        return f"report {path} has no rule list"
     for node in listed.findall("category"):
         rule = rule_name(node.findtext("name"), node.findtext("description"))
         if not rule:
-            fail(f"report {path} has a category with neither name nor description")
+            return f"report {path} has a category with neither name nor description"
         names[node.findtext("name") or ""] = rule
     categories = set(names.values())
     markers = collections.Counter()
     places = collections.defaultdict(list)
     items = root.find("items")
     if items is None:
-        fail(f"report {path} has no item list")
+        return f"report {path} has no item list"
     for item in items.findall("item"):
         raw = item.findtext("category") or ""
         raw = raw[1:-1] if len(raw) >= 2 and raw[0] == raw[-1] == "'" else raw
         if raw not in names:
-            fail(f"report {path} holds an item of unknown rule '{raw}'")
+            return f"report {path} holds an item of unknown rule '{raw}'"
         rule = names[raw]
+        cell = (item.findtext("cell") or "").strip()
+        value = item.find("values/value")
+        text = value.text.strip() if value is not None and value.text else ""
+        if core is not None:
+            if cell != top:
+                return f"report {path} holds a marker in cell '{cell}' of a flat tile"
+            point = centre(text)
+            if point is None:
+                return f"report {path} holds a marker of rule {rule} with no place: '{text}'"
+            x0, y0, x1, y1, last_x, last_y = core
+            x, y = point
+            if not (x0 <= x < x1 or (last_x and x == x1)) or not (y0 <= y < y1 or (last_y and y == y1)):
+                continue
         markers[rule] += 1
         if len(places[rule]) < 3:
-            value = item.find("values/value")
-            places[rule].append(value.text.strip() if value is not None and value.text else "no place")
+            where = text or "no place"
+            places[rule].append(where if cell == top else f"in cell {cell}: {where}")
     return categories, markers, places
+
+
+def run_deck(args, gds, report, log_path):
+    """Runs the deck once; returns an error text, or None."""
+    if os.path.exists(report):
+        os.remove(report)
+    command = [args.klayout, "-b", "-r", os.path.abspath(args.deck),
+               "-rd", f"in_gds={os.path.abspath(gds)}",
+               "-rd", f"report_file={os.path.abspath(report)}"]
+    with open(log_path + ".cmd", "w") as handle:
+        handle.write(" ".join(command) + "\n")
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return f"the deck timed out after {args.timeout:g} s, log {log_path}"
+        except OSError as error:
+            return f"the deck cannot start: {error}"
+    if result.returncode != 0:
+        return f"the deck ended with status {result.returncode}, log {log_path}"
+    if not os.path.isfile(report):
+        return f"the deck left no report {report}"
+    return None
+
+
+def read_tiles(path):
+    """Die box and tiles (file, core box, shape count) of drc_clip.py's list."""
+    tiles = []
+    die = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                found = re.search(r"die (\S+) (\S+) (\S+) (\S+) um", line)
+                if found:
+                    die = tuple(float(value) for value in found.groups())
+                continue
+            words = line.split()
+            if len(words) != 6:
+                fail(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            tiles.append((words[0], tuple(float(value) for value in words[1:5]), int(words[5])))
+    if die is None:
+        fail(f"{path} names no die")
+    return die, tiles
+
+
+def judge_tiles(args):
+    """Clips the listed tiles, runs the deck on each, and merges the markers."""
+    tile_dir = os.path.join(args.out, "tiles")
+    if os.path.isdir(tile_dir):
+        shutil.rmtree(tile_dir)
+    os.makedirs(tile_dir)
+    command = [args.klayout, "-zz", "-r", os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_clip.py"),
+               "-rd", f"gds={args.gds}", "-rd", f"out={tile_dir}",
+               "-rd", f"tile={args.tile}", "-rd", f"halo={args.halo}"]
+    if args.only:
+        if not os.path.isfile(args.only):
+            fail(f"tile list {args.only} is missing")
+        command += ["-rd", f"only={args.only}"]
+    clip_log = os.path.join(args.out, "clip.log")
+    with open(clip_log, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            fail(f"clipping timed out after {args.timeout:g} s, log {clip_log}")
+    if result.returncode != 0 or not os.path.isfile(os.path.join(tile_dir, "tiles.txt")):
+        fail(f"clipping failed, log {clip_log}")
+    die, tiles = read_tiles(os.path.join(tile_dir, "tiles.txt"))
+    if not tiles:
+        fail("no tile to check")
+    print(f"drc_full: {len(tiles)} tiles of {args.tile:g} um with a halo of {args.halo:g} um"
+          f"{' listed in ' + args.only if args.only else ' over the whole die'}; {args.jobs} at a time")
+
+    def one(tile):
+        name, box, shapes = tile
+        stem = os.path.join(tile_dir, name[:-4])
+        error = run_deck(args, os.path.join(tile_dir, name), stem + ".lyrdb", stem + ".log")
+        if error:
+            return name, error
+        core = box + (abs(box[2] - die[2]) < 1e-3, abs(box[3] - die[3]) < 1e-3)
+        return name, read_report(stem + ".lyrdb", args.top, core)
+
+    start = time.time()
+    categories = None
+    markers = collections.Counter()
+    places = collections.defaultdict(list)
+    errors = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, outcome in pool.map(one, tiles):
+            if isinstance(outcome, str):
+                errors.append(f"{name}: {outcome}")
+                continue
+            tile_categories, tile_markers, tile_places = outcome
+            categories = tile_categories if categories is None else categories & tile_categories
+            markers.update(tile_markers)
+            for rule, where in tile_places.items():
+                places[rule].extend(where[:3 - len(places[rule])])
+    print(f"drc_full: deck ran on {len(tiles)} tiles in {time.time() - start:.0f} s")
+    if errors:
+        for error in errors[:10]:
+            print(f"drc_full:   {error}")
+        fail(f"{len(errors)} of {len(tiles)} tiles gave no verdict")
+    return categories, markers, places, f"{len(tiles)} tiles of {args.top}"
 
 
 def main():
@@ -109,50 +247,50 @@ def main():
     parser.add_argument("--deck", required=True, help="the flow's KLayout rule deck")
     parser.add_argument("--stock", required=True, help="rules that stock blocks break too, one a line")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--timeout", type=float, default=14400)
+    parser.add_argument("--timeout", type=float, default=14400, help="seconds for each session of the deck")
     parser.add_argument("--min-rules", type=int, default=258)
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--tile", type=float, default=0.0, help="tile side in um; 0 runs one session over the whole die")
+    parser.add_argument("--halo", type=float, default=1.0, help="context round each tile in um")
+    parser.add_argument("--only", help="with --tile, check only the tiles listed here, one 'I J' a line")
+    parser.add_argument("--jobs", type=int, default=1, help="tiles checked side by side")
     parser.add_argument("--report", help="judge this report and run nothing")
     args = parser.parse_args()
 
     stock = read_stock(args.stock)
     if not os.path.isfile(args.deck):
         fail(f"deck {args.deck} is missing")
-
+    if args.only and not args.tile:
+        fail("--only needs --tile")
     os.makedirs(args.out, exist_ok=True)
-    report = args.report or os.path.join(args.out, "full.lyrdb")
-    if not args.report:
+
+    if args.tile:
         if not os.path.isfile(args.gds):
             fail(f"{args.gds} is missing")
-        if os.path.exists(report):
-            os.remove(report)
-        log_path = os.path.join(args.out, "full.log")
-        command = [args.klayout, "-b", "-r", os.path.abspath(args.deck),
-                   "-rd", f"in_gds={os.path.abspath(args.gds)}",
-                   "-rd", f"report_file={os.path.abspath(report)}"]
-        with open(os.path.join(args.out, "full.cmd"), "w") as handle:
-            handle.write(" ".join(command) + "\n")
-        start = time.time()
-        with open(log_path, "w") as log:
-            try:
-                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-            except subprocess.TimeoutExpired:
-                fail(f"the deck timed out after {args.timeout:g} s, log {log_path}")
-            except OSError as error:
-                fail(f"the deck cannot start: {error}")
-        seconds = time.time() - start
-        if result.returncode != 0:
-            fail(f"the deck ended with status {result.returncode}, log {log_path}")
-        print(f"drc_full: deck ran on {args.gds} in {seconds:.0f} s, log {log_path}")
-    if not os.path.isfile(report):
-        fail(f"the deck left no report {report}")
+        categories, markers, places, scope = judge_tiles(args)
+    else:
+        report = args.report or os.path.join(args.out, "full.lyrdb")
+        if not args.report:
+            if not os.path.isfile(args.gds):
+                fail(f"{args.gds} is missing")
+            start = time.time()
+            error = run_deck(args, args.gds, report, os.path.join(args.out, "full.log"))
+            if error:
+                fail(error)
+            print(f"drc_full: deck ran on {args.gds} in {time.time() - start:.0f} s")
+        if not os.path.isfile(report):
+            fail(f"the deck left no report {report}")
+        outcome = read_report(report, args.top)
+        if isinstance(outcome, str):
+            fail(outcome)
+        categories, markers, places = outcome
+        scope = f"the whole of {args.top}"
 
-    categories, markers, places = read_report(report, args.top)
     if len(categories) < args.min_rules:
-        fail(f"report {report} holds {len(categories)} rules, fewer than {args.min_rules}")
+        fail(f"the reports hold {len(categories)} rules, fewer than {args.min_rules}")
     missing = stock - categories
     if missing:
-        fail(f"report {report} lacks the stock rules {', '.join(sorted(missing))}")
+        fail(f"the reports lack the stock rules {', '.join(sorted(missing))}")
 
     judged = {rule: count for rule, count in markers.items() if rule not in stock}
     for rule in sorted(markers):
@@ -166,7 +304,7 @@ def main():
             print(f"drc_full:   {rule}: {'; '.join(places[rule])}")
         fail(f"{sum(judged.values())} markers in {len(judged)} judged rules: "
              f"{', '.join(f'{rule} ({count})' for rule, count in sorted(judged.items()))}")
-    print(f"drc_full: PASS 0 markers in judged rules over the whole of {args.top}")
+    print(f"drc_full: PASS 0 markers in judged rules over {scope}")
 
 
 if __name__ == "__main__":
