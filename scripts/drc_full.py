@@ -181,20 +181,18 @@ def read_tiles(path):
     return die, tiles
 
 
-def judge_tiles(args):
-    """Clips the listed tiles, runs the deck on each, and merges the markers."""
-    tile_dir = os.path.join(args.out, "tiles")
+def clip_tiles(args, tile_dir, halo, only, clip_log):
+    """Writes the flat tiles with drc_clip.py; returns the die and the tiles."""
     if os.path.isdir(tile_dir):
         shutil.rmtree(tile_dir)
     os.makedirs(tile_dir)
     command = [args.klayout, "-zz", "-r", os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_clip.py"),
                "-rd", f"gds={args.gds}", "-rd", f"out={tile_dir}",
-               "-rd", f"tile={args.tile}", "-rd", f"halo={args.halo}"]
-    if args.only:
-        if not os.path.isfile(args.only):
-            fail(f"tile list {args.only} is missing")
-        command += ["-rd", f"only={args.only}"]
-    clip_log = os.path.join(args.out, "clip.log")
+               "-rd", f"tile={args.tile}", "-rd", f"halo={halo}"]
+    if only:
+        if not os.path.isfile(only):
+            fail(f"tile list {only} is missing")
+        command += ["-rd", f"only={only}"]
     with open(clip_log, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -205,11 +203,15 @@ def judge_tiles(args):
     die, tiles = read_tiles(os.path.join(tile_dir, "tiles.txt"))
     if not tiles:
         fail("no tile to check")
-    print(f"drc_full: {len(tiles)} tiles of {args.tile:g} um with a halo of {args.halo:g} um"
-          f"{' listed in ' + args.only if args.only else ' over the whole die'}; {args.jobs} at a time")
+    return die, tiles
 
+
+def check_tiles(args, tile_dir, die, tiles):
+    """Runs the deck on each tile; returns its outcome by tile and the errors."""
     def one(tile):
         name, box, shapes = tile
+        if shapes == 0:
+            return name, (None, collections.Counter(), {})
         stem = os.path.join(tile_dir, name[:-4])
         error = run_deck(args, os.path.join(tile_dir, name), stem + ".lyrdb", stem + ".log")
         if error:
@@ -217,27 +219,77 @@ def judge_tiles(args):
         core = box + (abs(box[2] - die[2]) < 1e-3, abs(box[3] - die[3]) < 1e-3)
         return name, read_report(stem + ".lyrdb", args.top, core)
 
-    start = time.time()
-    categories = None
-    markers = collections.Counter()
-    places = collections.defaultdict(list)
+    outcomes = {}
     errors = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, outcome in pool.map(one, tiles):
             if isinstance(outcome, str):
                 errors.append(f"{name}: {outcome}")
-                continue
-            tile_categories, tile_markers, tile_places = outcome
-            categories = tile_categories if categories is None else categories & tile_categories
-            markers.update(tile_markers)
-            for rule, where in tile_places.items():
-                places[rule].extend(where[:3 - len(places[rule])])
+            else:
+                outcomes[name] = outcome
+    return outcomes, errors
+
+
+def judge_tiles(args):
+    """Clips the listed tiles, runs the deck on each, and merges the markers.
+
+    A rule of --wide looks further than the halo (the latch-up rule seeks a
+    tap within 30 um), so a tile with a marker in it is clipped and checked
+    again with that rule's halo, and the second outcome stands for the tile.
+    """
+    tile_dir = os.path.join(args.out, "tiles")
+    die, tiles = clip_tiles(args, tile_dir, args.halo, args.only, os.path.join(args.out, "clip.log"))
+    print(f"drc_full: {len(tiles)} tiles of {args.tile:g} um with a halo of {args.halo:g} um"
+          f"{' listed in ' + args.only if args.only else ' over the whole die'}; {args.jobs} at a time")
+    start = time.time()
+    outcomes, errors = check_tiles(args, tile_dir, die, tiles)
     print(f"drc_full: deck ran on {len(tiles)} tiles in {time.time() - start:.0f} s")
+
+    wide = {}
+    for entry in args.wide:
+        rule, _, halo = entry.partition("=")
+        try:
+            wide[rule] = float(halo)
+        except ValueError:
+            fail(f"--wide {entry} is not RULE=HALO")
+    for halo in sorted(set(wide.values())):
+        rules = {rule for rule, reach in wide.items() if reach == halo}
+        again = sorted(name for name, (_, tile_markers, _) in outcomes.items() if rules & set(tile_markers))
+        if not again:
+            continue
+        listing = os.path.join(args.out, f"wide_{halo:g}.txt")
+        with open(listing, "w") as handle:
+            handle.write(f"# tiles with markers in {', '.join(sorted(rules))}, checked again with a halo of {halo:g} um\n")
+            for name in again:
+                handle.write(" ".join(name[len("tile_"):-len(".gds")].split("_")) + "\n")
+        wide_dir = os.path.join(args.out, f"tiles_wide_{halo:g}")
+        _, wide_tiles = clip_tiles(args, wide_dir, halo, listing, os.path.join(args.out, f"clip_wide_{halo:g}.log"))
+        start = time.time()
+        wide_outcomes, wide_errors = check_tiles(args, wide_dir, die, wide_tiles)
+        errors += wide_errors
+        outcomes.update(wide_outcomes)
+        print(f"drc_full: {len(again)} tiles with markers in {', '.join(sorted(rules))} checked again with a halo "
+              f"of {halo:g} um in {time.time() - start:.0f} s: {', '.join(again[:8])}{' ...' if len(again) > 8 else ''}")
+
     if errors:
         for error in errors[:10]:
             print(f"drc_full:   {error}")
-        fail(f"{len(errors)} of {len(tiles)} tiles gave no verdict")
-    return categories, markers, places, f"{len(tiles)} tiles of {args.top}"
+        fail(f"{len(errors)} tiles gave no verdict")
+    categories = None
+    markers = collections.Counter()
+    places = collections.defaultdict(list)
+    for name in sorted(outcomes):
+        tile_categories, tile_markers, tile_places = outcomes[name]
+        if tile_categories is None:
+            continue
+        categories = tile_categories if categories is None else categories & tile_categories
+        markers.update(tile_markers)
+        for rule, where in tile_places.items():
+            places[rule].extend(where[:3 - len(places[rule])])
+    if categories is None:
+        fail("every tile is empty")
+    empty = sum(1 for _, _, shapes in tiles if shapes == 0)
+    return categories, markers, places, f"{len(tiles)} tiles of {args.top}{f' ({empty} empty)' if empty else ''}"
 
 
 def main():
@@ -254,6 +306,8 @@ def main():
     parser.add_argument("--halo", type=float, default=1.0, help="context round each tile in um")
     parser.add_argument("--only", help="with --tile, check only the tiles listed here, one 'I J' a line")
     parser.add_argument("--jobs", type=int, default=1, help="tiles checked side by side")
+    parser.add_argument("--wide", action="append", default=[],
+                        help="RULE=HALO: a tile with a marker in RULE is checked again with this halo in um")
     parser.add_argument("--report", help="judge this report and run nothing")
     args = parser.parse_args()
 

@@ -6,15 +6,32 @@
 #   klayout -zz -r tests/cases/drc_full/make_cases.py -rd out=DIR
 # Writes DIR/clean.gds, one legal M2 wire, and DIR/bad.gds, the same wire
 # with an M2 square of 18 x 18 nm beside it, under the minimum M2 area of
-# the rule deck (M2.A.1). Both have the top cell drc_case.
+# the rule deck (M2.A.1), and DIR/latchup.gds, an n-type device (ACTIVE
+# under a GATE in NSELECT) with a substrate tap (ACTIVE in PSELECT) 6 um
+# east of it: a tile round the device with a halo of 1 um holds no tap and
+# breaks the latch-up rule (ACTIVE.LUP.1, a tap within 30 um), which a halo
+# of 31 um clears. All have the top cell drc_case.
 
 import os
 
 import pya
 
+METAL2 = (20, 0)
+ACTIVE = (11, 0)
+GATE = (7, 0)
+NSELECT = (12, 0)
+PSELECT = (13, 0)
+
 CASES = {
-    "clean": [(0.0, 0.135, 2.0, 0.153)],
-    "bad": [(0.0, 0.135, 2.0, 0.153), (0.0, 0.288, 0.018, 0.306)],
+    "clean": [(METAL2, (0.0, 0.135, 2.0, 0.153))],
+    "bad": [(METAL2, (0.0, 0.135, 2.0, 0.153)), (METAL2, (0.0, 0.288, 0.018, 0.306))],
+    "latchup": [
+        (ACTIVE, (0.2, 0.2, 0.8, 0.4)),
+        (GATE, (0.45, 0.1, 0.55, 0.5)),
+        (NSELECT, (0.1, 0.0, 0.9, 0.6)),
+        (ACTIVE, (6.2, 0.2, 6.8, 0.4)),
+        (PSELECT, (6.1, 0.0, 6.9, 0.6)),
+    ],
 }
 
 out = globals().get("out")
@@ -25,8 +42,7 @@ for name, boxes in CASES.items():
     layout = pya.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("drc_case")
-    metal2 = layout.layer(20, 0)
-    for box in boxes:
-        top.shapes(metal2).insert(pya.DBox(*box))
+    for (layer, datatype), box in boxes:
+        top.shapes(layout.layer(layer, datatype)).insert(pya.DBox(*box))
     layout.write(os.path.join(out, f"{name}.gds"))
     print(f"make_cases: {out}/{name}.gds")
