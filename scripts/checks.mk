@@ -168,8 +168,10 @@ DRC_HALO    ?= 1
 DRC_ONLY    ?=
 DRC_JOBS    ?= $(THREADS)
 # The deck's latch-up rule seeks a substrate tap within 30 um, past any halo
-# of a small tile: a tile with such a marker is checked again with 31 um.
-DRC_WIDE    ?= ACTIVE.LUP.1=31
+# of a small tile: a tile with such a marker is checked again with the tap
+# cells out to 31 um added, and that rule's markers of the second run stand.
+DRC_WIDE    ?= ACTIVE.LUP.1=31:$(TAP_CELL)
+TAP_CELL    ?= TAPCELL_ASAP7_75t_L
 DRC_DIR      = $(CHECKS_DIR)/drc_full
 DRC_CASES   := $(SELFTEST_DIR)/drc_cases
 DRC_SELF    := tests/cases/drc_full
@@ -191,7 +193,7 @@ drc-full-selftest:
 	$(call expect,drc_tile_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2)
 	$(call expect,drc_tile_halo,pass,^drc_full: PASS 0 markers in judged rules over 1 tiles,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_east.txt)
 	$(call expect,drc_latchup_narrow,fail,^drc_full: FAIL 1 markers in 1 judged rules: ACTIVE.LUP.1,drc-full DRC_GDS=$(DRC_CASES)/latchup.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2 DRC_WIDE= DRC_STOCK=$(DRC_SELF)/stock_latchup.txt)
-	$(call expect,drc_latchup_wide,pass,^drc_full: 1 tiles with markers in ACTIVE.LUP.1 checked again with a halo of 31 um,drc-full DRC_GDS=$(DRC_CASES)/latchup.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2 DRC_STOCK=$(DRC_SELF)/stock_latchup.txt)
+	$(call expect,drc_latchup_wide,pass,^drc_full: 1 tiles with 1 markers in ACTIVE.LUP.1 checked again with drc_tap out to 31 um in [0-9]* s. leaving 0,drc-full DRC_GDS=$(DRC_CASES)/latchup.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2 DRC_STOCK=$(DRC_SELF)/stock_latchup.txt TAP_CELL=drc_tap)
 	$(call expect,drc_tile_garbled,fail,^drc_full: FAIL clipping failed,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_garbled.txt)
 	$(call expect,drc_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=0)
 	$(call expect,drc_stock,pass,^drc_full: M2.A.1 *1 markers .stock,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_m2.txt DRC_TILE=0)

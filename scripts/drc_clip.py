@@ -4,6 +4,7 @@
 #
 # Run by the layout viewer in batch mode:
 #   klayout -zz -r scripts/drc_clip.py -rd gds=FILE -rd out=DIR -rd tile=UM -rd halo=UM [-rd only=FILE]
+#           [-rd ring=UM -rd ring_cells=NAME,NAME]
 #
 # The die (the top cell's box) is cut into the fewest tiles of at most
 # `tile` um along each axis. Each tile is written as DIR/tile_I_J.gds, a
@@ -16,6 +17,12 @@
 # count. With `only`, a file of 'I J' lines (# starts a comment), just those
 # tiles are written. A tile with no shape is listed with a count of 0 and
 # no file.
+#
+# With `ring`, each tile also holds every instance of the cells named in
+# `ring_cells` (the substrate taps) that lies within `ring` um of the tile
+# whole and flat (twice where it also reaches the halo). The latch-up rule seeks a tap within
+# 30 um of each device; this gives it the taps without the cost of every
+# shape that far out.
 
 import math
 import os
@@ -42,6 +49,17 @@ rows = max(1, math.ceil(die.height() / tile_size - 1e-6))
 pitch_x = die.width() / columns
 pitch_y = die.height() / rows
 layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()]
+
+ring_size = float(globals().get("ring") or 0)
+ring_masters = set()
+for name in (globals().get("ring_cells") or "").split(","):
+    if name:
+        cell = layout.cell(name)
+        if cell is None:
+            raise SystemExit(f"drc_clip: {gds} has no cell {name}")
+        ring_masters.add(cell.cell_index())
+if ring_size and not ring_masters:
+    raise SystemExit("drc_clip: ring needs ring_cells")
 
 wanted = None
 if globals().get("only"):
@@ -82,6 +100,25 @@ with open(os.path.join(out, "tiles.txt"), "w") as listing:
                         target.insert(shape.polygon.transformed(walker.trans()))
                         shapes += 1
                     walker.next()
+            if ring_size:
+                outer = core.enlarged(ring_size, ring_size).to_itype(layout.dbu)
+                finder = pya.RecursiveInstanceIterator(layout, top, outer)
+                finder.targets = list(ring_masters)
+                while not finder.at_end():
+                    element = finder.current_inst_element()
+                    if element.cell_inst().cell_index in ring_masters:
+                        placement = finder.trans() * element.specific_cplx_trans()
+                        master = layout.cell(element.cell_inst().cell_index)
+                        for index, info in layers:
+                            target = tile_top.shapes(tile_layout.layer(info))
+                            walker = pya.RecursiveShapeIterator(layout, master, index)
+                            while not walker.at_end():
+                                shape = walker.shape()
+                                if shape.is_box() or shape.is_polygon() or shape.is_path():
+                                    target.insert(shape.polygon.transformed(placement * walker.trans()))
+                                    shapes += 1
+                                walker.next()
+                    finder.next()
             path = os.path.join(out, f"tile_{i}_{j}.gds")
             if shapes:
                 tile_layout.write(path)

@@ -181,7 +181,7 @@ def read_tiles(path):
     return die, tiles
 
 
-def clip_tiles(args, tile_dir, halo, only, clip_log):
+def clip_tiles(args, tile_dir, halo, only, clip_log, ring=0.0, ring_cells=""):
     """Writes the flat tiles with drc_clip.py; returns the die and the tiles."""
     if os.path.isdir(tile_dir):
         shutil.rmtree(tile_dir)
@@ -193,6 +193,8 @@ def clip_tiles(args, tile_dir, halo, only, clip_log):
         if not os.path.isfile(only):
             fail(f"tile list {only} is missing")
         command += ["-rd", f"only={only}"]
+    if ring:
+        command += ["-rd", f"ring={ring}", "-rd", f"ring_cells={ring_cells}"]
     with open(clip_log, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -233,9 +235,11 @@ def check_tiles(args, tile_dir, die, tiles):
 def judge_tiles(args):
     """Clips the listed tiles, runs the deck on each, and merges the markers.
 
-    A rule of --wide looks further than the halo (the latch-up rule seeks a
-    tap within 30 um), so a tile with a marker in it is clipped and checked
-    again with that rule's halo, and the second outcome stands for the tile.
+    A rule of --wide looks further than the halo: the latch-up rule seeks a
+    substrate tap within 30 um. A tile with a marker in such a rule is
+    clipped again with the instances of the named cells (the taps) out to
+    the rule's reach added, the deck runs on it, and that run's markers in
+    the rule replace the first run's for the tile.
     """
     tile_dir = os.path.join(args.out, "tiles")
     die, tiles = clip_tiles(args, tile_dir, args.halo, args.only, os.path.join(args.out, "clip.log"))
@@ -245,31 +249,36 @@ def judge_tiles(args):
     outcomes, errors = check_tiles(args, tile_dir, die, tiles)
     print(f"drc_full: deck ran on {len(tiles)} tiles in {time.time() - start:.0f} s")
 
-    wide = {}
     for entry in args.wide:
-        rule, _, halo = entry.partition("=")
-        try:
-            wide[rule] = float(halo)
-        except ValueError:
-            fail(f"--wide {entry} is not RULE=HALO")
-    for halo in sorted(set(wide.values())):
-        rules = {rule for rule, reach in wide.items() if reach == halo}
-        again = sorted(name for name, (_, tile_markers, _) in outcomes.items() if rules & set(tile_markers))
+        found = re.fullmatch(r"([^=]+)=([0-9.]+):([A-Za-z0-9_,]+)", entry)
+        if not found:
+            fail(f"--wide {entry} is not RULE=REACH:CELL,CELL")
+        rule, reach, cells = found.group(1), float(found.group(2)), found.group(3)
+        again = sorted(name for name, (_, tile_markers, _) in outcomes.items() if tile_markers.get(rule))
         if not again:
             continue
-        listing = os.path.join(args.out, f"wide_{halo:g}.txt")
+        tag = re.sub(r"[^A-Za-z0-9]+", "_", rule)
+        listing = os.path.join(args.out, f"wide_{tag}.txt")
         with open(listing, "w") as handle:
-            handle.write(f"# tiles with markers in {', '.join(sorted(rules))}, checked again with a halo of {halo:g} um\n")
+            handle.write(f"# tiles with markers in {rule}, checked again with {cells} out to {reach:g} um\n")
             for name in again:
                 handle.write(" ".join(name[len("tile_"):-len(".gds")].split("_")) + "\n")
-        wide_dir = os.path.join(args.out, f"tiles_wide_{halo:g}")
-        _, wide_tiles = clip_tiles(args, wide_dir, halo, listing, os.path.join(args.out, f"clip_wide_{halo:g}.log"))
+        wide_dir = os.path.join(args.out, f"tiles_{tag}")
+        _, wide_tiles = clip_tiles(args, wide_dir, args.halo, listing, os.path.join(args.out, f"clip_{tag}.log"),
+                                   reach, cells)
         start = time.time()
         wide_outcomes, wide_errors = check_tiles(args, wide_dir, die, wide_tiles)
         errors += wide_errors
-        outcomes.update(wide_outcomes)
-        print(f"drc_full: {len(again)} tiles with markers in {', '.join(sorted(rules))} checked again with a halo "
-              f"of {halo:g} um in {time.time() - start:.0f} s: {', '.join(again[:8])}{' ...' if len(again) > 8 else ''}")
+        before = sum(outcomes[name][1][rule] for name in again)
+        for name, (_, wide_markers, wide_places) in wide_outcomes.items():
+            tile_markers, tile_places = outcomes[name][1], outcomes[name][2]
+            tile_markers[rule] = wide_markers.get(rule, 0)
+            if not tile_markers[rule]:
+                del tile_markers[rule]
+            tile_places[rule] = wide_places.get(rule, [])
+        after = sum(outcomes[name][1].get(rule, 0) for name in again)
+        print(f"drc_full: {len(again)} tiles with {before} markers in {rule} checked again with {cells} out to "
+              f"{reach:g} um in {time.time() - start:.0f} s, leaving {after}: {', '.join(again[:8])}{' ...' if len(again) > 8 else ''}")
 
     if errors:
         for error in errors[:10]:
@@ -307,7 +316,7 @@ def main():
     parser.add_argument("--only", help="with --tile, check only the tiles listed here, one 'I J' a line")
     parser.add_argument("--jobs", type=int, default=1, help="tiles checked side by side")
     parser.add_argument("--wide", action="append", default=[],
-                        help="RULE=HALO: a tile with a marker in RULE is checked again with this halo in um")
+                        help="RULE=REACH:CELLS: a tile with a marker in RULE is checked again with the named cells out to REACH um")
     parser.add_argument("--report", help="judge this report and run nothing")
     args = parser.parse_args()
 

@@ -9,8 +9,9 @@
 # the rule deck (M2.A.1), and DIR/latchup.gds, an n-type device (ACTIVE
 # under a GATE in NSELECT) with a substrate tap (ACTIVE in PSELECT) 6 um
 # east of it: a tile round the device with a halo of 1 um holds no tap and
-# breaks the latch-up rule (ACTIVE.LUP.1, a tap within 30 um), which a halo
-# of 31 um clears. All have the top cell drc_case.
+# breaks the latch-up rule (ACTIVE.LUP.1, a tap within 30 um), which the
+# tap cell drc_tap, added out to 31 um, clears. All have the top cell
+# drc_case.
 
 import os
 
@@ -29,9 +30,12 @@ CASES = {
         (ACTIVE, (0.2, 0.2, 0.8, 0.4)),
         (GATE, (0.45, 0.1, 0.55, 0.5)),
         (NSELECT, (0.1, 0.0, 0.9, 0.6)),
-        (ACTIVE, (6.2, 0.2, 6.8, 0.4)),
-        (PSELECT, (6.1, 0.0, 6.9, 0.6)),
     ],
+}
+
+# Cells placed in a case's top cell: name, origin in um, shapes
+PLACED = {
+    "latchup": [("drc_tap", (6.1, 0.0), [(ACTIVE, (0.1, 0.2, 0.7, 0.4)), (PSELECT, (0.0, 0.0, 0.8, 0.6))])],
 }
 
 out = globals().get("out")
@@ -44,5 +48,10 @@ for name, boxes in CASES.items():
     top = layout.create_cell("drc_case")
     for (layer, datatype), box in boxes:
         top.shapes(layout.layer(layer, datatype)).insert(pya.DBox(*box))
+    for cell_name, (x, y), cell_boxes in PLACED.get(name, []):
+        cell = layout.create_cell(cell_name)
+        for (layer, datatype), box in cell_boxes:
+            cell.shapes(layout.layer(layer, datatype)).insert(pya.DBox(*box))
+        top.insert(pya.DCellInstArray(cell.cell_index(), pya.DTrans(x, y)))
     layout.write(os.path.join(out, f"{name}.gds"))
     print(f"make_cases: {out}/{name}.gds")
