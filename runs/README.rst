@@ -235,3 +235,12 @@ first column.
      - 
      - 0
      - 
+   * - ``12_rule_deck_tiles.rst``
+     - two more harness draws; the project's rule deck check over the whole block and over the harness windows that no draw covered
+     - sign-off, drc; own check
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
