@@ -83,7 +83,9 @@ at the last rate another 30 or more draws would be needed. The harness,
 with eight draws, covers 857 of its 1,353 windows (63.3%), and its last
 draws also added fewer windows each (48 of 496 for the eighth).
 
-The coverage stays short of 90% at both levels. No marker was found in
+The coverage of the command's draws stays short of 90% at both levels.
+Run 12 runs the flow's deck in the project's own check over the windows
+that the draws left out. No marker was found in
 any window drawn, so no flow change followed. The undrawn windows over
 the memories were the place of the earlier M4.S.2 markers, whose cause
 (an M5 strap over the block buffers' pins) the macro step now checks for
