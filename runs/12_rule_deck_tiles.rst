@@ -156,6 +156,8 @@ else.
   the draws showed would fail this check and be looked at, not passed.
 - Markers in stock rules are counted, not read one by one, as the command
   does.
-- The harness's whole die as tiles was started after the block's and is
-  recorded below if it ended in this run's time; without it the harness
-  is covered by its ten draws and the run over the windows they left.
+- The harness's whole die as tiles was started after the block's, with
+  eight tiles at a time, and stopped unjudged after 210 of its 1,353
+  tiles in 23 minutes, as it would not have ended in the session's time.
+  The harness is covered by its ten draws and the run over the windows
+  they left, not by one run of the project's check over all of it.
