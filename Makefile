@@ -248,7 +248,7 @@ model-check:
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
             equiv equiv-selftest checks checks-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
-            pair-checks pair-faults pair-early column-timing column-faults drc-full-selftest
+            pair-checks pair-faults pair-early column-timing column-faults
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -6,6 +6,13 @@
 Run 10: rule deck on further draws
 ======================================
 
+The project's own tile checker (``make drc-full``, ``scripts/drc_full.py``
+and ``drc_clip.py``) and the draw counter (``scripts/drc_coverage.py``)
+were withdrawn after this run, because a home-made sign-off checker is
+outside the scope of the specification. The sign-off command's DRC check,
+whose draw passed at both levels, is the check of the rule deck. The
+figures below stay as a record of what was run.
+
 1. Runs
 =======
 

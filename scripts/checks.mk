@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan shift, clock tree, SLVT and whole-die rule deck checks of a layout
+# checks.mk  Scan shift, clock tree and SLVT checks of a layout
 # ============================================================================
 
 LAYOUT_DEF     ?= $(FLOW_DIR)/final.def
@@ -143,65 +143,6 @@ checks-selftest:
 	$(call expect,vt_truncated,fail,^vt_share: FAIL .* does not end,vt-share LAYOUT_DEF=$(CASES)/vt_truncated.def)
 	$(call expect,vt_timeout,fail,^vt_share: FAIL timed out,vt-share LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.001)
 	@echo "checks-selftest: PASS"
-
-# ----------------------------------------------------------------------------
-# Rule deck over the whole die
-# ----------------------------------------------------------------------------
-
-# The sign-off command runs the rule deck on a draw of windows, which leaves
-# a quarter of the block's windows undrawn (runs/10). drc-full runs the
-# flow's own deck, unchanged, on flat tiles of DRC_TILE um that each hold
-# every whole shape within DRC_HALO um, judges the markers whose centre lies
-# in the tile, and fails on any outside the rules that the command counts as
-# broken by stock blocks too (DRC_STOCK). DRC_ONLY names a list of tiles to
-# check instead of the whole die; DRC_TILE = 0 runs one session over the
-# whole die, which did not pass the deck's latch-up rule in over an hour on
-# the block (run 12). The whole die takes over an hour, so the check stays
-# out of CI and make signoff; its self-test is in CI.
-DRC_DECK    ?= $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_STOCK   ?= tests/fixtures/drc_stock_rules.txt
-DRC_TIMEOUT ?= 3600
-DRC_GDS     ?= $(FLOW_DIR)/final.gds
-DRC_TOP     ?= rsse
-DRC_TILE    ?= 10
-DRC_HALO    ?= 1
-DRC_ONLY    ?=
-DRC_JOBS    ?= $(THREADS)
-# The deck's latch-up rule seeks a substrate tap within 30 um, past any halo
-# of a small tile: a tile with such a marker is checked again with the tap
-# cells out to 31 um added, and that rule's markers of the second run stand.
-DRC_WIDE    ?= ACTIVE.LUP.1=31:$(TAP_CELL)
-TAP_CELL    ?= TAPCELL_ASAP7_75t_L
-DRC_DIR      = $(CHECKS_DIR)/drc_full
-DRC_CASES   := $(SELFTEST_DIR)/drc_cases
-DRC_SELF    := tests/cases/drc_full
-
-.PHONY: drc-full drc-full-selftest
-
-drc-full:
-	@test -f $(DRC_GDS) || { echo "drc_full: FAIL $(DRC_GDS) is missing"; exit 1; }
-	$(PYTHON) scripts/drc_full.py --gds $(DRC_GDS) --top $(DRC_TOP) --deck $(DRC_DECK) \
-	  --stock $(DRC_STOCK) --timeout $(DRC_TIMEOUT) --tile $(DRC_TILE) --halo $(DRC_HALO) \
-	  $(if $(DRC_ONLY),--only $(DRC_ONLY)) $(foreach rule,$(DRC_WIDE),--wide $(rule)) --jobs $(DRC_JOBS) --out $(DRC_DIR)
-
-drc-full-selftest:
-	@rm -rf $(SELFTEST_DIR)/drc_*
-	@mkdir -p $(SELFTEST_DIR)
-	klayout -zz -r $(DRC_SELF)/make_cases.py -rd out=$(DRC_CASES)
-	$(call expect,drc_clean,pass,^drc_full: PASS 0 markers,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TILE=0)
-	$(call expect,drc_tile_clean,pass,^drc_full: PASS 0 markers in judged rules over 2 tiles,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2)
-	$(call expect,drc_tile_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2)
-	$(call expect,drc_tile_halo,pass,^drc_full: PASS 0 markers in judged rules over 1 tiles,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_east.txt)
-	$(call expect,drc_latchup_narrow,fail,^drc_full: FAIL 1 markers in 1 judged rules: ACTIVE.LUP.1,drc-full DRC_GDS=$(DRC_CASES)/latchup.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2 DRC_WIDE= DRC_STOCK=$(DRC_SELF)/stock_latchup.txt)
-	$(call expect,drc_latchup_wide,pass,^drc_full: 1 tiles with 1 markers in ACTIVE.LUP.1 checked again with drc_tap out to 31 um in [0-9]* s. leaving 0,drc-full DRC_GDS=$(DRC_CASES)/latchup.gds DRC_TOP=drc_case DRC_TILE=1 DRC_JOBS=2 DRC_STOCK=$(DRC_SELF)/stock_latchup.txt TAP_CELL=drc_tap)
-	$(call expect,drc_tile_garbled,fail,^drc_full: FAIL clipping failed,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=1 DRC_ONLY=$(DRC_SELF)/only_garbled.txt)
-	$(call expect,drc_bad,fail,^drc_full: FAIL 1 markers in 1 judged rules: M2.A.1,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_TILE=0)
-	$(call expect,drc_stock,pass,^drc_full: M2.A.1 *1 markers .stock,drc-full DRC_GDS=$(DRC_CASES)/bad.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_m2.txt DRC_TILE=0)
-	$(call expect,drc_garbled,fail,^drc_full: FAIL .*unparsed line,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_STOCK=$(DRC_SELF)/stock_garbled.txt DRC_TILE=0)
-	$(call expect,drc_top,fail,^drc_full: FAIL report .* is of top cell 'drc_case'. not 'rsse',drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TILE=0)
-	$(call expect,drc_timeout,fail,^drc_full: FAIL the deck timed out,drc-full DRC_GDS=$(DRC_CASES)/clean.gds DRC_TOP=drc_case DRC_TIMEOUT=0.5 DRC_TILE=0)
-	$(call expect,drc_missing,fail,^drc_full: FAIL .* is missing,drc-full DRC_GDS=$(DRC_CASES)/none.gds)
-	@echo "drc-full-selftest: PASS"
 
 # ----------------------------------------------------------------------------
 # Scan capture

@@ -174,11 +174,6 @@ pair-signoff: $(PAIR_FLOW_DIR)/final.gds check-feed-points
 
 pair-checks: check-pins check-arrivals flat-timing abutment-hold
 
-# The flow's rule deck over the whole harness GDS (drc-full, scripts/checks.mk)
-.PHONY: pair-drc-full
-pair-drc-full: $(PAIR_FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory drc-full DRC_GDS=$< DRC_TOP=rsse_pair CHECKS_DIR=$(PAIR_FLOW_DIR)
-
 check-pins: $(PAIR_FLOW_DIR)/final.def
 	$(CHECK_PINS) --lef $(PAIR_VIEWS)/$(PAIR_VIEW_STEM).lef --def $< > $(PAIR_FLOW_DIR)/check_pins.txt \
 	  || { grep -m 20 "MISS\|no pin" $(PAIR_FLOW_DIR)/check_pins.txt; exit 1; }
