@@ -5,6 +5,8 @@
 
 import argparse
 import collections
+import csv
+import json
 import re
 import sys
 
@@ -313,11 +315,453 @@ def report(path, layout, rows, physical):
     return total
 
 
+# ----------------------------------------------------------------------------
+# Area and power
+# ----------------------------------------------------------------------------
+
+UNIT_ROWS = ("forward", "inverse", "prefilter", "trellis", "traceback", "ingress", "blockbuf", "ctrl", "ring",
+             "cdc", "egress", "reset")
+BUFFER = re.compile(r"^(BUF|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+
+# Rows of the power table after the units, with the kind each row holds
+KIND_ROWS = (
+    ("top", "Top level of synthesis"),
+    ("hold_memory", "Hold buffers at memory inputs"),
+    ("hold_register", "Hold buffers elsewhere"),
+    ("repair", "Setup and slew buffers"),
+    ("restructured", "Gates rebuilt by setup repair"),
+    ("clock_buffer", "Clock tree buffers"),
+    ("clock_gate", "Clock gates"),
+    ("lockup", "Scan lockup latches"),
+    ("scan_enable", "Scan enable tree"),
+    ("port", "Port buffers"),
+    ("feedthrough", "Feedthrough repeaters"),
+)
+
+# Rows whose cells are credited to the unit that they drive
+ATTRIBUTED = ("top", "hold_memory", "hold_register", "repair", "restructured")
+
+# Endpoint classes of hold buffers, the first that a chain reaches wins
+HOLD_CLASSES = (
+    ("memory_input", "Memory inputs"),
+    ("ring_input", "From ring and sync inputs"),
+    ("delay_line", "D of flop delay lines"),
+    ("scan_input", "Scan inputs (SI)"),
+    ("register", "Other register inputs"),
+    ("output_port", "Output ports"),
+)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef_areas(paths):
+    areas = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    areas[master] = float(words[1]) * float(words[3].rstrip(";"))
+    if not areas:
+        raise LayoutError(f"no cell sizes in {paths}")
+    return areas
+
+
+def read_power(path):
+    """Internal, switching, leakage and total power in W of each instance."""
+    power = {}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        columns = ("internal_w", "switching_w", "leakage_w", "total_w")
+        if reader.fieldnames is None or any(column not in reader.fieldnames for column in columns + ("instance",)):
+            raise LayoutError(f"{path}: no columns instance, {', '.join(columns)}")
+        for line in reader:
+            power[plain(line["instance"])] = tuple(float(line[column] or 0.0) for column in columns)
+    return power
+
+
+def kind_rows(layout, rows):
+    """Row of every logic cell in the power table: a unit's registers or
+    logic, or one of KIND_ROWS."""
+    table = {}
+    for name, row in rows.items():
+        master = layout.cells[name][0]
+        if row in UNIT_ROWS:
+            if CLOCK_GATE.match(master):
+                table[name] = "clock_gate"
+            elif SEQUENTIAL.match(master):
+                table[name] = f"{row}.registers"
+            else:
+                table[name] = f"{row}.logic"
+        elif row == "clock":
+            table[name] = "clock_buffer"
+        else:
+            table[name] = row
+    return table
+
+
+class Attribution:
+    """Unit that a top-level cell drives, found forward through other top-level
+    cells to the first cells of a unit or a memory. Where the loads lie in
+    several units, the unit with the most loads is taken. A cell that drives
+    only ports is credited to the unit of its driver."""
+
+    def __init__(self, netlist, rows):
+        self.netlist = netlist
+        self.rows = rows
+        self.memo = {}
+        self.drivers = {}
+        for net, connections in netlist.nets.items():
+            for cell, pin in connections:
+                if cell != "PIN" and cell in netlist.cells and netlist.is_output(cell, pin):
+                    self.drivers[net] = cell
+
+    def unit_of_cell(self, cell):
+        row = self.rows.get(cell)
+        if row in UNIT_ROWS:
+            return row
+        if row is None and MACRO.match(self.netlist.cells[cell][0]):
+            return by_name(cell)
+        return None
+
+    def forward(self, name):
+        if name in self.memo:
+            return self.memo[name]
+        self.memo[name] = collections.Counter()
+        found = collections.Counter()
+        seen = {name}
+        queue = list(self.netlist.outputs(name))
+        while queue:
+            net = queue.pop()
+            for cell, _ in self.netlist.loads(net):
+                if cell in seen:
+                    continue
+                seen.add(cell)
+                unit = self.unit_of_cell(cell)
+                if unit:
+                    found[unit] += 1
+                elif self.rows.get(cell) in ATTRIBUTED and not SEQUENTIAL.match(self.netlist.cells[cell][0]):
+                    queue.extend(self.netlist.outputs(cell))
+        self.memo[name] = found
+        return found
+
+    def backward(self, name):
+        seen = {name}
+        queue = [name]
+        while queue:
+            cell = queue.pop()
+            for pin, net in self.netlist.pins_of[cell]:
+                if self.netlist.is_output(cell, pin):
+                    continue
+                driver = self.drivers.get(net)
+                if driver is None or driver in seen:
+                    continue
+                seen.add(driver)
+                unit = self.unit_of_cell(driver)
+                if unit:
+                    return unit
+                if self.rows.get(driver) in ATTRIBUTED:
+                    queue.append(driver)
+        return None
+
+    def unit(self, name):
+        found = self.forward(name)
+        if found:
+            return sorted(found.items(), key=lambda item: (-item[1], UNIT_ROWS.index(item[0])))[0][0]
+        return self.backward(name) or "ports"
+
+
+def hold_endpoints(netlist, rows):
+    """Endpoint class and unit of every hold buffer: its chain of buffers is
+    followed forward to the cells that are not buffers, and through gates to
+    the registers, memories and ports behind them. A buffer whose input cone
+    reaches ring_in or sync_in through gates is a ring input's."""
+    drivers = {}
+    for net, connections in netlist.nets.items():
+        for cell, pin in connections:
+            if cell != "PIN" and cell in netlist.cells and netlist.is_output(cell, pin):
+                drivers[net] = cell
+
+    # Ports in the fan-in of a net through gates, stopping at registers
+    port_cone = {}
+
+    def ports_behind(net):
+        if net in port_cone:
+            return port_cone[net]
+        port_cone[net] = set()
+        found = {pin for cell, pin in netlist.nets[net] if cell == "PIN"}
+        cell = drivers.get(net)
+        if cell is not None and not SEQUENTIAL.match(netlist.cells[cell][0]) and not MACRO.match(netlist.cells[cell][0]):
+            for pin, input_net in netlist.pins_of[cell]:
+                if not netlist.is_output(cell, pin):
+                    found |= ports_behind(input_net)
+        port_cone[net] = found
+        return found
+
+    def from_ring(name):
+        for pin, net in netlist.pins_of[name]:
+            if pin == "A":
+                return any(re.match(r"^(ring_in|sync_in)", port) for port in ports_behind(net))
+        return False
+
+    result = {}
+    for name, row in rows.items():
+        if row not in ("hold_memory", "hold_register"):
+            continue
+        ring = from_ring(name)
+        classes = collections.Counter()
+        units = collections.Counter()
+        through_logic = False
+        seen = {name}
+        queue = [(net, False) for net in netlist.outputs(name)]
+        while queue:
+            net, after_gate = queue.pop()
+            if any(cell == "PIN" for cell, _ in netlist.nets[net]):
+                classes["output_port"] += 1
+            for cell, pin in netlist.loads(net):
+                if cell in seen:
+                    continue
+                seen.add(cell)
+                master = netlist.cells[cell][0]
+                unit = by_name(cell) if by_name(cell) in UNIT_ROWS else rows.get(cell, "top")
+                if MACRO.match(master):
+                    classes["memory_input"] += 1
+                    units[by_name(cell)] += 1
+                elif SEQUENTIAL.match(master) and not CLOCK_GATE.match(master):
+                    if pin == "SI":
+                        classes["scan_input"] += 1
+                    elif "u_delay.line" in cell and pin == "D":
+                        classes["delay_line"] += 1
+                    else:
+                        classes["register"] += 1
+                    units[unit] += 1
+                else:
+                    if not BUFFER.match(master):
+                        after_gate = True
+                    queue.extend((output, after_gate) for output in netlist.outputs(cell))
+                    through_logic = through_logic or after_gate
+        if ring:
+            endpoint = "ring_input"
+        else:
+            endpoint = next((key for key, _ in HOLD_CLASSES if classes[key]), "none")
+        unit = units.most_common(1)[0][0] if units else "ports"
+        result[name] = (endpoint, unit, through_logic)
+    return result
+
+
+def power_report(layout, rows, power, areas, report_file, stages=()):
+    table = kind_rows(layout, rows)
+    missing = [name for name in table if plain(name) not in power]
+    if missing:
+        raise LayoutError(f"{len(missing)} cells have no power row, such as {missing[:3]}")
+    unsized = sorted({layout.cells[name][0] for name in table if layout.cells[name][0] not in areas})
+    if unsized:
+        raise LayoutError(f"{len(unsized)} masters have no LEF size, such as {unsized[:3]}")
+
+    def add(totals, key, name):
+        values = totals.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+        values[0] += 1
+        values[1] += areas.get(layout.cells[name][0], 0.0)
+        for index, value in enumerate(power[plain(name)]):
+            values[2 + index] += value * 1e3
+
+    totals = {}
+    for name, key in table.items():
+        add(totals, key, name)
+    memories = {}
+    for name, (master, _) in layout.cells.items():
+        if physical_kind(master) == "macro":
+            add(memories, "memories", name)
+
+    titles = {row: title for row, title, _ in ROWS}
+    header = f"{'Row':40s} {'Cells':>8s} {'Area um2':>10s} {'Internal':>9s} {'Switching':>9s} {'Leakage':>9s} {'Total mW':>9s}"
+
+    def line(title, values):
+        cells, area, internal, switching, leakage, total = values
+        return f"{title:40s} {cells:8,d} {area:10.1f} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f}"
+
+    def summed(keys):
+        values = [0, 0.0, 0.0, 0.0, 0.0, 0.0]
+        for key in keys:
+            for index, value in enumerate(totals.get(key, [0] * 6)):
+                values[index] += value
+        return values
+
+    print()
+    print("Cells, area and power at the workload by unit and kind")
+    print()
+    print(header)
+    for unit in UNIT_ROWS:
+        for part in ("registers", "logic"):
+            print(line(f"{titles[unit]}, {part}", summed([f"{unit}.{part}"])))
+    for key, title in KIND_ROWS:
+        print(line(title, summed([key])))
+    cells_total = summed(set(table.values()))
+    print(line("Standard cells", cells_total))
+    print(line("Memories (Liberty power)", memories.get("memories", [0] * 6)))
+    print()
+
+    print("Power by kind")
+    print()
+    print(header + f" {'Share':>7s}")
+    kinds = (
+        ("Registers", [f"{unit}.registers" for unit in UNIT_ROWS]),
+        ("Logic of the units and the top level", [f"{unit}.logic" for unit in UNIT_ROWS] + ["top"]),
+        ("Hold buffers at memory inputs", ["hold_memory"]),
+        ("Hold buffers elsewhere", ["hold_register"]),
+        ("Setup and slew buffers, rebuilt gates", ["repair", "restructured"]),
+        ("Clock tree buffers", ["clock_buffer"]),
+        ("Clock gates", ["clock_gate"]),
+        ("Scan lockups and enable tree", ["lockup", "scan_enable"]),
+        ("Port buffers and feedthroughs", ["port", "feedthrough"]),
+    )
+    for title, keys in kinds:
+        values = summed(keys)
+        print(line(title, values) + f" {100.0 * values[5] / cells_total[5]:6.1f}%")
+    print(line("Standard cells", cells_total))
+    print()
+
+    # Clock network by tree and level. Registers' clock pins are inside
+    # their internal power, which the table of instances does not split.
+    levels = (
+        ("root", "Root buffers", re.compile(r"^(clkbuf_0_|(core|ring)_clk_root)")),
+        ("leaf", "Leaf buffers", re.compile(r"^clkbuf_leaf_")),
+        ("macro", "Memory clock pin buffers", re.compile(r"^macro_clock_buffer_")),
+        ("trunk", "Trunk buffers", re.compile(r"^clkbuf_")),
+    )
+    network = {}
+    for name, key in table.items():
+        if key == "clock_buffer":
+            level = next(level for level, _, pattern in levels if pattern.match(name))
+            tree = "ring" if "ring_clk" in name else "core"
+            add(network, (tree, level), name)
+        elif key == "clock_gate":
+            add(network, ("core", "gate"), name)
+        elif key == "feedthrough" and re.match(r"^(core|ring)_clk_chain_", name):
+            add(network, (name.split("_")[0], "feedthrough"), name)
+    print("Clock network by tree and level")
+    print()
+    print(header)
+    titles_of = {level: title for level, title, _ in levels}
+    titles_of.update(gate="Clock gates", feedthrough="Clock feedthrough repeaters")
+    for tree in ("core", "ring"):
+        for level in ("root", "trunk", "leaf", "macro", "gate", "feedthrough"):
+            if (tree, level) in network:
+                print(line(f"{tree}_clk, {titles_of[level].lower()}", network[(tree, level)]))
+    clock_total = [sum(values[index] for values in network.values()) for index in range(6)]
+    print(line("Clock network", clock_total))
+    print(line("Registers, for reference", summed([f"{unit}.registers" for unit in UNIT_ROWS])))
+    print()
+
+    # Cells of the top level, of repair and of hold repair by the unit they drive
+    netlist = Netlist(layout)
+    attribution = Attribution(netlist, rows)
+    credited = collections.defaultdict(lambda: [0, 0.0])
+    for name, row in rows.items():
+        if row in ATTRIBUTED:
+            unit = attribution.unit(name)
+            credited[(unit, row)][0] += 1
+            credited[(unit, row)][1] += power[plain(name)][3] * 1e3
+    print("Top-level cells by the unit that they drive (cells, total mW)")
+    print()
+    print(f"{'Unit':24s}" + "".join(f" {row:>20s}" for row in ATTRIBUTED))
+    for unit in UNIT_ROWS + ("ports",):
+        if not any(credited[(unit, row)][0] for row in ATTRIBUTED):
+            continue
+        cells = "".join(f" {credited[(unit, row)][0]:10,d} {credited[(unit, row)][1]:9.3f}" for row in ATTRIBUTED)
+        print(f"{titles.get(unit, 'Ports only'):24s}{cells}")
+    print()
+
+    # Hold buffers by the endpoint that their chain serves
+    endpoints = hold_endpoints(netlist, rows)
+    by_class = collections.Counter()
+    by_class_unit = collections.Counter()
+    via_logic = collections.Counter()
+    for name, (endpoint, unit, through_logic) in endpoints.items():
+        key = (rows[name], endpoint)
+        by_class[key] += 1
+        by_class_unit[(endpoint, unit)] += 1
+        if through_logic:
+            via_logic[key] += 1
+    print("Hold buffers by the endpoint class that their chain reaches first")
+    print()
+    print(f"{'Class':28s} {'At memories':>12s} {'Elsewhere':>10s} {'Total':>8s} {'Through gates':>14s}")
+    for endpoint, title in HOLD_CLASSES + (("none", "No endpoint found"),):
+        memory = by_class[("hold_memory", endpoint)]
+        other = by_class[("hold_register", endpoint)]
+        gates = via_logic[("hold_memory", endpoint)] + via_logic[("hold_register", endpoint)]
+        if memory + other:
+            print(f"{title:28s} {memory:12,d} {other:10,d} {memory + other:8,d} {gates:14,d}")
+    print(f"{'Total':28s} {sum(v for (r, _), v in by_class.items() if r == 'hold_memory'):12,d} "
+          f"{sum(v for (r, _), v in by_class.items() if r == 'hold_register'):10,d} {sum(by_class.values()):8,d}")
+    print()
+    # Stage that added each hold buffer: the first earlier layout that holds it
+    if stages:
+        added = {}
+        names = [name for name in endpoints]
+        for stage, path in stages:
+            earlier = read_def(path, with_nets=False).cells
+            for name in names:
+                if name not in added and name in earlier:
+                    added[name] = stage
+        titles_of = dict(HOLD_CLASSES)
+        order = [stage for stage, _ in stages] + ["final"]
+        print("Hold buffers by the stage that added them and endpoint class")
+        print()
+        print(f"{'Class':32s}" + "".join(f" {stage:>12s}" for stage in order))
+        for endpoint, title in HOLD_CLASSES:
+            counts = collections.Counter(added.get(name, "final") for name, (e, _, _) in endpoints.items() if e == endpoint)
+            if counts:
+                print(f"{title:32s}" + "".join(f" {counts[stage]:12,d}" for stage in order))
+        counts = collections.Counter(added.get(name, "final") for name in endpoints)
+        print(f"{'Total':32s}" + "".join(f" {counts[stage]:12,d}" for stage in order))
+        print()
+
+    print("Hold buffers by endpoint class and unit of the endpoint")
+    print()
+    units = [unit for unit in UNIT_ROWS + ("lockup", "top", "ports") if any(by_class_unit[(e, unit)] for e, _ in HOLD_CLASSES)]
+    print(f"{'Class':28s}" + "".join(f" {unit:>9s}" for unit in units))
+    for endpoint, title in HOLD_CLASSES:
+        if any(by_class_unit[(endpoint, unit)] for unit in units):
+            print(f"{title:28s}" + "".join(f" {by_class_unit[(endpoint, unit)]:9,d}" for unit in units))
+    print()
+
+    # Against the sign-off command's figures
+    if report_file:
+        with open(report_file) as handle:
+            figures = json.load(handle)["figures"]
+        logic = figures["power_mw"] - figures["macro_power_mw"]
+        memory = memories.get("memories", [0] * 6)[5]
+        print(f"placed cells {cells_total[0]:,d} against {figures['placed_cells']:,.0f}, "
+              f"cell area {cells_total[1]:,.1f} um2 against {figures['cell_area_um2']:,.1f} um2")
+        print(f"standard cell power {cells_total[5]:.3f} mW against power_mw less macro_power_mw {logic:.3f} mW")
+        print(f"memory Liberty power {memory:.3f} mW, macro_power_mw {figures['macro_power_mw']:.3f} mW, "
+              f"allowance added per memory instance {figures['macro_power_mw'] - memory:.3f} mW")
+        print(f"clock network {clock_total[5]:.3f} mW against clock_power_mw {figures['clock_power_mw']:.3f} mW, "
+              f"registers {summed([f'{unit}.registers' for unit in UNIT_ROWS] + ['lockup'])[5]:.3f} mW "
+              f"against sequential_power_mw {figures['sequential_power_mw']:.3f} mW")
+    return cells_total
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the cells of a DEF by unit and layout step.")
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--expect", type=int, help="total that the count must equal")
+    parser.add_argument("--power", help="power of each instance, as the sign-off command's instances.tsv")
+    parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs for the area of each master")
+    parser.add_argument("--report", help="the sign-off command's report.json, to compare totals with")
+    parser.add_argument("--stages", nargs="+", default=[], metavar="STAGE=DEF",
+                        help="earlier layouts of the flow, in order, to find the stage that added each hold buffer")
     args = parser.parse_args()
+    if args.power and not args.lef:
+        print("unit_cells: FAIL --power needs --lef for the cell areas")
+        return 1
     try:
         layout = read_def(args.def_file)
         rows, physical = classify(layout)
@@ -325,6 +769,15 @@ def main():
         print(f"unit_cells: FAIL {error}")
         return 1
     total = report(args.def_file, layout, rows, physical)
+    if args.power:
+        try:
+            stages = [tuple(stage.split("=", 1)) for stage in args.stages]
+            if any(len(stage) != 2 for stage in stages):
+                raise LayoutError("--stages takes STAGE=DEF")
+            power_report(layout, rows, read_power(args.power), read_lef_areas(args.lef), args.report, stages)
+        except (OSError, LayoutError, KeyError, ValueError) as error:
+            print(f"unit_cells: FAIL {error}")
+            return 1
     if args.expect is not None and total != args.expect:
         print(f"unit_cells: FAIL total {total:,d}, expected {args.expect:,d}")
         return 1
