@@ -134,6 +134,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/def2gds.py
 # as every stage writes its DEF.
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
+# The tree stage stitches the scan chains again and writes their order.
+$(FLOW_DIR)/scan_chains_cts.txt: $(FLOW_DIR)/7_cts.odb ;
+
 # Each stage's DEF is written beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

@@ -88,6 +88,54 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # ----------------------------------------------------------------------------
+# Ring tree delayed to the core tree
+# ----------------------------------------------------------------------------
+
+# The ring tree is shallow, so its registers were clocked some 100 ps ahead
+# of the core's, and in shift mode, where both clocks come from the tester,
+# every path from a ring register to a core register needed that much hold
+# repair. Buffers between the ring clock pin and its root bring the ring's
+# mean arrival to within ring_clock_tolerance of the core's.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The pin's net feeds the root buffer alone until the feedthrough is built.
+set ring_feed [[$block findBTerm ring_clk] getNet]
+if {[llength [net_loads $ring_feed]] != 1} {
+  error "cts: ring_clk feeds more than its root buffer"
+}
+for {set index 0} {$index < $ring_delay_limit} {incr index} {
+  set core_mean [mean_arrival core_clk]
+  set ring_mean [mean_arrival ring_clk]
+  puts [format "cts: registers' mean arrival %.1f ps on core_clk, %.1f ps on ring_clk" $core_mean $ring_mean]
+  if {$core_mean - $ring_mean <= $ring_clock_tolerance} {
+    break
+  }
+  set input [lindex [net_loads $ring_feed] 0]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $ring_delay_buffer] clkbuf_ring_delay_$index]
+  $delay setLocation {*}[[$input getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ring_clk_delay_net_$index]
+  $delayed setSigType CLOCK
+  [$delay findITerm A] connect $ring_feed
+  [$delay findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  global_connect
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the register trees
 # ----------------------------------------------------------------------------
 
@@ -118,15 +166,6 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return ""
-}
-
 # Clock arrival at the first register of a leaf
 proc leaf_arrival {net} {
   foreach iterm [net_loads $net] {
@@ -139,89 +178,141 @@ proc leaf_arrival {net} {
 }
 
 # A macro clock pin loads as much as fifty flops, so each gets a buffer of
-# its own beside it. That buffer hangs on the net one level above a leaf, and
-# so arrives with the leaf's registers. The leaf is the one, among those
-# driven from within macro_leaf_reach of the pin, whose registers are clocked
-# closest to the mean of all leaves. The nearest leaf stands in where none is
-# that close.
-proc parent_net {leaf} {
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+# its own beside it. The memories need 50 ps of hold at their inputs, so the
+# buffer is hung on the tree net, within macro_leaf_reach of the pin, whose
+# arrival plus the buffer's own delay comes closest to macro_clock_advance
+# ahead of the mean of the registers' leaves. The nearest net stands in
+# where none is that close.
+# Nets of a tree through its buffers, each with the arrival at its loads
+proc tree_nets {net} {
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set arrival ""
+    foreach iterm [net_loads $current] {
+      set master [[$iterm getInst] getMaster]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {![null [$output getNet]]} {
+          lappend queue [$output getNet]
+        }
+      }
+      if {$arrival eq "" && $pin_name in {A CLK}} {
+        set arrival [get_property [sta::find_pin [[$iterm getInst] getName]/$pin_name] arrival_max_rise]
+      }
+    }
+    if {$arrival ne ""} {
+      lappend nets [list $current $arrival]
     }
   }
-  return ""
+  return $nets
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaves_of {}
-set arrival_of {}
+set nets_of {}
 foreach pin $macro_pins {
   lassign $pin iterm net
   set name [$net getName]
-  if {[dict exists $leaves_of $name]} {
+  if {[dict exists $nets_of $name]} {
     continue
   }
-  set leaves {}
   set sum 0.0
+  set count 0
   foreach leaf [leaf_nets $net] {
-    if {[null [parent_net $leaf]]} {
-      continue
-    }
-    lappend leaves $leaf
-    set arrival [leaf_arrival $leaf]
-    dict set arrival_of [$leaf getName] $arrival
-    set sum [expr {$sum + $arrival}]
+    set sum [expr {$sum + [leaf_arrival $leaf]}]
+    incr count
   }
-  dict set leaves_of $name $leaves
-  dict set target_of $name [expr {$sum / [llength $leaves]}]
-  puts [format "cts: %s has %d leaves, mean arrival %.1f ps" $name [llength $leaves] [dict get $target_of $name]]
+  set mean [expr {$sum / $count}]
+  dict set nets_of $name [tree_nets $net]
+  dict set target_of $name [expr {$mean - $macro_clock_advance}]
+  puts [format "cts: %s has %d leaves, mean arrival %.1f ps, memories aimed at %.1f ps" $name $count $mean \
+    [dict get $target_of $name]]
+}
+
+# Nearest pin of a net to a point, as its distance and its instance's place
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return $best
+}
+
+# The buffer stands beside the tree net's nearest pin, so the net gains a
+# short stub and one input, and the buffer alone drives the way to the
+# memory. A first pass takes the buffer's delay as macro_buffer_delay; the
+# second takes the delay that the first pass measured for each pin.
+proc hang_macro_pin {index iterm net_name delay} {
+  global nets_of target_of macro_leaf_reach macro_buffer_master block
+  set target [dict get $target_of $net_name]
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  foreach candidate [dict get $nets_of $net_name] {
+    lassign $candidate tree_net arrival
+    lassign [nearest_pin $tree_net $x $y] distance px py
+    set error [expr {abs($arrival + $delay - $target)}]
+    set cost [expr {$distance <= [um $macro_leaf_reach] ? $error : 1e6 + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $tree_net $arrival $px $py $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net of $net_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign $best cost tree_net arrival px py distance
+  set name "macro_clock_buffer_$index"
+  set buffer [$block findInst $name]
+  if {[null $buffer]} {
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set output [odb::dbNet_create $block "macro_clock_net_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+  } else {
+    [$buffer findITerm A] disconnect
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tree_net
+  return [list $buffer $tree_net $arrival $distance]
+}
+
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
+set index 0
 foreach pin $macro_pins {
   lassign $pin iterm net
-  set name [$net getName]
-  set target [dict get $target_of $name]
-  lassign [$iterm getAvgXY] ok x y
-  set best ""
-  set nearest ""
-  foreach leaf [dict get $leaves_of $name] {
-    set place [driver_location $leaf]
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    set error [expr {abs([dict get $arrival_of [$leaf getName]] - $target)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-    if {$distance <= [um $macro_leaf_reach] && ($best eq "" || $error < $best_error)} {
-      set best $leaf
-      set best_error $error
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    if {$nearest eq ""} {
-      error "cts: no leaf of $name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    set best $nearest
-    set best_distance $nearest_distance
-  }
-  set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [parent_net $best]
-  set output [odb::dbNet_create $block "macro_clock_net_$index"]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  lappend macro_buffers [$buffer getName]
-  puts [format "cts: %s/%s by %s from above %s, %.1f um away, registers at %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}] \
-    [dict get $arrival_of [$best getName]]]
+  lappend macro_buffers [list $iterm [$net getName] {*}[hang_macro_pin $index $iterm [$net getName] $macro_buffer_delay]]
+  incr index
+}
+estimate_parasitics -placement
+set hung {}
+set index 0
+foreach entry $macro_buffers {
+  lassign $entry iterm net_name buffer tree_net arrival
+  set delay [expr {[pin_arrival $iterm] - $arrival}]
+  lappend hung [list $iterm $net_name {*}[hang_macro_pin $index $iterm $net_name $delay]]
+  incr index
+}
+set macro_buffers $hung
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry iterm net_name buffer tree_net arrival distance
+  puts [format "cts: %s/%s by %s from %s at %.1f ps, %.1f um away, clocked at %.1f ps for %.1f" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$tree_net getName] $arrival \
+    [expr {$distance / double($dbu)}] [pin_arrival $iterm] [dict get $target_of $net_name]]
 }
 global_connect
 detailed_placement
@@ -320,6 +411,199 @@ set_dont_touch $chain_cells
 set_dont_touch $chain_nets
 
 # ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# The scan step stitched each chain segment by place alone, so neighbours sat
+# on different leaves and shift needed hold buffers. Each segment keeps its
+# flops, its start and its lockup latch, but now runs leaf by leaf: the leaf
+# of its old first flop first, that of its latch last, and the others in the
+# order in which the old chain passed them, so that steps between leaves stay
+# short. Within a leaf the order follows the nearest neighbour.
+proc first_stage {name} {
+  foreach pattern $::sync_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {[null $net]} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc clock_arrival {inst} {
+  get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise
+}
+
+# Instances of a list in nearest-neighbour order from a point, and the
+# distance from the point to the nearest of them
+proc nearest_order {insts x y} {
+  set order {}
+  while {[llength $insts] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    set insts [lreplace $insts $best $best]
+    lappend order $inst
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+set segments {}
+set members {}
+set chain_in [open $build_dir/scan_chains.txt r]
+while {[gets $chain_in line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line chain element clock
+  if {[string match ${lockup_prefix}* $element]} {
+    lappend segments [list $chain $members $element $clock]
+    set members {}
+  } else {
+    lappend members $element
+  }
+}
+close $chain_in
+if {[llength $members] > 0} {
+  error "cts: a scan chain segment ends without a lockup latch"
+}
+
+estimate_parasitics -placement
+set chain_out [open $build_dir/scan_chains_cts.txt w]
+puts $chain_out "# chain element clock"
+set leaf_changes 0
+set later_steps 0
+set old_nets {}
+foreach segment $segments {
+  lassign $segment chain names latch_name clock
+  set flops [lmap name $names {$block findInst $name}]
+  set latch [$block findInst $latch_name]
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  set first_leaf [[[[lindex $flops 0] findITerm CLK] getNet] getName]
+  set last_leaf [[[$latch findITerm CLK] getNet] getName]
+
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  # A latch on a leaf of none of its flops, such as one beside scan_out, keeps
+  # its leaf, and the segment may end on any leaf.
+  if {![dict exists $groups $last_leaf]} {
+    set last_leaf $first_leaf
+  }
+
+  set arrival_of {}
+  dict for {leaf insts} $groups {
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [clock_arrival $inst]}]
+    }
+    dict set arrival_of $leaf [expr {$sum / [llength $insts]}]
+  }
+
+  set position_of {}
+  set index 0
+  foreach inst $flops {
+    dict lappend position_of [[[$inst findITerm CLK] getNet] getName] $index
+    incr index
+  }
+  set middle {}
+  dict for {leaf positions} $position_of {
+    if {$leaf ne $first_leaf && $leaf ne $last_leaf} {
+      lappend middle [list $leaf [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}]]
+    }
+  }
+  set sequence [list $first_leaf {*}[lmap entry [lsort -real -index 1 $middle] {lindex $entry 0}]]
+  if {$last_leaf ne $first_leaf} {
+    lappend sequence $last_leaf
+  }
+
+  lassign [[lindex $flops 0] getLocation] x y
+  set order {}
+  set current ""
+  foreach leaf $sequence {
+    if {$leaf eq $last_leaf && $leaf ne $first_leaf} {
+      lassign [$latch getLocation] lx ly
+      lappend order {*}[lreverse [nearest_order [dict get $groups $leaf] $lx $ly]]
+    } else {
+      lappend order {*}[nearest_order [dict get $groups $leaf] $x $y]
+    }
+    lassign [[lindex $order end] getLocation] x y
+    if {$current ne ""} {
+      incr leaf_changes
+      if {[dict get $arrival_of $leaf] > [dict get $arrival_of $current]} {
+        incr later_steps
+      }
+    }
+    set current $leaf
+  }
+
+  # A synchronizer's first stage must not feed the lockup latch.
+  set last [expr {[llength $order] - 1}]
+  set index $last
+  while {$index >= 0 && [first_stage [[lindex $order $index] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "cts: a chain segment holds synchronizer stages alone"
+  }
+  if {$index != $last} {
+    set moved [lindex $order $index]
+    set order [linsert [lreplace $order $index $index] end $moved]
+  }
+
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    lappend old_nets [[$si getNet] getName]
+    $si disconnect
+    $si connect $previous
+    set previous [pin_net $inst QN]
+    puts $chain_out "$chain [$inst getName] $clock"
+  }
+  set data [$latch findITerm D]
+  lappend old_nets [[$data getNet] getName]
+  $data disconnect
+  $data connect $previous
+  puts $chain_out "$chain $latch_name $clock"
+}
+close $chain_out
+puts "cts: [llength $segments] scan segments stitched again by leaf, $leaf_changes changes of leaf, $later_steps to a later leaf"
+
+# Buffers that placement put on the old scan nets now drive nothing and go.
+# The new scan nets are repaired as placement repaired the old ones.
+set before [llength [$block getInsts]]
+foreach net [lsort -unique $old_nets] {
+  set net [$block findNet $net]
+  if {![null $net] && [llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    drop_unloaded $net
+  }
+}
+puts "cts: [expr {$before - [llength [$block getInsts]]}] buffers of the old scan nets removed"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 
@@ -329,16 +613,26 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+foreach entry $macro_buffers {
+  lassign $entry iterm
+  puts [format "cts: %s/%s clocked at %.1f ps with the tree's constraints" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [pin_arrival $iterm]]
+}
+
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $place_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -99,7 +99,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew_violations >
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
   detailed_placement
 
   set changed 0

@@ -85,7 +85,9 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_route_congestion_repair.rpt

@@ -158,10 +158,24 @@ set clock_pin_buffer  BUFx12f_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_max_skew    40
 
-# Reach of a macro clock pin to a leaf of the register tree, in um
-set macro_leaf_reach  40.0
+# Reach of a macro clock pin to a net of the register tree, in um
+set macro_leaf_reach  60.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Memories are clocked ahead of their registers, for the 50 ps of hold at
+# their inputs. In release 1.0 the worst setup slack into a memory was
+# +133 ps at SS and the worst hold out of one +177 ps at FF, so 80 ps at SS
+# (about 50 at FF) leaves both with margin. The buffer's own delay at SS is
+# an estimate.
+set macro_clock_advance 80.0
+set macro_buffer_delay  15.0
 set clock_corners     {slow fast}
+
+# Delay on the ring clock ahead of its tree, in buffers, and how close the
+# ring registers' mean arrival must come to the core's, in ps at SS
+set ring_delay_buffer    BUFx4_ASAP7_75t_L
+set ring_delay_limit     10
+set ring_clock_tolerance 10.0
 
 # Feedthroughs from a south pin to its north partner, each a chain of
 # repeaters on the straight line between the two pins
@@ -177,6 +191,11 @@ set chain_spacing 40.0
 # Hold slack that repair keeps in hand after the tree, for the routes and
 # for the 4 to 6 ps that flat timing of the pair loses inside a copy
 set hold_margin 10
+
+# Delay cells that hold repair alone may use. Long hold fixes, at the ring
+# inputs and the memories, take one delay cell where they took several
+# buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -3,7 +3,7 @@
 # ============================================================================
 
 LAYOUT_DEF     ?= $(FLOW_DIR)/final.def
-LAYOUT_CHAINS  ?= $(dir $(LAYOUT_DEF))scan_chains.txt
+LAYOUT_CHAINS  ?= $(dir $(LAYOUT_DEF))scan_chains_cts.txt
 LAYOUT_NETLIST ?=
 CHECKS_DIR     ?= $(BUILD)/checks
 SCAN_SEED      ?= 1
