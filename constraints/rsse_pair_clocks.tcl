@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 284.5 ring_clk_c0_io 179.8 core_clk_c1_io 496.3 ring_clk_c1_io 397.9}
-  typical  {core_clk_c0_io 212.8 ring_clk_c0_io 136.2 core_clk_c1_io 366.5 ring_clk_c1_io 294.5}
-  fast     {core_clk_c0_io 172.6 ring_clk_c0_io 111.6 core_clk_c1_io 292.5 ring_clk_c1_io 235.1}
+  slow     {core_clk_c0_io 289.7 ring_clk_c0_io 303.3 core_clk_c1_io 506.9 ring_clk_c1_io 515.0}
+  typical  {core_clk_c0_io 216.9 ring_clk_c0_io 227.2 core_clk_c1_io 374.5 ring_clk_c1_io 380.9}
+  fast     {core_clk_c0_io 176.1 ring_clk_c0_io 183.1 core_clk_c1_io 299.0 ring_clk_c1_io 302.8}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 213.2 fall 232.7}
-    u_copy0/ring_clk  {rise 218.9 fall 237.9}
-    u_copy1/core_clk  {rise 249.0 fall 272.1}
-    u_copy1/ring_clk  {rise 253.8 fall 276.5}
+    u_copy0/core_clk  {rise 218.6 fall 237.6}
+    u_copy0/ring_clk  {rise 212.3 fall 231.9}
+    u_copy1/core_clk  {rise 254.3 fall 276.9}
+    u_copy1/ring_clk  {rise 249.5 fall 272.8}
   }
   typical {
-    u_copy0/core_clk  {rise 155.3 fall 163.0}
-    u_copy0/ring_clk  {rise 159.3 fall 167.0}
-    u_copy1/core_clk  {rise 180.5 fall 189.6}
-    u_copy1/ring_clk  {rise 184.0 fall 193.1}
+    u_copy0/core_clk  {rise 159.2 fall 166.8}
+    u_copy0/ring_clk  {rise 154.3 fall 162.2}
+    u_copy1/core_clk  {rise 184.3 fall 193.4}
+    u_copy1/ring_clk  {rise 180.8 fall 190.0}
   }
   fast {
-    u_copy0/core_clk  {rise 121.5 fall 124.4}
-    u_copy0/ring_clk  {rise 124.6 fall 127.6}
-    u_copy1/core_clk  {rise 140.6 fall 143.8}
-    u_copy1/ring_clk  {rise 143.4 fall 146.8}
+    u_copy0/core_clk  {rise 124.5 fall 127.5}
+    u_copy0/ring_clk  {rise 120.5 fall 123.5}
+    u_copy1/core_clk  {rise 143.6 fall 147.0}
+    u_copy1/ring_clk  {rise 140.8 fall 144.2}
   }
 }
