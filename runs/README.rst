@@ -236,11 +236,38 @@ first column.
      - 0
      - 
    * - ``12_rule_deck_tiles.rst``
-     - two more harness draws; the project's rule deck check over the whole block and over the harness windows that no draw covered
-     - sign-off, drc; own check
+     - two more harness draws; the project's rule deck check over the whole block and over the harness windows that no draw covered (since withdrawn)
+     - sign-off, drc; own check (withdrawn)
      - 
      - 
      - 
      - 
      - 0
      - 
+   * - ``13_cells_power_hold.rst``
+     - release 1.0 read again: cells, area and power by unit and kind, hold buffers by cause
+     - sign-off run of dba77f5, read
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 117,408 cells
+   * - ``14_placement_by_data_flow.rst``
+     - inverse transform fenced in the west, not taken into the flow
+     - placement
+     - +29.7
+     - 0.0
+     - 
+     - 0
+     - 
+     - 
+   * - ``15_hold_at_cause.rst``
+     - block, memories clocked ahead, scan stitched by leaf, ring tree delayed, commit 1d1fb0b
+     - sign-off
+     - +39.7 (func)
+     - 0.0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 109,639 cells
