@@ -125,8 +125,10 @@ match ``signoff/pending`` and the README, section 5.
        parasitics check cannot pass at the harness. A fault of the
        command. The pin check and flat timing of the pair stand in.
    * - Rule deck coverage
-     - Twelve draws covered 75.2% of the block's windows and eight
-       63.3% of the harness's, against 90%. All draws were clean.
+     - The sign-off command's DRC check passed at both levels on its draw
+       of windows. Twelve draws have looked at 75.2% of the block's windows
+       and ten at 69.3% of the harness's (runs 10 and 12), all clean. No
+       other check of the rule deck is made.
    * - Size
      - 117,408 placed cells against 116,600 planned at ``STATES = 2``,
        and 84,000 in the first plan at 8 states.
