@@ -94,7 +94,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # 5% late derate and rounded up to the ps. The minimum input delay takes 15 ps
 # more off, for the drift of a rebuild, and make check-arrivals fails once a
 # fresh measurement is more than 5 ps from the value here.
-set ring_feedthrough [dict get {slow 228 typical 166 fast 130} $role]
+set ring_feedthrough [dict get {slow 223 typical 163 fast 127} $role]
 set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]

@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 289.7 ring_clk_c0_io 303.3 core_clk_c1_io 506.9 ring_clk_c1_io 515.0}
-  typical  {core_clk_c0_io 216.9 ring_clk_c0_io 227.2 core_clk_c1_io 374.5 ring_clk_c1_io 380.9}
-  fast     {core_clk_c0_io 176.1 ring_clk_c0_io 183.1 core_clk_c1_io 299.0 ring_clk_c1_io 302.8}
+  slow     {core_clk_c0_io 278.1 ring_clk_c0_io 278.6 core_clk_c1_io 487.5 ring_clk_c1_io 490.8}
+  typical  {core_clk_c0_io 207.7 ring_clk_c0_io 209.7 core_clk_c1_io 359.5 ring_clk_c1_io 363.4}
+  fast     {core_clk_c0_io 168.4 ring_clk_c0_io 169.9 core_clk_c1_io 286.8 ring_clk_c1_io 289.6}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 218.6 fall 237.6}
-    u_copy0/ring_clk  {rise 212.3 fall 231.9}
-    u_copy1/core_clk  {rise 254.3 fall 276.9}
-    u_copy1/ring_clk  {rise 249.5 fall 272.8}
+    u_copy0/core_clk  {rise 210.9 fall 230.4}
+    u_copy0/ring_clk  {rise 212.5 fall 232.0}
+    u_copy1/core_clk  {rise 246.5 fall 269.8}
+    u_copy1/ring_clk  {rise 248.0 fall 271.3}
   }
   typical {
-    u_copy0/core_clk  {rise 159.2 fall 166.8}
-    u_copy0/ring_clk  {rise 154.3 fall 162.2}
-    u_copy1/core_clk  {rise 184.3 fall 193.4}
-    u_copy1/ring_clk  {rise 180.8 fall 190.0}
+    u_copy0/core_clk  {rise 153.4 fall 161.2}
+    u_copy0/ring_clk  {rise 154.4 fall 162.2}
+    u_copy1/core_clk  {rise 178.6 fall 187.7}
+    u_copy1/ring_clk  {rise 179.7 fall 188.8}
   }
   fast {
-    u_copy0/core_clk  {rise 124.5 fall 127.5}
-    u_copy0/ring_clk  {rise 120.5 fall 123.5}
-    u_copy1/core_clk  {rise 143.6 fall 147.0}
-    u_copy1/ring_clk  {rise 140.8 fall 144.2}
+    u_copy0/core_clk  {rise 120.0 fall 122.8}
+    u_copy0/ring_clk  {rise 120.4 fall 123.3}
+    u_copy1/core_clk  {rise 139.1 fall 142.2}
+    u_copy1/ring_clk  {rise 139.8 fall 143.1}
   }
 }

@@ -93,7 +93,7 @@ set_output_delay {*}$core_outside -min 0 $dec_ports
 
 # The copy below launches on a ring clock edge that is early by this copy's
 # ring clock feedthrough, taken and checked as in functional mode.
-set ring_feedthrough [dict get {slow 228 typical 166 fast 130} $role]
+set ring_feedthrough [dict get {slow 223 typical 163 fast 127} $role]
 set ring_min_input [expr {-$ring_feedthrough - 15}]
 
 set ring_inputs [get_ports {ring_in[*] sync_in}]
