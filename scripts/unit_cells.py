@@ -78,7 +78,7 @@ NAMED = (
     (re.compile(r"^_\d+_$"), "top"),
     (re.compile(r"^scan_lockup_\d+_\d+$"), "lockup"),
     (re.compile(r"^\w+_chain_\d+$"), "feedthrough"),
-    (re.compile(r"^(clkbuf_|macro_clock_buffer_\d+$|(core|ring)_clk_root\d*$)"), "clock"),
+    (re.compile(r"^(clkbuf_|macro_clock_buffer_\d+$|(clone_\d+_)?(core|ring)_clk_root\d*$)"), "clock"),
     (re.compile(r"^(input|output)\d+$"), "port"),
     (re.compile(r"^hold\d+$"), "hold"),
     (re.compile(r"^(rebuffer|load_slew)\d+(_\d+)?$"), "repair"),
