@@ -133,7 +133,7 @@ checks-selftest:
 	$(call expect,scan_garbled,fail,^scan: FAIL .*unparsed line,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_garbled_chains.txt)
 	$(call expect,scan_missing,fail,^scan: FAIL .* is missing,scan-shift LAYOUT_DEF=$(CASES)/none.def)
 	$(call expect,clock_balanced,pass,^clock_report: PASS .* fast corner,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def)
-	$(call expect,clock_skewed,fail,^clock_report: FAIL core_clk: skew .* over 60 ps,clock-report LAYOUT_DEF=$(CASES)/clock_skewed.def)
+	$(call expect,clock_skewed,fail,^clock_report: FAIL core_clk: register skew .* over 60 ps,clock-report LAYOUT_DEF=$(CASES)/clock_skewed.def)
 	$(call expect,clock_partial,fail,^clock_report: FAIL core_clk: 2 drivers of the clock network have no parasitics,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def LAYOUT_SPEF_slow=$(CASES)/clock_partial.spef)
 	$(call expect,clock_truncated,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/vt_truncated.def)
 	$(call expect,clock_timeout,fail,^clock_report: FAIL slow corner gave no verdict,clock-report LAYOUT_DEF=$(CASES)/clock_balanced.def CHECK_TIMEOUT=0.01)

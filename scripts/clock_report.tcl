@@ -263,8 +263,14 @@ foreach clock $clocks {
   if {$longest > $insertion_limit} {
     lappend failures [format "%s: insertion delay %.1f ps over %.0f ps" $clock $longest $insertion_limit]
   }
+  # The memories are clocked ahead of the registers on purpose (the tree
+  # stage's macro_clock_advance), so skew is judged over the registers, and
+  # the SRAM row shows how far ahead the memories run.
+  if {[llength [dict get $kind_delays register]] > 0} {
+    lassign [spread [dict get $kind_delays register]] count shortest longest mean skew
+  }
   if {$skew > $skew_limit} {
-    lappend failures [format "%s: skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
+    lappend failures [format "%s: register skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
   }
 }
 
