@@ -271,3 +271,12 @@ first column.
      - 
      - 0
      - 109,639 cells
+   * - ``15_hold_at_cause.rst``
+     - block, ring feedthrough typed again, commit caea322
+     - sign-off
+     - +26.6 (func)
+     - 0.0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 109,291 cells
