@@ -80,7 +80,9 @@ module rsse_dit_stage #(
 
     assign index = fill ? 8'd0 : 8'(slot[SLOT_W-2:0]) << SHIFT;
 
-    rsse_twiddle_rom u_rom (
+    rsse_twiddle_rom #(
+      .SHIFT (SHIFT)
+    ) u_rom (
       .index       (index),
       .tc          (tc),
       .tc_plus_ts  (tc_plus_ts),
