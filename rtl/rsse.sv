@@ -381,6 +381,7 @@ module rsse
   ) u_traceback (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .in_valid   (trellis_valid),
     .in_meta    (trellis_meta),
     .in_entries (trellis_entries),

@@ -7,6 +7,7 @@ module rsse_tb_slot #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 step_valid,
   input  logic [8:0]           step_index,
   input  logic                 step_par,
@@ -76,11 +77,24 @@ module rsse_tb_slot #(
 
   assign step_wide = 80'(step_entries);
 
-  always_ff @(posedge clk) begin
-    if (step_valid && !step_index[0]) begin
-      hold_sample  <= step_sample;
-      hold_entries <= step_wide;
-    end
+  // Clock gates
+  // The hold, read data, fetch queue and path registers load in few cycles,
+  // so each group takes its load condition as the enable of a clock gate
+  // instead of a multiplexer on every bit: they hold the same values in
+  // every cycle, but for the read data register (below), and their clock
+  // pins no longer toggle while they hold.
+  logic hold_clk;
+
+  rsse_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (step_valid && !step_index[0]),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_sample  <= step_sample;
+    hold_entries <= step_wide;
   end
 
   // ==========================================================================
@@ -154,7 +168,21 @@ module rsse_tb_slot #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bank's output changes only in the cycle after a read, and the word
+  // is used only two cycles after its read (fetch_d2, trace_d2), so the
+  // register loads in the cycle after a read. Between reads it keeps the
+  // last word read, where the ungated register would take the bank's output
+  // after a write, which the model of the bank leaves unchanged too.
+  logic read_clk;
+
+  rsse_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (fetch_d1 || trace_d1),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= bank_rdata[223:0];
   end
 
@@ -279,11 +307,17 @@ module rsse_tb_slot #(
   // is formed again when the output reads the word, from the entry of that
   // state, which is the point that the traceback decoded.
   logic [2*L-1:0] path [32];
+  logic           path_clk;
 
-  always_ff @(posedge clk) begin
-    if (decode_write) begin
-      path[return_word[4:0]] <= {trace_state, odd_pred};
-    end
+  rsse_clock_gate u_path_gate (
+    .clk         (clk),
+    .enable      (decode_write),
+    .test_enable (scan_en),
+    .gclk        (path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
+    path[return_word[4:0]] <= {trace_state, odd_pred};
   end
 
   // ==========================================================================
@@ -293,7 +327,10 @@ module rsse_tb_slot #(
   // A fetched word gives both samples and, through the path states, both
   // decisions of a pair. The queue holds {odd decision, even decision, odd
   // sample, even sample}.
+  // verilator lint_off MULTIDRIVEN
+  // Each entry of the queue takes the gated clock of its own write.
   logic [83:0]    fetched [2];
+  // verilator lint_on MULTIDRIVEN
   logic [4:0]     fetch_pair_d1;
   logic [4:0]     fetch_pair_d2;
   logic [2*L-1:0] fetch_path;
@@ -336,10 +373,31 @@ module rsse_tb_slot #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_d2) begin
-      fetched[sample_wr] <= {fetch_odd_point, fetch_even_point, read_word[223:192], read_word[111:80]};
-    end
+  logic [83:0] fetch_entry;
+  logic [1:0]  fetched_clk;
+
+  assign fetch_entry = {fetch_odd_point, fetch_even_point, read_word[223:192], read_word[111:80]};
+
+  rsse_clock_gate u_fetched0_gate (
+    .clk         (clk),
+    .enable      (fetch_d2 && !sample_wr),
+    .test_enable (scan_en),
+    .gclk        (fetched_clk[0])
+  );
+
+  rsse_clock_gate u_fetched1_gate (
+    .clk         (clk),
+    .enable      (fetch_d2 && sample_wr),
+    .test_enable (scan_en),
+    .gclk        (fetched_clk[1])
+  );
+
+  always_ff @(posedge fetched_clk[0]) begin
+    fetched[0] <= fetch_entry;
+  end
+
+  always_ff @(posedge fetched_clk[1]) begin
+    fetched[1] <= fetch_entry;
   end
 
   // ==========================================================================

@@ -9,6 +9,7 @@ module rsse_traceback
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [META_W-1:0]     in_meta,
   input  logic [10*STATES-1:0]  in_entries,
@@ -80,6 +81,7 @@ module rsse_traceback
     ) u_slot (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .step_valid   (step_valid && (step_slot == 2'(s))),
       .step_index   (step_index),
       .step_par     (step_par),

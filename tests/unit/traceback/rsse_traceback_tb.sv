@@ -51,6 +51,7 @@ module rsse_traceback_tb;
   ) u_traceback (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .in_valid   (in_valid),
     .in_meta    (in_meta),
     .in_entries (in_entries),

@@ -12,6 +12,8 @@ mkdir -p "$work"
 
 sources=(
   rtl/rsse_pkg.sv
+  rtl/rsse_clock_gate.sv
+  tb/models/ICGx1_ASAP7_75t_L.sv
   rtl/rsse_sram_64x256.sv
   tb/models/fakeram7_64x256.sv
   rtl/rsse_tb_slot.sv
