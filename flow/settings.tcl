@@ -164,10 +164,12 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Memories are clocked ahead of their registers, for the 50 ps of hold at
 # their inputs. In release 1.0 the worst setup slack into a memory was
-# +133 ps at SS and the worst hold out of one +177 ps at FF, so 80 ps at SS
-# (about 50 at FF) leaves both with margin. The buffer's own delay at SS is
-# an estimate.
-set macro_clock_advance 80.0
+# +133 ps at SS and the worst hold out of one +177 ps at FF. At 80 ps the
+# layout of release 1.1's RTL kept +159 ps of setup into the memories at SS
+# and +112 ps of hold out of them at FF, so 120 ps is taken; a memory on a
+# gated clock (the transforms' delay memories) is clocked behind its gate
+# and gains nothing from it. The buffer's own delay at SS is an estimate.
+set macro_clock_advance 120.0
 set macro_buffer_delay  15.0
 set clock_corners     {slow fast}
 
