@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 278.1 ring_clk_c0_io 278.6 core_clk_c1_io 487.5 ring_clk_c1_io 490.8}
-  typical  {core_clk_c0_io 207.7 ring_clk_c0_io 209.7 core_clk_c1_io 359.5 ring_clk_c1_io 363.4}
-  fast     {core_clk_c0_io 168.4 ring_clk_c0_io 169.9 core_clk_c1_io 286.8 ring_clk_c1_io 289.6}
+  slow     {core_clk_c0_io 284.9 ring_clk_c0_io 286.4 core_clk_c1_io 501.7 ring_clk_c1_io 498.6}
+  typical  {core_clk_c0_io 211.7 ring_clk_c0_io 214.1 core_clk_c1_io 369.0 ring_clk_c1_io 368.5}
+  fast     {core_clk_c0_io 170.9 ring_clk_c0_io 172.3 core_clk_c1_io 293.7 ring_clk_c1_io 293.0}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 210.9 fall 230.4}
-    u_copy0/ring_clk  {rise 212.5 fall 232.0}
-    u_copy1/core_clk  {rise 246.5 fall 269.8}
-    u_copy1/ring_clk  {rise 248.0 fall 271.3}
+    u_copy0/core_clk  {rise 218.1 fall 237.2}
+    u_copy0/ring_clk  {rise 212.9 fall 232.6}
+    u_copy1/core_clk  {rise 253.9 fall 276.6}
+    u_copy1/ring_clk  {rise 250.1 fall 273.6}
   }
   typical {
-    u_copy0/core_clk  {rise 153.4 fall 161.2}
-    u_copy0/ring_clk  {rise 154.4 fall 162.2}
-    u_copy1/core_clk  {rise 178.6 fall 187.7}
-    u_copy1/ring_clk  {rise 179.7 fall 188.8}
+    u_copy0/core_clk  {rise 158.9 fall 166.6}
+    u_copy0/ring_clk  {rise 155.2 fall 163.2}
+    u_copy1/core_clk  {rise 184.1 fall 193.2}
+    u_copy1/ring_clk  {rise 181.7 fall 191.0}
   }
   fast {
-    u_copy0/core_clk  {rise 120.0 fall 122.8}
-    u_copy0/ring_clk  {rise 120.4 fall 123.3}
-    u_copy1/core_clk  {rise 139.1 fall 142.2}
-    u_copy1/ring_clk  {rise 139.8 fall 143.1}
+    u_copy0/core_clk  {rise 124.4 fall 127.4}
+    u_copy0/ring_clk  {rise 121.4 fall 124.5}
+    u_copy1/core_clk  {rise 143.5 fall 146.9}
+    u_copy1/ring_clk  {rise 141.8 fall 145.4}
   }
 }
