@@ -102,4 +102,85 @@ $(EQUIV_SELFTESTS): equiv-selftest-%: tests/cases/equiv/%.txt $(EQUIV_NETLIST)
 	  exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL of release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.1 changes the RTL of the twiddle tables and adds clock gates in
+# the traceback. The RTL of 1.0 (the design files of commit dba77f5) and an
+# intermediate RTL are synthesised by the synthesis script; the intermediate
+# is the present RTL with the traceback's read data register clocked in
+# every cycle, as in 1.0. Three jobs:
+#   rtl10   the 1.0 RTL against its netlist, with that run's stages as hints,
+#           in mode replace as the equiv target's job
+#           (scan_out stays a port of both: the netlist ties it as the RTL);
+#   step    the 1.0 netlist against the intermediate's, register by
+#           register, with library clock gates taken as enables: must pass;
+#   gated   the intermediate's netlist against that of the present RTL,
+#           register by register:
+#           must differ at exactly the 416 read data register bits and
+#           nowhere else, since their values differ between reads.
+# The present netlist is proved against the present RTL by the equiv and
+# rtl checks of the sign-off command.
+EQUIV10_COMMIT ?= dba77f5
+EQUIV10_DIR    ?= $(BUILD)/equiv_1.0
+EQUIV10_BITS   := 416
+EQUIV10_WORK    = $$(realpath $(EQUIV10_DIR))
+equiv10_comma  := ,
+
+# $(call equiv10_job,JOB,GOLDEN,CANDIDATE,EXTRA_LINES[,boxes])
+# With boxes, the job folder's inputs already hold the golden's list of
+# boxes (and any hints), and both designs are read with it.
+define equiv10_job
+	mkdir -p $(EQUIV10_DIR)/$(1)/inputs
+	cp $(2) $(EQUIV10_DIR)/$(1)/inputs/golden.v
+	cp $(3) $(EQUIV10_DIR)/$(1)/inputs/candidate.v
+	printf '%s\n' "input_paths:" \
+	  $(if $(5),"  - ['inputs/golden.v'$(equiv10_comma) 'inputs/golden.v.boxes']" "  - ['inputs/candidate.v'$(equiv10_comma) 'inputs/golden.v.boxes']", \
+	  "  - 'inputs/golden.v'" "  - 'inputs/candidate.v'") \
+	  "verilog_design1_top: 'rsse'" "verilog_design2_top: 'rsse'" \
+	  "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',) ]" \
+	  "clock: ['core_clk', 'ring_clk']" "control_rule: off" "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" "budget_wall_s: $(EQUIV_BUDGET)" "max_reported_differences: 500" \
+	  "report_json: report.json" "log_file: eqcheck.log" $(4) \
+	  | sed 's/, \]/]/' > $(EQUIV10_DIR)/$(1)/job.yaml
+	cd "$(EQUIV10_WORK)/$(1)" && { $(call equivalence,job.yaml,run.log) ; echo $$? > exit_code; }
+	grep -h "Verdict" $(EQUIV10_DIR)/$(1)/run.log
+endef
+
+.PHONY: equiv-1.0
+equiv-1.0: $(SYNTH_DIR)/rsse.v
+	rm -rf $(EQUIV10_DIR) && mkdir -p $(EQUIV10_DIR)/rtl10 $(EQUIV10_DIR)/rtl11i
+	git archive $(EQUIV10_COMMIT) rtl | tar -x -C $(EQUIV10_DIR)/rtl10
+	cp -r rtl $(EQUIV10_DIR)/rtl11i/
+	$(PYTHON) -c 'import sys; p = sys.argv[1]; s = open(p).read(); \
+	  old = "always_ff @(posedge read_clk) begin\n    read_word <= bank_rdata[223:0];"; \
+	  assert s.count(old) == 1, "read data register not found"; \
+	  open(p, "w").write(s.replace(old, old.replace("read_clk", "clk")))' $(EQUIV10_DIR)/rtl11i/rtl/rsse_tb_slot.sv
+	$(call synthesize,rsse,$(EQUIV10_DIR)/syn10,constraints/rsse_func.sdc,$(addprefix $(EQUIV10_DIR)/rtl10/,$(RTL)))
+	$(call synthesize,rsse,$(EQUIV10_DIR)/syn11i,constraints/rsse_func.sdc,$(addprefix $(EQUIV10_DIR)/rtl11i/,$(RTL)))
+	timeout $(SYNTH_TIMEOUT) gatesyn ref --top rsse $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(THREADS) \
+	  -o $(EQUIV10_DIR)/ref10.v $(addprefix $(EQUIV10_DIR)/rtl10/,$(RTL)) \
+	  > $(EQUIV10_DIR)/ref10.log 2>&1 || { tail -n 20 $(EQUIV10_DIR)/ref10.log; exit 1; }
+	mkdir -p $(EQUIV10_DIR)/rtl10/inputs
+	cp $(EQUIV10_DIR)/ref10.v.boxes $(EQUIV10_DIR)/rtl10/inputs/golden.v.boxes
+	cp -r $(EQUIV10_DIR)/syn10/stages $(EQUIV10_DIR)/rtl10/inputs/stages
+	$(call equiv10_job,rtl10,$(EQUIV10_DIR)/ref10.v,$(EQUIV10_DIR)/syn10/rsse.v,"mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['inputs/stages']",boxes)
+	$(call equiv10_job,step,$(EQUIV10_DIR)/syn10/rsse.v,$(EQUIV10_DIR)/syn11i/rsse.v,"registers: paired" "clock_gates: as_enables")
+	$(call equiv10_job,gated,$(EQUIV10_DIR)/syn11i/rsse.v,$(SYNTH_DIR)/rsse.v,"registers: paired" "clock_gates: as_enables")
+	$(PYTHON) -c 'import json, re, sys; d = sys.argv[1]; bits = int(sys.argv[2]); fails = []; \
+	  codes = {j: int(open(f"{d}/{j}/exit_code").read()) for j in ("rtl10", "step", "gated")}; \
+	  [fails.append(f"{j} exit {codes[j]}, expected 0") for j in ("rtl10", "step") if codes[j] != 0]; \
+	  codes["gated"] == 1 or fails.append(f"gated exit {codes['"'"'gated'"'"']}, expected 1"); \
+	  c = json.load(open(f"{d}/gated/report.json"))["comparison"]; \
+	  n = c.get("differences_found", -1); diffs = c.get("differences", []); \
+	  n == bits or fails.append(f"gated: {n} points differ, expected {bits}"); \
+	  len(diffs) == n or fails.append(f"gated: {len(diffs)} of {n} differing points listed"); \
+	  pattern = r"u_traceback\.g_slot\[\d\]\.u_slot\.read_word\[\d+\]\$$_DFF_P_:data"; \
+	  other = [x["golden"] for x in diffs if not re.fullmatch(pattern, x["golden"]) or x["candidate"] != x["golden"]]; \
+	  other and fails.append(f"gated: points outside the read data register: {other[:5]}"); \
+	  [print("equiv-1.0: FAIL", f) for f in fails]; \
+	  fails or print(f"equiv-1.0: PASS, the 1.0 RTL equals its netlist, which equals the intermediate netlist register by register; the present netlist differs from that at the {n} read data register bits only"); \
+	  sys.exit(1 if fails else 0)' $(EQUIV10_DIR) $(EQUIV10_BITS)
+
 .DEFAULT_GOAL := $(equiv_default_goal)
