@@ -137,3 +137,52 @@ its severity, the fix and the test or run that covers it.
      - COMMIT_PENDING sets at once, and the commit request is raised only
        after the window handshake in progress completes.
      - Bench run ``commit``, ring unit test
+
+2. Changes of release 1.1
+=========================
+
+Release 1.1 changes the RTL of release 1.0 (the design files of commit
+dba77f5) in two places, each to cut cells or power at the same function.
+The table says how each change is covered. ``make equiv-1.0`` synthesises
+the RTL of 1.0 and an intermediate RTL (the present RTL with the
+traceback's read data register clocked in every cycle, as in 1.0) with the
+project's synthesis script, and runs three equivalence jobs: the RTL of
+1.0 against its netlist (as the project's equiv target proves a netlist),
+the netlist of 1.0 against the intermediate's, register by register with
+library clock gates taken as enables, and the intermediate's netlist
+against the present one, register by register, which must differ at the
+416 read data register bits and nowhere else. On commit 70d6695 the first
+two were EQUIVALENT and the third differed at exactly those 416 bits. The present netlist
+is proved against the present RTL by the sign-off command's equiv and rtl
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Change
+     - Why
+     - Registers
+     - Covered by
+   * - Each transform stage's twiddle table holds only the entries that
+       its index reaches (parameter SHIFT, index read with its low SHIFT
+       bits as zero).
+     - The table was built whole (882 cells) in each of 12 stages, 10,584
+       cells, though a stage of span 256 >> s reads 256 >> s entries.
+     - kept, same values
+     - Proof against the RTL of 1.0 (``make equiv-1.0``, job ``step``)
+   * - Traceback: clock gates on the even-step hold, the two fetch queue
+       entries and the path store, each with its load condition as enable.
+     - Traceback registers drew 4.60 mW at TT on the workload, 1.48 uW a
+       register against 0.61 in the gated transforms (run 13).
+     - kept, same values
+     - Proof against the RTL of 1.0 (``make equiv-1.0``, job ``step``)
+   * - Traceback: clock gate on the read data register, open in the cycle
+       after a bank read.
+     - The 224-bit register of each slot loaded in every cycle.
+     - kept, values differ between reads
+     - Not proved equal to 1.0: the job ``gated`` shows that its 416 bits
+       are the only points that differ. Covered by the locked bench, the
+       traceback unit test (33 runs) and the sign-off command's mutants;
+       the register is read only two cycles after a read (``fetch_d2``,
+       ``trace_d2``), and the bank's output changes only after a read.
