@@ -280,3 +280,30 @@ first column.
      - 
      - 0
      - 109,291 cells
+   * - ``16_logic_and_memory_clock.rst``
+     - block, twiddle tables per stage and traceback clock gates, commit 09894c9
+     - synthesis
+     - met, +12 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 95,259 cells
+   * - ``16_logic_and_memory_clock.rst``
+     - block, same, groups placement, slack, power, clocks, ir of the sign-off command
+     - sign-off, in part
+     - +26.8 (func)
+     - 0.0
+     - +8.6 (FF)
+     - 
+     - 
+     - 104,063 cells
+   * - ``16_logic_and_memory_clock.rst``
+     - block, memories clocked 120 ps ahead, commit 70d6695
+     - final stage of the flow
+     - +33.0
+     - 0.0
+     - 
+     - 
+     - 0
+     - 104,146 cells
