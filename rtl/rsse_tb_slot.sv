@@ -327,10 +327,7 @@ module rsse_tb_slot #(
   // A fetched word gives both samples and, through the path states, both
   // decisions of a pair. The queue holds {odd decision, even decision, odd
   // sample, even sample}.
-  // verilator lint_off MULTIDRIVEN
-  // Each entry of the queue takes the gated clock of its own write.
   logic [83:0]    fetched [2];
-  // verilator lint_on MULTIDRIVEN
   logic [4:0]     fetch_pair_d1;
   logic [4:0]     fetch_pair_d2;
   logic [2*L-1:0] fetch_path;
@@ -373,31 +370,22 @@ module rsse_tb_slot #(
     end
   end
 
+  // One gate serves both entries of the queue, open in the cycle that
+  // writes either, so the queue stays one array on one clock.
   logic [83:0] fetch_entry;
-  logic [1:0]  fetched_clk;
+  logic        fetched_clk;
 
   assign fetch_entry = {fetch_odd_point, fetch_even_point, read_word[223:192], read_word[111:80]};
 
-  rsse_clock_gate u_fetched0_gate (
+  rsse_clock_gate u_fetched_gate (
     .clk         (clk),
-    .enable      (fetch_d2 && !sample_wr),
+    .enable      (fetch_d2),
     .test_enable (scan_en),
-    .gclk        (fetched_clk[0])
+    .gclk        (fetched_clk)
   );
 
-  rsse_clock_gate u_fetched1_gate (
-    .clk         (clk),
-    .enable      (fetch_d2 && sample_wr),
-    .test_enable (scan_en),
-    .gclk        (fetched_clk[1])
-  );
-
-  always_ff @(posedge fetched_clk[0]) begin
-    fetched[0] <= fetch_entry;
-  end
-
-  always_ff @(posedge fetched_clk[1]) begin
-    fetched[1] <= fetch_entry;
+  always_ff @(posedge fetched_clk) begin
+    fetched[sample_wr] <= fetch_entry;
   end
 
   // ==========================================================================
