@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 284.9 ring_clk_c0_io 286.4 core_clk_c1_io 501.7 ring_clk_c1_io 498.6}
-  typical  {core_clk_c0_io 211.7 ring_clk_c0_io 214.1 core_clk_c1_io 369.0 ring_clk_c1_io 368.5}
-  fast     {core_clk_c0_io 170.9 ring_clk_c0_io 172.3 core_clk_c1_io 293.7 ring_clk_c1_io 293.0}
+  slow     {core_clk_c0_io 306.4 ring_clk_c0_io 320.7 core_clk_c1_io 518.6 ring_clk_c1_io 531.5}
+  typical  {core_clk_c0_io 228.8 ring_clk_c0_io 239.6 core_clk_c1_io 382.6 ring_clk_c1_io 392.7}
+  fast     {core_clk_c0_io 185.5 ring_clk_c0_io 192.8 core_clk_c1_io 305.4 ring_clk_c1_io 312.2}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 218.1 fall 237.2}
-    u_copy0/ring_clk  {rise 212.9 fall 232.6}
-    u_copy1/core_clk  {rise 253.9 fall 276.6}
-    u_copy1/ring_clk  {rise 250.1 fall 273.6}
+    u_copy0/core_clk  {rise 213.6 fall 232.9}
+    u_copy0/ring_clk  {rise 211.4 fall 231.1}
+    u_copy1/core_clk  {rise 249.2 fall 272.3}
+    u_copy1/ring_clk  {rise 248.3 fall 271.7}
   }
   typical {
-    u_copy0/core_clk  {rise 158.9 fall 166.6}
-    u_copy0/ring_clk  {rise 155.2 fall 163.2}
-    u_copy1/core_clk  {rise 184.1 fall 193.2}
-    u_copy1/ring_clk  {rise 181.7 fall 191.0}
+    u_copy0/core_clk  {rise 155.4 fall 163.1}
+    u_copy0/ring_clk  {rise 153.8 fall 161.7}
+    u_copy1/core_clk  {rise 180.5 fall 189.6}
+    u_copy1/ring_clk  {rise 180.1 fall 189.3}
   }
   fast {
-    u_copy0/core_clk  {rise 124.4 fall 127.4}
-    u_copy0/ring_clk  {rise 121.4 fall 124.5}
-    u_copy1/core_clk  {rise 143.5 fall 146.9}
-    u_copy1/ring_clk  {rise 141.8 fall 145.4}
+    u_copy0/core_clk  {rise 121.5 fall 124.3}
+    u_copy0/ring_clk  {rise 120.1 fall 123.1}
+    u_copy1/core_clk  {rise 140.5 fall 143.8}
+    u_copy1/ring_clk  {rise 140.3 fall 143.7}
   }
 }
