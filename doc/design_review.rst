@@ -150,9 +150,14 @@ project's synthesis script, and runs three equivalence jobs: the RTL of
 1.0 against its netlist (as the project's equiv target proves a netlist),
 the netlist of 1.0 against the intermediate's, register by register with
 library clock gates taken as enables, and the intermediate's netlist
-against the present one, register by register, which must differ at the
-416 read data register bits and nowhere else. On commit 70d6695 the first
-two were EQUIVALENT and the third differed at exactly those 416 bits. The present netlist
+against the present one, register by register, which must differ, with
+every point that it lists a read data register bit. On the RTL of
+70d6695 the first two were EQUIVALENT and the third listed exactly the
+416 read data register bits as the points that differ. On the RTL of
+1d86893, which clocks the fetch queue from one gate, the first two were
+EQUIVALENT again and the third listed one point, a read data register
+bit. The intermediate RTL differs from the present one in that
+register's clock alone. The present netlist
 is proved against the present RTL by the sign-off command's equiv and rtl
 checks.
 
@@ -171,8 +176,9 @@ checks.
        cells, though a stage of span 256 >> s reads 256 >> s entries.
      - kept, same values
      - Proof against the RTL of 1.0 (``make equiv-1.0``, job ``step``)
-   * - Traceback: clock gates on the even-step hold, the two fetch queue
-       entries and the path store, each with its load condition as enable.
+   * - Traceback: clock gates on the even-step hold, the fetch queue (one
+       gate for both entries, so that the queue stays one array on one
+       clock) and the path store, each with its load condition as enable.
      - Traceback registers drew 4.60 mW at TT on the workload, 1.48 uW a
        register against 0.61 in the gated transforms (run 13).
      - kept, same values
@@ -181,8 +187,8 @@ checks.
        after a bank read.
      - The 224-bit register of each slot loaded in every cycle.
      - kept, values differ between reads
-     - Not proved equal to 1.0: the job ``gated`` shows that its 416 bits
-       are the only points that differ. Covered by the locked bench, the
+     - Not proved equal to 1.0: the job ``gated`` on the RTL of 70d6695
+       listed its 416 bits as the only points that differ. Covered by the locked bench, the
        traceback unit test (33 runs) and the sign-off command's mutants;
        the register is read only two cycles after a read (``fetch_d2``,
        ``trace_d2``), and the bank's output changes only after a read.

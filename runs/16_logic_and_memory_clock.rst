@@ -44,6 +44,7 @@ Commit     Change
            queue entry, the path store and the read data register, each on
            its load condition, with ``scan_en`` as test enable.
 70d6695    ``macro_clock_advance`` 80 to 120 ps (``flow/settings.tcl``).
+1d86893    One clock gate for both fetch queue entries (section 8).
 =========  ===================================================================
 
 How each RTL change is covered is in the Feltre-RSSE design review,
@@ -181,3 +182,54 @@ the feedthroughs.
   were not removed.
 * No clock gate of their own was tried for the transforms' delay
   memories (section 4).
+
+8. The fetch queue gate
+=======================
+
+The whole sign-off run of a clean checkout of c23c876 (the layout of
+70d6695 above, built again byte for byte) passed 28 checks and failed
+``rtl``: the RTL reader of the sign-off command could not map the fetch
+queue, whose two entries were written from two always blocks on two
+gated clocks, so its memory pass left a memory with write ports on two
+clocks (four ``$mem_v2`` cells, one a slot, by the reader's own script
+run on that RTL; none after the change). Commit 1d86893 clocks the whole
+queue from one gate enabled by ``fetch_d2`` and chooses the entry by the
+write pointer, as 1.0 did. On its layout the groups ``rtl`` and ``equiv``
+of the sign-off command passed. The same run's other figures on c23c876:
+setup +39.7 ps at SS, hold +9.2 ps, power 102.55 mW (standard cells
+27.85 mW), IR drop 0.26%, mutants 93.3% and 90%.
+
+=========================  ========
+Figure                     1d86893
+=========================  ========
+Synthesized cells          95,555
+Placed cells               103,923
+Hold buffers at memories   305
+Other hold buffers         2,588
+Setup and slew buffers     2,855
+Gates rebuilt by repair    644
+Clock tree cells           794
+Flow setup at SS (ps)      +25.5
+=========================  ========
+
+All 305 memory hold buffers of this layout stand at the transforms'
+delay memories. The hold buffers by first cell reached: 1,030 behind the
+ring and sync inputs, 288 on scan inputs, 187 on flop delay line inputs.
+
+The column of four on the views of this layout (committed in 37ba040):
+
+=========  ======================  ======================  ======================  ======================
+Corner     func setup              func hold               shift setup             shift hold
+=========  ======================  ======================  ======================  ======================
+SS         +112.4 (1.0 +109.5)     +27.8 (+33.1)           +772.0 (+733.2)         +27.8 (+33.1)
+TT         +192.5 (+192.9)         +13.2 (+17.4)           +852.1 (+796.8)         +13.2 (+17.4)
+FF         +232.0 (+234.1)         +4.5 (+8.2)             +879.8 (+826.0)         +4.5 (+8.2)
+=========  ======================  ======================  ======================  ======================
+
+The worst hold is on ``c3_dec_zi[0]``, a decision output of copy 3,
+against the column's output clock of that copy (+4.46 ps at FF; copy 0's
+worst output +24.75 ps). Every seam met setup and hold (worst ring hold
++242.0 ps at FF, +558.0 ps at SS). The high phase of ``core_clk`` grows
+by 56.9 ps over three copies at SS, leaving 360.0 ps of low phase at
+copy 3. The column agrees with flat timing of the pair within -0.46 to
++5.32 ps at the seams.
