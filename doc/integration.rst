@@ -57,21 +57,22 @@ feedthroughs into the next copy's clock pin are listed below, from flat
 timing of the two-copy harness (``make pair-arrivals``, which writes them
 with each copy's mean clock arrival into
 ``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
-the block of commit 4872bf6.
+the block of release 1.1 (layout of commit 70d6695, views of commit
+9418038).
 
 ==========  ==============  ==============  ==============  ==============
 Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
             rise (ps)       fall (ps)       rise (ps)       fall (ps)
 ==========  ==============  ==============  ==============  ==============
-SS          213.2           232.7           218.9           237.9
-TT          155.3           163.0           159.3           167.0
-FF          121.5           124.4           124.6           127.6
+SS          218.1           237.2           212.9           232.6
+TT          158.9           166.6           155.2           163.2
+FF          124.4           127.4           121.4           124.6
 ==========  ==============  ==============  ==============  ==============
 
 Across the column of four, copy 3's clocks lag copy 0's by three
-feedthroughs, 640 ps of rising edge at SS for ``core_clk``. The falling
+feedthroughs, 654 ps of rising edge at SS for ``core_clk``. The falling
 edge is slower than the rising one in each copy, so the high phase of
-``core_clk`` narrows by 19.5 ps per copy at SS.
+``core_clk`` grows by about 19 ps per copy at SS.
 
 2.2 Abutment timing
 -------------------
@@ -114,16 +115,20 @@ parasitics, and the pin check of ``make check-pins`` stand in for it.
 The column of four is timed from the block's abstract and Liberty views
 alone (``make column-timing``), with each seam's 61 pins joined by
 abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
-results below come from the views of commit 4872bf6, with the column run
-of commit 947fdf9 (run 08). Every ring, sync and scan seam met setup and
-hold in both modes at SS, TT and FF.
+results below come from the views of release 1.1 (commit 9418038), with
+the column run of run 16; release 1.0's figures (run 08) stand in
+brackets. Every ring, sync and scan seam met setup and hold in both modes
+at SS, TT and FF.
 
 =========  ===========  ==========  ===========  ==========
 Corner     func setup   func hold   shift setup  shift hold
 =========  ===========  ==========  ===========  ==========
-SS         +109.5 ps    +33.1 ps    +733.2 ps    +33.1 ps
-TT         +192.9 ps    +17.4 ps    +796.8 ps    +17.4 ps
-FF         +234.1 ps    +8.2 ps     +826.0 ps    +8.2 ps
+SS         +86.0 ps     +20.9 ps    +745.6 ps    +20.9 ps
+           (+109.5)     (+33.1)     (+733.2)     (+33.1)
+TT         +175.5 ps    +9.0 ps     +819.8 ps    +9.0 ps
+           (+192.9)     (+17.4)     (+796.8)     (+17.4)
+FF         +220.6 ps    +1.0 ps     +837.3 ps    +1.0 ps
+           (+234.1)     (+8.2)      (+826.0)     (+8.2)
 =========  ===========  ==========  ===========  ==========
 
 The worst hold slack in both modes is on the decision outputs of copy 3
@@ -131,37 +136,43 @@ against the top's registers, which lose about 7 ps of hold per copy at FF.
 Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
 under the 5% early derate, while the top's clock for that copy is taken
 at the copy's mean arrival, so the top must keep that much margin or
-balance its registers per copy against the early arrival. The worst ring hold
-across a seam is +521 ps at SS. The clock latency of each copy from the
-column's clock ports at SS, with no derate, is listed below.
+balance its registers per copy against the early arrival. In release
+1.1 the block's clock-to-output at FF is some 6 ps shorter than in 1.0,
+so copy 3's decision outputs keep only +1.0 ps of hold at FF (copy 0
++21.7 ps): the top must hold them against copy 3's early arrival. The
+worst ring hold across a seam is +500 ps at SS. The clock latency of each
+copy from the column's clock ports at SS, with no derate, is listed
+below; the earliest pins are the memories' clock pins, which are clocked
+120 ps ahead of the registers.
 
 =======  =======================  =======================
 Copy     ``core_clk`` registers   ``ring_clk`` registers
 =======  =======================  =======================
-0        244 to 304 ps            150 to 169 ps
-1        454 to 518 ps            366 to 390 ps
-2        664 to 732 ps            583 to 610 ps
-3        874 to 946 ps            799 to 831 ps
+0        124 to 289 ps            245 to 270 ps
+1        339 to 509 ps            455 to 484 ps
+2        554 to 728 ps            666 to 697 ps
+3        769 to 947 ps            877 to 911 ps
 =======  =======================  =======================
 
 The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
-over three copies the high phase of the clock grows by 57.1 ps at SS
-(6.7% of the period). At copy 3's registers the low phase is 360.7 ps,
+over three copies the high phase of the clock grows by 56.0 ps at SS
+(6.6% of the period). At copy 3's registers the low phase is 364.7 ps,
 against at most 57.9 ps that any sequential cell of the kit needs at a
 40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
 minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
-least +4,719 ps of setup and +4,888 ps of hold on every seam link at SS.
+least +4,755 ps of setup and +4,891 ps of hold on every seam link at SS.
 
 Seam 1 of the column is the abutment of the two-copy harness. Its slack
 agrees with flat timing of the harness, which reads each copy's own
-netlist and parasitics, within -0.1 to +3.6 ps at every corner and in
-both modes, and stays 0.9 to 5.1 ps below the harness's abutment hold,
-which credits the shared clock up to its split inside the lower copy
-where the views credit it only up to that copy's clock pin
-(``make column-compare`` on the views of 4872bf6 and the harness of
-dba77f5). The column's clock latencies are 11 to 21 ps shorter than the
-harness's, whose copy 0 is fed through its own port buffers.
+netlist and parasitics, within -0.8 to +5.0 ps at every corner and in
+both modes, and stays up to 3.9 ps below the harness's abutment hold
+(0.3 ps above it for the ring at FF), which credits the shared clock up
+to its split inside the lower copy where the views credit it only up to
+that copy's clock pin (``make column-compare`` on the views of 9418038
+and the harness built on them, run 16). The column's clock latencies are
+12 to 26 ps shorter than the harness's, whose copy 0 is fed through its
+own port buffers.
 
 3. Pins
 =======
@@ -265,24 +276,27 @@ section 5.1.
 
 The power of one copy at TT on the testbench's workload (a continuous
 stream at one symbol per cycle) is listed below, from the whole sign-off
-run of commit dba77f5. The memories' power is what their Liberty and the
-planning figures above give, so it is an estimate, and glitch power is
-left out because the activity comes from a simulation without cell
-delays.
+run of a clean checkout of commit 37ba040 (release 1.1), with release
+1.0's (commit dba77f5) beside it. The memories' power is what their
+Liberty and the planning figures above give, so it is an estimate, and
+glitch power is left out because the activity comes from a simulation
+without cell delays.
 
-========================  ========
-Group                     Power
-========================  ========
-Memories (estimate)       74.7 mW
-Registers                 17.3 mW
-Combinational cells       8.1 mW
-Clock network             6.5 mW
-Total                     106.7 mW
-========================  ========
+========================  ========  ========
+Group                     1.1       1.0
+========================  ========  ========
+Memories (estimate)       74.7 mW   74.7 mW
+Registers                 15.0 mW   17.3 mW
+Combinational cells       7.4 mW    8.1 mW
+Clock network             5.5 mW    6.5 mW
+Total                     102.6 mW  106.7 mW
+========================  ========  ========
 
-Leakage at TT is 2.3 mW of the total. The block's own static drop is 0.26% (1.85 mV), with its M7 straps held at
-the supply. Over two copies, with the chip grid above, the harness's
-drop is 1.54% (whole sign-off run of dba77f5), within the chip grid's 2% share.
+Leakage at TT is 2.3 mW of the total. The block's own static drop is
+0.36% (2.53 mV; 0.26% in 1.0), with its M7 straps held at the supply.
+Over two copies, with the chip grid above, the harness's drop is
+1.48% (whole sign-off run of 37ba040), within the chip grid's 2%
+share.
 
 6. Reset and bring-up
 =====================
@@ -378,8 +392,8 @@ Feltre-RSSE interface document, sections 2 and 3.
 The eight scan chains of each copy run from ``scan_in[i]`` on its south
 edge to ``scan_out[i]`` on its north edge, so the column has eight chains
 through four copies, each four times as long as a copy's. In the layout of
-commit 4872bf6 each copy's chains hold 2,651 elements each. Chain 0
-starts with 612 flops on ``ring_clk`` and has a lockup latch where it
+release 1.1 (commit 37ba040) each copy's chains hold 2,651 elements each.
+Chain 0 starts with 612 flops on ``ring_clk`` and has a lockup latch where it
 changes to ``core_clk``, and every chain ends on a lockup latch
 (``DLLx1_ASAP7_75t_L``) that holds its last bit for the low half of the
 shift clock, because the next copy's clock arrives one feedthrough later.

@@ -307,3 +307,21 @@ first column.
      - 
      - 0
      - 104,146 cells
+   * - ``16_logic_and_memory_clock.rst``
+     - block, one gate for the fetch queue, commit 1d86893
+     - final stage of the flow
+     - +25.5
+     - 0.0
+     - 
+     - 0
+     - 0
+     - 103,923 cells
+   * - ``17_closing_1_1.rst``
+     - closing runs of release 1.1, clean checkout of 37ba040
+     - sign-off, both levels
+     - +37.9 (func)
+     - 0.0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 103,923 cells
