@@ -57,20 +57,19 @@ feedthroughs into the next copy's clock pin are listed below, from flat
 timing of the two-copy harness (``make pair-arrivals``, which writes them
 with each copy's mean clock arrival into
 ``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
-the block of release 1.1 (layout of commit 70d6695, views of commit
-9418038).
+the block of release 1.1 (layout and views of commit 37ba040).
 
 ==========  ==============  ==============  ==============  ==============
 Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
             rise (ps)       fall (ps)       rise (ps)       fall (ps)
 ==========  ==============  ==============  ==============  ==============
-SS          218.1           237.2           212.9           232.6
-TT          158.9           166.6           155.2           163.2
-FF          124.4           127.4           121.4           124.6
+SS          213.6           232.9           211.4           231.1
+TT          155.4           163.1           153.8           161.7
+FF          121.5           124.3           120.1           123.1
 ==========  ==============  ==============  ==============  ==============
 
 Across the column of four, copy 3's clocks lag copy 0's by three
-feedthroughs, 654 ps of rising edge at SS for ``core_clk``. The falling
+feedthroughs, 641 ps of rising edge at SS for ``core_clk``. The falling
 edge is slower than the rising one in each copy, so the high phase of
 ``core_clk`` grows by about 19 ps per copy at SS.
 
@@ -115,7 +114,7 @@ parasitics, and the pin check of ``make check-pins`` stand in for it.
 The column of four is timed from the block's abstract and Liberty views
 alone (``make column-timing``), with each seam's 61 pins joined by
 abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
-results below come from the views of release 1.1 (commit 9418038), with
+results below come from the views of release 1.1 (commit 37ba040), with
 the column run of run 16; release 1.0's figures (run 08) stand in
 brackets. Every ring, sync and scan seam met setup and hold in both modes
 at SS, TT and FF.
@@ -123,11 +122,11 @@ at SS, TT and FF.
 =========  ===========  ==========  ===========  ==========
 Corner     func setup   func hold   shift setup  shift hold
 =========  ===========  ==========  ===========  ==========
-SS         +86.0 ps     +20.9 ps    +745.6 ps    +20.9 ps
+SS         +112.4 ps    +27.8 ps    +772.0 ps    +27.8 ps
            (+109.5)     (+33.1)     (+733.2)     (+33.1)
-TT         +175.5 ps    +9.0 ps     +819.8 ps    +9.0 ps
+TT         +192.5 ps    +13.2 ps    +852.1 ps    +13.2 ps
            (+192.9)     (+17.4)     (+796.8)     (+17.4)
-FF         +220.6 ps    +1.0 ps     +837.3 ps    +1.0 ps
+FF         +232.0 ps    +4.5 ps     +879.8 ps    +4.5 ps
            (+234.1)     (+8.2)      (+826.0)     (+8.2)
 =========  ===========  ==========  ===========  ==========
 
@@ -137,10 +136,9 @@ Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
 under the 5% early derate, while the top's clock for that copy is taken
 at the copy's mean arrival, so the top must keep that much margin or
 balance its registers per copy against the early arrival. In release
-1.1 the block's clock-to-output at FF is some 6 ps shorter than in 1.0,
-so copy 3's decision outputs keep only +1.0 ps of hold at FF (copy 0
-+21.7 ps): the top must hold them against copy 3's early arrival. The
-worst ring hold across a seam is +500 ps at SS. The clock latency of each
+1.1 copy 3's decision outputs keep +4.5 ps of hold at FF
+(``c3_dec_zi[0]``; copy 0 +24.8 ps; 7.0 and 27.9 ps in 1.0). The worst
+ring hold across a seam is +558 ps at SS. The clock latency of each
 copy from the column's clock ports at SS, with no derate, is listed
 below; the earliest pins are the memories' clock pins, which are clocked
 120 ps ahead of the registers.
@@ -148,30 +146,30 @@ below; the earliest pins are the memories' clock pins, which are clocked
 =======  =======================  =======================
 Copy     ``core_clk`` registers   ``ring_clk`` registers
 =======  =======================  =======================
-0        124 to 289 ps            245 to 270 ps
-1        339 to 509 ps            455 to 484 ps
-2        554 to 728 ps            666 to 697 ps
-3        769 to 947 ps            877 to 911 ps
+0        131 to 305 ps            283 to 305 ps
+1        342 to 520 ps            492 to 518 ps
+2        552 to 734 ps            702 to 730 ps
+3        762 to 948 ps            911 to 943 ps
 =======  =======================  =======================
 
 The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
-over three copies the high phase of the clock grows by 56.0 ps at SS
-(6.6% of the period). At copy 3's registers the low phase is 364.7 ps,
+over three copies the high phase of the clock grows by 56.9 ps at SS
+(6.7% of the period). At copy 3's registers the low phase is 360.0 ps,
 against at most 57.9 ps that any sequential cell of the kit needs at a
 40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
 minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
-least +4,755 ps of setup and +4,891 ps of hold on every seam link at SS.
+least +4,691 ps of setup and +4,883 ps of hold on every seam link at SS.
 
 Seam 1 of the column is the abutment of the two-copy harness. Its slack
 agrees with flat timing of the harness, which reads each copy's own
-netlist and parasitics, within -0.8 to +5.0 ps at every corner and in
-both modes, and stays up to 3.9 ps below the harness's abutment hold
-(0.3 ps above it for the ring at FF), which credits the shared clock up
+netlist and parasitics, within -0.5 to +5.3 ps at every corner and in
+both modes, and stays up to 3.6 ps below the harness's abutment hold
+(0.6 ps above it at most), which credits the shared clock up
 to its split inside the lower copy where the views credit it only up to
-that copy's clock pin (``make column-compare`` on the views of 9418038
+that copy's clock pin (``make column-compare`` on the views of 37ba040
 and the harness built on them, run 16). The column's clock latencies are
-12 to 26 ps shorter than the harness's, whose copy 0 is fed through its
+12 to 25 ps shorter than the harness's, whose copy 0 is fed through its
 own port buffers.
 
 3. Pins
