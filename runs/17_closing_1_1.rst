@@ -149,3 +149,49 @@ floorplan, mutants 93.3% and 90%, coverage 99.87% of lines and 99.86% of
 branches. Harness: setup +128.5 ps, hold +36.5 ps, power 205.25 mW, IR
 drop 1.48%, mutants 90% and 80% (the seven survivors listed as equivalent
 in ``tests/bench/README.rst``, section 7.6), coverage 98.6% and 98.2%.
+
+5. Release run
+==============
+
+``signoff run signoff/rsse.toml --release`` in the same clone, pulled to
+commit 1136224 (the record of these runs, with no design file changed),
+on the layout built above: SIGNOFF PASS, 30 checks passed, the record
+check among them, in 1,553 s. Its verdict lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  crossings    6 of 6 items passed, 238 s
+   PASS  coverage     3 of 3 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 282 s
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  slack        36 of 36 items passed, 307 s
+   PASS  corners      11 of 11 items passed, 309 s
+   PASS  macros       19 of 19 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 341 s
+   PASS  mutants      2 of 2 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 552 s
+   PASS  exceptions   3 of 3 items passed, 774 s
+   PASS  constrained  19 of 19 items passed, 776 s
+   PASS  clocks       16 of 16 items passed, 776 s
+   PASS  sdc          21 of 21 items passed, 776 s
+   PASS  power        4 of 4 items passed, 962 s
+   PASS  routing      6 of 6 items passed, 1164 s
+   PASS  gatesim      24 of 24 items passed, 1191 s
+   PASS  ir           2 of 2 items passed, 1229 s
+   PASS  drc          3 of 3 items passed, 1253 s
+   PASS  rtl          7 of 7 items passed, 1533 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rsse: 30 passed; not applicable: frozen, antenna, levels, faults
