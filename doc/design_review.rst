@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings and the tests that cover them
 .. ============================================================================
 
-========================
+=========================
 Feltre-RSSE design review
-========================
+=========================
 
 1. Findings
 ===========
