@@ -263,14 +263,16 @@ foreach clock $clocks {
   if {$longest > $insertion_limit} {
     lappend failures [format "%s: insertion delay %.1f ps over %.0f ps" $clock $longest $insertion_limit]
   }
-  # The memories are clocked ahead of the registers on purpose (the tree
-  # stage's macro_clock_advance), so skew is judged over the registers, and
-  # the SRAM row shows how far ahead the memories run.
-  if {[llength [dict get $kind_delays register]] > 0} {
-    lassign [spread [dict get $kind_delays register]] count shortest longest mean skew
-  }
   if {$skew > $skew_limit} {
-    lappend failures [format "%s: register skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
+    set parts {}
+    foreach {kind label} {register registers sram {SRAM clock pins}} {
+      if {[llength [dict get $kind_delays $kind]] > 0} {
+        lassign [spread [dict get $kind_delays $kind]] part_count part_shortest part_longest
+        lappend parts [format "%s %.1f to %.1f ps" $label $part_shortest $part_longest]
+      }
+    }
+    lappend failures [format "%s: skew %.1f ps over its %d sinks exceeds %.0f ps (%s)" \
+      $clock $skew $count $skew_limit [join $parts ", "]]
   }
 }
 
@@ -312,4 +314,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "clock_report: PASS insertion delay at most $insertion_limit ps and skew at most $skew_limit ps at the $role corner, parasitics $parasitics"
+puts "clock_report: PASS insertion delay at most $insertion_limit ps and skew over every register and SRAM clock pin at most $skew_limit ps at the $role corner, parasitics $parasitics"

@@ -171,6 +171,32 @@ def skewed_clocks():
     return cells, nets
 
 
+def memory_ahead_clocks(delay_buffers=9):
+    """A root buffer drives the buffer of an SRAM clock pin and a chain of
+    buffers whose last one clocks three flops beside each other. The flops
+    are balanced among themselves, and the memory is clocked ahead of them
+    by the chain."""
+    cells = [("BUFx4_ASAP7_75t_L", "clock_root", 25.0, 3.0),
+             ("BUFx8_ASAP7_75t_L", "memory_clock_buffer", 60.0, 9.0),
+             ("fakeram_256x64", "memory", 60.0, 20.0),
+             ("SDFHx1_ASAP7_75t_L", "flop0", 20.0, 6.0),
+             ("SDFHx1_ASAP7_75t_L", "flop1", 25.0, 6.0),
+             ("SDFHx1_ASAP7_75t_L", "flop2", 30.0, 6.0),
+             ("SDFHx1_ASAP7_75t_L", "ring_flop", 55.0, 6.0)]
+    nets = {"core_clk": [("PIN", "core_clk"), ("clock_root", "A")],
+            "core_trunk": [("clock_root", "Y"), ("memory_clock_buffer", "A"), ("delay0", "A")],
+            "memory_clock": [("memory_clock_buffer", "Y"), ("memory", "clk")],
+            "ring_clk": [("PIN", "ring_clk"), ("ring_flop", "CLK")]}
+    for index in range(delay_buffers):
+        cells.append(("BUFx2_ASAP7_75t_L", f"delay{index}", 30.0 + 2.0 * index, 3.0))
+        if index == delay_buffers - 1:
+            nets[f"delay_net{index}"] = [(f"delay{index}", "Y"), ("flop0", "CLK"), ("flop1", "CLK"),
+                                         ("flop2", "CLK")]
+        else:
+            nets[f"delay_net{index}"] = [(f"delay{index}", "Y"), (f"delay{index + 1}", "A")]
+    return cells, nets
+
+
 def ring_clock_parasitics():
     """SPEF of the balanced layout that holds the ring clock net alone."""
     return "\n".join([
@@ -215,6 +241,7 @@ def main():
 
     write("clock_balanced.def", layout(*balanced_clocks()))
     write("clock_skewed.def", layout(*skewed_clocks()))
+    write("clock_memory_ahead.def", layout(*memory_ahead_clocks()))
     write("clock_partial.spef", ring_clock_parasitics())
     write("vt_heavy.def", layout(*heavy_threshold()))
 
