@@ -131,7 +131,9 @@ memories' estimate unchanged (74.7 mW).
      - 99.87%, 99.86%
      - 99.87%, 99.87%
 
-Every target of the release is met.
+Every target of the release is met except the skew of the core clock,
+which this table gives over the registers alone. Over every register and
+SRAM clock pin it is missed at all three corners (section 7).
 
 4. Figures of both levels
 =========================
@@ -172,7 +174,8 @@ Every target of the release is met.
      - 0
    * - Own checks
      - scan shift, scan capture (untimed and on the layout's delays at
-       FF), clock report, SLVT share 10.0%, slack gate, all passed
+       FF), clock report (skew of the registers alone, section 7), SLVT
+       share 10.0%, slack gate, all passed
      - pins (61 pairs), clock arrivals (36 values), flat timing (worst -3.5 ps), abutment hold (+241.4 ps at FF), all passed
 
 The column of four, timed from the views of this release (run 16,
@@ -242,3 +245,48 @@ The items below stay open in this release. They match
    * - Scan
      - Stuck-at coverage is not measured by any tool here. ``scan_en``
        changes only with both clocks stopped and is not timed.
+
+7. Erratum: clock skew
+======================
+
+The specification, section 8.2, holds the skew of the core clock within
+60 ps over the flops and the SRAM clock pins alike, with the memories
+clocked together with the flops. In the 1.1 layout the tree stage clocks
+the 20 memories 120 ps ahead of the registers (``macro_clock_advance``,
+commit 70d6695), and from commit 100e30c the clock report judged the skew
+over the registers alone. Its PASS lines in the closing runs therefore
+say nothing about the memories, and release 1.1 misses the skew target at
+every corner, by 111.1 ps at SS.
+
+The skew of the core clock in the layout of 37ba040 is given below, from
+the clock report of run 17 (``make checks``, wires extracted from the
+routed layout). Figures at the SRAM clock pins are estimates at SS and FF,
+because the memories have a typical timing view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Every sink (20,616), skew
+     - Registers (20,596), range and skew
+     - SRAM clock pins (20), range
+   * - SS
+     - 171.1 ps, target 60 ps, missed
+     - 285.7 to 310.6 ps, 24.9 ps
+     - 139.5 to 294.2 ps
+   * - TT
+     - 128.2 ps, target 60 ps, missed
+     - 216.0 to 234.1 ps, 18.0 ps
+     - 105.9 to 223.0 ps
+   * - FF
+     - 104.5 ps, target 60 ps, missed
+     - 174.2 to 191.7 ps, 17.4 ps
+     - 87.2 to 183.2 ps
+
+Release 1.0 kept 44.3 ps at SS over its registers and memories. The clock
+report of commit 520f409 judges every register and SRAM clock pin of each
+clock, and on the 1.1 layout it fails at SS, TT and FF with the figures
+above. Read with the layout's own SPEF instead, it gives 167.9, 125.8 and
+102.2 ps and fails as well. Release 1.2 is to bring the core clock tree
+within 60 ps over every sink.
