@@ -167,6 +167,7 @@ gate: $(FLOW_DIR)/final.odb
 gate-selftest:
 	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/negative_hold.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
 	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/missing_corner.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
+	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/slow_only.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
 	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/markers.rpt --pending tests/cases/gate/pending_empty
 	$(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
 

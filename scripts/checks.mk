@@ -128,6 +128,7 @@ checks-selftest:
 	@rm -rf $(SELFTEST_DIR)
 	$(call expect,scan_good,pass,^scan: PASS,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_chains.txt)
 	$(call expect,scan_unclocked,fail,^scan: FAIL chain 6: scan_out never repeats,scan-shift LAYOUT_NETLIST=$(CASES)/scan_unclocked.v LAYOUT_CHAINS=$(CASES)/scan_chains.txt)
+	$(call expect,scan_unscanned,fail,^scan: FAIL plain_flop .DFFHQNx1_ASAP7_75t_L. is a register outside the chains,scan-shift LAYOUT_NETLIST=$(CASES)/scan_unscanned.v LAYOUT_CHAINS=$(CASES)/scan_chains.txt)
 	$(call expect,scan_nolockup,fail,^scan: FAIL chain 0: changes from ring_clk to core_clk after chain0_flop1,scan-shift LAYOUT_NETLIST=$(CASES)/scan_nolockup.v LAYOUT_CHAINS=$(CASES)/scan_nolockup_chains.txt)
 	$(call expect,scan_swapped,fail,^scan: FAIL chain 4: element 1 is,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_swapped_chains.txt)
 	$(call expect,scan_garbled,fail,^scan: FAIL .*unparsed line,scan-shift LAYOUT_NETLIST=$(CASES)/scan_good.v LAYOUT_CHAINS=$(CASES)/scan_garbled_chains.txt)

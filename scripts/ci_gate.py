@@ -10,6 +10,9 @@ import re
 import sys
 
 
+CORNERS = ("slow", "fast")
+
+
 def fail(message):
     print(f"ci_gate: FAIL {message}")
     sys.exit(1)
@@ -36,7 +39,7 @@ def read_slacks(path):
             slacks[(corner, match.group(1))] = value
     if not slacks:
         fail(f"{path}: no corner slacks found")
-    for corner in {key[0] for key in slacks}:
+    for corner in sorted({key[0] for key in slacks} | set(CORNERS)):
         for kind in ("max", "min"):
             if (corner, kind) not in slacks:
                 fail(f"{path}: corner {corner} has no {kind} slack")

@@ -18,6 +18,7 @@ CLOCKS = ("core_clk", "ring_clk")
 LIBRARY_GROUPS = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
 SCAN_FLOP = re.compile(r"^SDFH")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 LOCKUP_LATCH = re.compile(r"^DLLx")
 REPEATER = re.compile(r"^(BUF|HB|INV)")
 CLOCK_GATE = re.compile(r"^ICGx")
@@ -353,6 +354,12 @@ def prepare(options):
     for name, (master, _) in instances.items():
         if SCAN_FLOP.match(master) and name not in listed:
             failures.append(f"scan flop {name} is in no chain")
+    unscanned = sorted((name, master) for name, (master, _) in instances.items()
+                       if REGISTER.match(master) and not SCAN_FLOP.match(master) and name not in listed)
+    if unscanned:
+        name, master = unscanned[0]
+        more = f" and {len(unscanned) - 1} more registers are" if len(unscanned) > 1 else " is a register"
+        failures.append(f"{name} ({master}){more} outside the chains")
     if len(failures) > 10:
         failures[10:] = [f"and {len(failures) - 10} more chain file errors"]
 

@@ -33,14 +33,15 @@ def write(name, text):
 # Scan netlists
 # ----------------------------------------------------------------------------
 
-def scan_design(unclocked=None, lockup=True):
+def scan_design(unclocked=None, lockup=True, unscanned=False):
     """Eight stitched chains of three or four flops behind one rsse port list.
 
     Chain 0 starts on the ring clock and changes to the core clock behind a
     lockup latch, chain 1 runs behind a clock gate whose functional enable is
     tied low, chain 2 has an inverter pair in its path and chain 5 a buffer.
     unclocked names a flop whose clock pin is tied low instead, and without
-    lockup the clock change of chain 0 has no latch.
+    lockup the clock change of chain 0 has no latch. unscanned adds a flop
+    without scan that belongs to no chain.
     """
     cells = [("TIELOx1_ASAP7_75t_L", "tie_low", {"L": "tie0"}),
              ("BUFx2_ASAP7_75t_L", "enable_buffer", {"A": "scan_en", "Y": "scan_enable"}),
@@ -82,6 +83,8 @@ def scan_design(unclocked=None, lockup=True):
         cells.append((LATCH, latch, {"CLK": clock_net, "D": previous, "Q": f"scan_out[{chain}]"}))
         order.append((latch, "core_clk"))
         chains.append(order)
+    if unscanned:
+        cells.append(("DFFHQNx1_ASAP7_75t_L", "plain_flop", {"CLK": "core_leaf", "D": "tie0", "QN": "plain_q"}))
     return cells, chains
 
 
@@ -226,6 +229,9 @@ def main():
 
     cells, _ = scan_design(unclocked="chain6_flop1")
     write("scan_unclocked.v", verilog(cells))
+
+    cells, _ = scan_design(unscanned=True)
+    write("scan_unscanned.v", verilog(cells))
 
     cells, bare_chains = scan_design(lockup=False)
     write("scan_nolockup.v", verilog(cells))
