@@ -192,3 +192,109 @@ checks.
        traceback unit test (33 runs) and the sign-off command's mutants;
        the register is read only two cycles after a read (``fetch_d2``,
        ``trace_d2``), and the bank's output changes only after a read.
+
+3. Own checks against the requirements
+======================================
+
+Each limit that the project's own checks apply was set against the
+specification and the block's requirements. The table lists every check
+that judges less than they state. The first three are fixed, each with a
+self-test case that the check before the fix passed and the fixed check
+fails. The others are planned work and stand as known weaknesses until
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - Check
+     - Judges
+     - Specified
+     - Gap
+     - Fix
+   * - Clock report (``make clock-report``)
+     - Insertion delay over every sink, and from commit 100e30c the skew
+       over the registers alone
+     - Skew within 60 ps over flops and SRAM clock pins alike
+       (specification, section 8.2)
+     - The 20 SRAM clock pins were not judged. The 1.1 layout passed at
+       24.9 ps with 171.1 ps over every sink at SS.
+     - Fixed in commit 520f409: skew over every register and SRAM clock
+       pin of each clock. Case ``clock_memory_ahead`` fails it. On the
+       1.1 layout it now fails at SS, TT and FF.
+   * - Scan shift (``make scan-shift``)
+     - Eight chains, lockup latches, shift lengths, and every scan flop
+       in a chain
+     - Full scan on eight chains (specification, section 9.1)
+     - A flop or latch without scan passed.
+     - Fixed in commit a0e4b60: every flop and latch must be a scan flop
+       or a chained lockup latch. Case ``scan_unscanned`` fails it. The
+       1.1 layout passes.
+   * - Final gate (``make gate``)
+     - Setup and hold slack of each corner that the final report holds,
+       and router markers
+     - Setup at SS, and hold also at FF
+     - A report without the fast or the slow corner passed.
+     - Fixed in commit a0e4b60: both corners must report setup and hold.
+       Case ``slow_only.log`` fails it. The 1.1 layout passes.
+   * - Final gate (``make gate``)
+     - Negative slack and router markers only
+     - CI also fails on an unconstrained endpoint, a constraint that
+       matches nothing, an illegal macro, an unconnected supply and an
+       unrouted net
+     - No own check counts the first, second, fourth or fifth. Macros
+       are judged on the placed layout alone, by the floorplan check.
+     - Planned: the final stage reports each count, and the gate fails
+       on a count above zero that the pending list does not name.
+   * - Final gate (``make gate``)
+     - Any negative slack when the pending list has a row for slack
+     - Each miss stands in the pending list with its figure
+     - A worse figure than the listed one passes.
+     - Planned: the gate reads the listed figure and fails on a worse
+       one.
+   * - Floorplan check (``make check-floorplan``)
+     - Utilization of the placed layout against 72% (the flow's
+       ``placed_utilization``)
+     - Starting utilization of 62% (specification, section 13.1)
+     - The starting utilization is not judged.
+     - Planned: the synthesized cells and memories over the L, judged
+       against 62% with a stated tolerance.
+   * - Floorplan check (``make check-floorplan``)
+     - Layers of the settings and of the wires in the placed DEF, which
+       holds the supply straps alone
+     - Signals on M1 to M7 (specification, section 13.5)
+     - The routed signal wires are not read.
+     - Planned: the layer check on the final DEF.
+   * - Four-state reset run (``tools/xcheck.sh``, and the control group's
+       ``tb_xcheck`` in ``tests/unit/ctrl``)
+     - No unknown ``dec_valid``, ``dec_first``, ``dec_tag``, ``ring_out``
+       or ``sync_out`` after reset, and the control group's control
+       outputs
+     - A short four-state run with no control output unknown after
+       reset, which must pass for sign-off
+     - No make target calls either, and the bench runs of
+       ``design.json`` leave ``xcheck`` out, so neither CI nor
+       ``make signoff`` runs them. Its last recorded pass is at commit
+       ec02e36 (testbench README, section 6).
+     - Planned: a make target for the script, run by CI and
+       ``make signoff``.
+
+The following were read in full: ``scripts/clock_report.tcl``,
+``scan_shift.py``, ``vt_share.py``, ``ci_gate.py``,
+``check_floorplan.py`` and ``flat_timing.tcl``, the targets of
+``scripts/checks.mk``, ``flow/handoff.mk``, ``flow/pair/pair.mk`` and
+``flow/column/column.mk``, ``tools/equiv.mk``, ``.ci/run``, the check
+targets of the Makefile, the cases under ``tests/cases/checks`` and
+``tests/cases/gate``, and ``tests/unit/ctrl/run.sh`` and ``tb_xcheck.sv``.
+The limits and verdicts alone were read in ``check_pins.py``,
+``clock_arrivals.py``, ``abutment_hold.tcl``, ``column_timing.tcl``,
+``column_compare.tcl``, ``check_views.py``, ``handoff_manifest.py`` and
+``scan_capture.py``, and none of them showed a gap. The bodies of the
+other unit testbenches, the scan testbenches in ``tests/scan``, and the
+report, picture and view scripts were not read. The sign-off command and
+``signoff/`` are outside this table, because their limits are locked.
+
+Equivalence holds ``scan_en`` low and leaves out the scan outputs, which
+the RTL has no counterpart of. The scan shift and capture tests cover the
+scan path, so this is not listed as a gap. The SRAM figures of the clock
+report at SS and FF rest on the memories' typical view and are estimates.
