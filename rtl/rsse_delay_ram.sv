@@ -6,6 +6,7 @@ module rsse_delay_ram #(
   parameter int DEPTH = 256
 ) (
   input  logic        clk,
+  input  logic        ram_clk,
   input  logic        rst,
   input  logic [31:0] in_data,
   output logic [31:0] out_data
@@ -57,11 +58,14 @@ module rsse_delay_ram #(
   end
 
   // Macro
+  // The macro runs on a clock gate of its own with the stage's enable, so
+  // that the clock tree can clock it ahead of the stage's registers for the
+  // hold at its inputs.
   logic [63:0] read_word;
 
   if (WORDS == 128) begin : g_words_128
     rsse_rf_128x64 u_rf (
-      .clk   (clk),
+      .clk   (ram_clk),
       .wen   (phase),
       .waddr (write_addr),
       .wdata ({in_held, first_half}),
@@ -71,7 +75,7 @@ module rsse_delay_ram #(
     );
   end else begin : g_words_64
     rsse_rf_64x64 u_rf (
-      .clk   (clk),
+      .clk   (ram_clk),
       .wen   (phase),
       .waddr (write_addr),
       .wdata ({in_held, first_half}),

@@ -7,6 +7,10 @@ module rsse_dif_stage #(
   parameter int SLOT_RESET = 0
 ) (
   input  logic               clk,
+  // Read only by stages with a delay memory
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               ram_clk,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               rst,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
@@ -46,6 +50,7 @@ module rsse_dif_stage #(
       .DEPTH (DEPTH)
     ) u_delay (
       .clk      (clk),
+      .ram_clk  (ram_clk),
       .rst      (rst),
       .in_data  ({feed_q, feed_i}),
       .out_data ({delayed_q, delayed_i})

@@ -88,17 +88,34 @@ module rsse_fft (
   assign stage_i[0] = sample_i;
   assign stage_q[0] = sample_q;
 
+  // Delay memory gates
+  logic [STAGES-1:0] ram_clk;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_ram_gate
+    if ((256 >> s) >= 128) begin : g_gate
+      rsse_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_enable),
+        .test_enable (scan_en),
+        .gclk        (ram_clk[s])
+      );
+    end else begin : g_stage_clock
+      assign ram_clk[s] = gated_clk[s];
+    end
+  end
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     rsse_dif_stage #(
       .SPAN       (256 >> s),
       .SLOT_RESET (slot_reset(s))
     ) u_stage (
-      .clk   (gated_clk[s]),
-      .rst   (rst),
-      .in_i  (stage_i[s]),
-      .in_q  (stage_q[s]),
-      .out_i (stage_i[s+1]),
-      .out_q (stage_q[s+1])
+      .clk     (gated_clk[s]),
+      .ram_clk (ram_clk[s]),
+      .rst     (rst),
+      .in_i    (stage_i[s]),
+      .in_q    (stage_q[s]),
+      .out_i   (stage_i[s+1]),
+      .out_q   (stage_q[s+1])
     );
   end
 
