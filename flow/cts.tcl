@@ -46,8 +46,24 @@ set centroid [list [expr {5.0 * $die_width / 12.0}] [expr {5.0 * $die_height / 1
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the flops. Their clock pins leave the clock nets now and are hung
-# on leaves of the register trees once these stand.
+# on nets of the register trees once these stand. A memory behind a clock
+# gate of its own keeps that gate, and the gate's clock pin is hung instead.
+proc memory_gate {net} {
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+      return ""
+    }
+  }
+  return $gate
+}
+
 set macro_pins {}
+set gates_aside {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -60,11 +76,27 @@ foreach inst [$block getInsts] {
     if {[null $net]} {
       continue
     }
-    lappend macro_pins [list $iterm $net]
-    $iterm disconnect
+    set gate [memory_gate $net]
+    if {$gate eq ""} {
+      lappend macro_pins [list $iterm $net $iterm]
+      $iterm disconnect
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {![dict exists $gates_aside [$gate getName]]} {
+      # The wrapper's gate is the smallest, too weak for the memory's clock
+      # pins, and goes beside them.
+      $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+      lassign [$iterm getAvgXY] ok gate_x gate_y
+      $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+      dict set gates_aside [$gate getName] [$gate_clock getNet]
+      lappend macro_pins [list $gate_clock [$gate_clock getNet] $iterm]
+      $gate_clock disconnect
+    }
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins set aside"
+puts "cts: [llength $macro_pins] macro clock pins set aside, [dict size $gates_aside] of them memory clock gates"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Roots at the centroid
@@ -139,50 +171,14 @@ detailed_placement
 # Macro clock pins on the register trees
 # ----------------------------------------------------------------------------
 
-# Leaf nets below a net, through the tree's buffers but through no clock
-# gate, so a leaf carries the same clock as the net the macro had
-proc leaf_nets {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set current [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set registers 0
-    foreach iterm [net_loads $current] {
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {![null [$output getNet]]} {
-          lappend queue [$output getNet]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-# Clock arrival at the first register of a leaf
-proc leaf_arrival {net} {
-  foreach iterm [net_loads $net] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
-      return [get_property $pin arrival_max_rise]
-    }
-  }
-  return ""
-}
-
 # A macro clock pin loads as much as fifty flops, so each gets a buffer of
-# its own beside it. The memories need 50 ps of hold at their inputs, so the
-# buffer is hung on the tree net, within macro_leaf_reach of the pin, whose
-# arrival plus the buffer's own delay comes closest to macro_clock_advance
-# ahead of the mean of the registers' leaves. The nearest net stands in
-# where none is that close.
+# its own beside it. Skew is held over flops and memories alike, so the
+# memories are aimed at macro_clock_lead ahead of the latest register of
+# their clock, inside the skew window, where the lead is worth most to the
+# 50 ps of hold at their inputs. The buffer is hung on the tree net, within
+# macro_leaf_reach of the pin, that lands closest to that aim without
+# passing it, and pad buffers ahead of it make up the rest.
+
 # Nets of a tree through its buffers, each with the arrival at its loads
 proc tree_nets {net} {
   set nets {}
@@ -213,6 +209,39 @@ proc tree_nets {net} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock port that a net of the network descends from
+proc clock_of_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "cts: clock net [$net getName] has no driver"
+    }
+    set input [$driver findITerm A]
+    if {[null $input]} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc latest_register {clock} {
+  set latest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 set nets_of {}
 foreach pin $macro_pins {
   lassign $pin iterm net
@@ -220,16 +249,11 @@ foreach pin $macro_pins {
   if {[dict exists $nets_of $name]} {
     continue
   }
-  set sum 0.0
-  set count 0
-  foreach leaf [leaf_nets $net] {
-    set sum [expr {$sum + [leaf_arrival $leaf]}]
-    incr count
-  }
-  set mean [expr {$sum / $count}]
+  set clock [clock_of_net $net]
+  set latest [latest_register $clock]
   dict set nets_of $name [tree_nets $net]
-  dict set target_of $name [expr {$mean - $macro_clock_advance}]
-  puts [format "cts: %s has %d leaves, mean arrival %.1f ps, memories aimed at %.1f ps" $name $count $mean \
+  dict set target_of $name [expr {$latest - $macro_clock_lead}]
+  puts [format "cts: %s on %s, latest register at %.1f ps, memories aimed at %.1f ps" $name $clock $latest \
     [dict get $target_of $name]]
 }
 
@@ -248,17 +272,21 @@ proc nearest_pin {net x y} {
 
 # The buffer stands beside the tree net's nearest pin, so the net gains a
 # short stub and one input, and the buffer alone drives the way to the
-# memory. A first pass takes the buffer's delay as macro_buffer_delay; the
-# second takes the delay that the first pass measured for each pin.
-proc hang_macro_pin {index iterm net_name delay} {
-  global nets_of target_of macro_leaf_reach macro_buffer_master block
+# memory. Each pass builds the buffer and its pads again from the delays
+# that the pass before measured.
+proc hang_macro_pin {index iterm net_name delay pads {fixed ""}} {
+  global nets_of target_of macro_leaf_reach macro_buffer_master macro_pad_master block
   set target [dict get $target_of $net_name]
   lassign [$iterm getAvgXY] ok x y
   set best ""
   foreach candidate [dict get $nets_of $net_name] {
+    if {$fixed ne "" && [[lindex $candidate 0] getName] ne [$fixed getName]} {
+      continue
+    }
     lassign $candidate tree_net arrival
     lassign [nearest_pin $tree_net $x $y] distance px py
-    set error [expr {abs($arrival + $delay - $target)}]
+    set landing [expr {$arrival + $delay}]
+    set error [expr {$landing <= $target ? $target - $landing : 4.0 * ($landing - $target)}]
     set cost [expr {$distance <= [um $macro_leaf_reach] ? $error : 1e6 + $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $tree_net $arrival $px $py $distance]
@@ -268,6 +296,7 @@ proc hang_macro_pin {index iterm net_name delay} {
     error "cts: no tree net of $net_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   lassign $best cost tree_net arrival px py distance
+
   set name "macro_clock_buffer_$index"
   set buffer [$block findInst $name]
   if {[null $buffer]} {
@@ -279,10 +308,29 @@ proc hang_macro_pin {index iterm net_name delay} {
   } else {
     [$buffer findITerm A] disconnect
   }
+  for {set pad 0} {1} {incr pad} {
+    set old [$block findInst "macro_clock_pad_${index}_$pad"]
+    if {[null $old]} {
+      break
+    }
+    set old_net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+  }
+  set feed $tree_net
+  for {set pad 0} {$pad < $pads} {incr pad} {
+    set cell [odb::dbInst_create $block $macro_pad_master "macro_clock_pad_${index}_$pad"]
+    $cell setLocation $px $py
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $feed
+    set feed [odb::dbNet_create $block "macro_clock_pad_net_${index}_$pad"]
+    $feed setSigType CLOCK
+    [$cell findITerm Y] connect $feed
+  }
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tree_net
-  return [list $buffer $tree_net $arrival $distance]
+  [$buffer findITerm A] connect $feed
+  return [list $buffer $tree_net $arrival $distance $pads]
 }
 
 proc pin_arrival {iterm} {
@@ -290,29 +338,43 @@ proc pin_arrival {iterm} {
 }
 
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_pad_master [[ord::get_db] findMaster $macro_pad_buffer]
 set macro_buffers {}
 set index 0
 foreach pin $macro_pins {
-  lassign $pin iterm net
-  lappend macro_buffers [list $iterm [$net getName] {*}[hang_macro_pin $index $iterm [$net getName] $macro_buffer_delay]]
+  lassign $pin iterm net measured
+  lappend macro_buffers [list $iterm [$net getName] $measured {*}[hang_macro_pin $index $iterm [$net getName] $macro_buffer_delay 0]]
   incr index
 }
-estimate_parasitics -placement
-set hung {}
-set index 0
-foreach entry $macro_buffers {
-  lassign $entry iterm net_name buffer tree_net arrival
-  set delay [expr {[pin_arrival $iterm] - $arrival}]
-  lappend hung [list $iterm $net_name {*}[hang_macro_pin $index $iterm $net_name $delay]]
-  incr index
+
+# The first pass measures the buffer's delay and chooses the net again by
+# it. The passes after it keep the net and add pads by the shortfall at the
+# pin.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set hung {}
+  set index 0
+  foreach entry $macro_buffers {
+    lassign $entry iterm net_name measured buffer tree_net arrival distance pads
+    set landing [pin_arrival $measured]
+    set target [dict get $target_of $net_name]
+    if {$pass == 0} {
+      set chosen [hang_macro_pin $index $iterm $net_name [expr {$landing - $arrival}] 0]
+    } else {
+      set pads [expr {max(0, $pads + round(($target - $landing) / $macro_pad_delay))}]
+      set chosen [hang_macro_pin $index $iterm $net_name 0.0 $pads $tree_net]
+    }
+    lappend hung [list $iterm $net_name $measured {*}$chosen]
+    incr index
+  }
+  set macro_buffers $hung
 }
-set macro_buffers $hung
 estimate_parasitics -placement
 foreach entry $macro_buffers {
-  lassign $entry iterm net_name buffer tree_net arrival distance
-  puts [format "cts: %s/%s by %s from %s at %.1f ps, %.1f um away, clocked at %.1f ps for %.1f" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$tree_net getName] $arrival \
-    [expr {$distance / double($dbu)}] [pin_arrival $iterm] [dict get $target_of $net_name]]
+  lassign $entry iterm net_name measured buffer tree_net arrival distance pads
+  puts [format "cts: %s/%s by %s and %d pads from %s at %.1f ps, %.1f um away, clocked at %.1f ps for %.1f" \
+    [[$measured getInst] getName] [[$measured getMTerm] getName] [$buffer getName] $pads [$tree_net getName] \
+    $arrival [expr {$distance / double($dbu)}] [pin_arrival $measured] [dict get $target_of $net_name]]
 }
 global_connect
 detailed_placement
@@ -614,9 +676,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 foreach entry $macro_buffers {
-  lassign $entry iterm
-  puts [format "cts: %s/%s clocked at %.1f ps with the tree's constraints" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [pin_arrival $iterm]]
+  lassign $entry iterm net_name measured
+  puts [format "cts: %s/%s clocked at %.1f ps with the tree's constraints" [[$measured getInst] getName] \
+    [[$measured getMTerm] getName] [pin_arrival $measured]]
 }
 
 puts "cts: before repair"
@@ -629,7 +691,68 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 # Repair
 # ----------------------------------------------------------------------------
 
+# Ring input hold at the port
+# This runs ahead of setup repair, whose last step also repairs hold, with
+# buffers.
+# The ring inputs may change up to the feedthrough delay before the clock
+# edge inside, and each feeds several registers through the ring logic.
+# Repair at the endpoints builds a chain for every register, so a chain of
+# delay cells goes in at the port, ahead of the fan-out, for the hold that
+# all its endpoints share. The first round adds one cell to each port and
+# measures its delay, and each round after it adds the cells that the
+# worst slack still lacks at that delay.
+proc port_hold_slack {port} {
+  set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {$path eq ""} {
+    return ""
+  }
+  get_property $path slack
+}
+
+set port_hold_master [[ord::get_db] findMaster $port_hold_cell]
+set port_hold_goal [expr {$hold_margin + $port_hold_reserve}]
+set cell_delay 0.0
+set port_hold_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set added {}
+  foreach port [get_ports $port_hold_inputs] {
+    set slack [port_hold_slack $port]
+    if {$slack eq "" || $slack >= $port_hold_goal} {
+      continue
+    }
+    set cells [expr {$round == 0 ? 1 : int(ceil(($port_hold_goal - $slack) / $cell_delay))}]
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [[$bterm getBBox] ll] px py
+    set location [list [expr {$px / double($dbu)}] [expr {max($py / double($dbu), 1.0)}]]
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -net [$bterm getNet] -buffer_cell $port_hold_cell -location $location \
+        -buffer_name hold_port_$port_hold_count -net_name hold_port_net_$port_hold_count
+      incr port_hold_count
+    }
+    lappend added [list $port $slack $cells]
+  }
+  if {[llength $added] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gained 0.0
+  set added_cells 0
+  foreach entry $added {
+    lassign $entry port slack cells
+    set gained [expr {$gained + [port_hold_slack $port] - $slack}]
+    incr added_cells $cells
+  }
+  set cell_delay [expr {max(5.0, $gained / $added_cells)}]
+  puts [format "cts: round %d, %d delay cells at %d ring inputs, %.1f ps a cell" $round $added_cells \
+    [llength $added] $cell_delay]
+}
+foreach port [get_ports $port_hold_inputs] {
+  puts [format "cts: %s hold slack %.1f ps from the port" [get_full_name $port] [port_hold_slack $port]]
+}
+
 repair_timing -setup -setup_margin $place_setup_margin
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

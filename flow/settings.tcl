@@ -162,15 +162,20 @@ set clock_max_skew    40
 set macro_leaf_reach  60.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
-# Memories are clocked ahead of their registers, for the 50 ps of hold at
-# their inputs. In release 1.0 the worst setup slack into a memory was
-# +133 ps at SS and the worst hold out of one +177 ps at FF. At 80 ps the
-# layout of release 1.1's RTL kept +159 ps of setup into the memories at SS
-# and +112 ps of hold out of them at FF, so 120 ps is taken; a memory on a
-# gated clock (the transforms' delay memories) is clocked behind its gate
-# and gains nothing from it. The buffer's own delay at SS is an estimate.
-set macro_clock_advance 120.0
-set macro_buffer_delay  15.0
+# Memories are clocked ahead of the registers inside the 60 ps skew window,
+# for the 50 ps of hold at their inputs. The tree stage aims them at
+# macro_clock_lead before the latest register of their clock, by its own
+# estimate at SS. The routed memory clocks come out 0 to 25 ps earlier than
+# that estimate against the registers, so a lead of 25 ps put the earliest
+# memory 49.5 ps before the latest register at SS (run 18). Pads are
+# buffers between the tree net and a memory's own buffer that bring its
+# arrival to the aim, and the gate of a memory with its own clock gate is
+# resized for the memory's clock pins.
+set macro_clock_lead  25.0
+set macro_buffer_delay 15.0
+set macro_pad_buffer  BUFx2_ASAP7_75t_L
+set macro_pad_delay   12.0
+set memory_gate_cell  ICGx4_ASAP7_75t_L
 set clock_corners     {slow fast}
 
 # Delay on the ring clock ahead of its tree, in buffers, and how close the
@@ -193,6 +198,12 @@ set chain_spacing 40.0
 # Hold slack that repair keeps in hand after the tree, for the routes and
 # for the 4 to 6 ps that flat timing of the pair loses inside a copy
 set hold_margin 10
+
+# Ring inputs that take their hold as delay cells at the port, and the
+# slack kept above the repair's margin there for the routes
+set port_hold_inputs  {ring_in[*] sync_in}
+set port_hold_cell    HB4xp67_ASAP7_75t_R
+set port_hold_reserve 10
 
 # Delay cells that hold repair alone may use. Long hold fixes, at the ring
 # inputs and the memories, take one delay cell where they took several

@@ -280,7 +280,7 @@ say "worst hold, placement estimate, hold buffers in place: [worst min] ps"
 # the clock tree's too, so the list is built from the database and checked.
 set hold_names {}
 foreach inst [$block getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+  if {[regexp {^hold(_port_)?\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     lappend hold_names [$inst getName]
   }
 }

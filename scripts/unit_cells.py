@@ -78,9 +78,9 @@ NAMED = (
     (re.compile(r"^_\d+_$"), "top"),
     (re.compile(r"^scan_lockup_\d+_\d+$"), "lockup"),
     (re.compile(r"^\w+_chain_\d+$"), "feedthrough"),
-    (re.compile(r"^(clkbuf_|macro_clock_buffer_\d+$|(clone_\d+_)?(core|ring)_clk_root\d*$)"), "clock"),
+    (re.compile(r"^(clkbuf_|macro_clock_(buffer_\d+|pad_\d+_\d+)$|(clone_\d+_)?(core|ring)_clk_root\d*$)"), "clock"),
     (re.compile(r"^(input|output)\d+$"), "port"),
-    (re.compile(r"^hold\d+$"), "hold"),
+    (re.compile(r"^hold(_port_)?\d+$"), "hold"),
     (re.compile(r"^(rebuffer|load_slew)\d+(_\d+)?$"), "repair"),
     (re.compile(r"^remap\d+$"), "restructured"),
 )
@@ -632,7 +632,7 @@ def power_report(layout, rows, power, areas, report_file, stages=()):
     levels = (
         ("root", "Root buffers", re.compile(r"^(clkbuf_0_|(core|ring)_clk_root)")),
         ("leaf", "Leaf buffers", re.compile(r"^clkbuf_leaf_")),
-        ("macro", "Memory clock pin buffers", re.compile(r"^macro_clock_buffer_")),
+        ("macro", "Memory clock pin buffers", re.compile(r"^macro_clock_(buffer|pad)_")),
         ("trunk", "Trunk buffers", re.compile(r"^clkbuf_")),
     )
     network = {}
