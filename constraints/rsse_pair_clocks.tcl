@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 306.4 ring_clk_c0_io 320.7 core_clk_c1_io 518.6 ring_clk_c1_io 531.5}
-  typical  {core_clk_c0_io 228.8 ring_clk_c0_io 239.6 core_clk_c1_io 382.6 ring_clk_c1_io 392.7}
-  fast     {core_clk_c0_io 185.5 ring_clk_c0_io 192.8 core_clk_c1_io 305.4 ring_clk_c1_io 312.2}
+  slow     {core_clk_c0_io 287.8 ring_clk_c0_io 307.7 core_clk_c1_io 501.9 ring_clk_c1_io 519.5}
+  typical  {core_clk_c0_io 215.2 ring_clk_c0_io 230.2 core_clk_c1_io 370.7 ring_clk_c1_io 384.3}
+  fast     {core_clk_c0_io 174.7 ring_clk_c0_io 185.6 core_clk_c1_io 296.0 ring_clk_c1_io 306.0}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 213.6 fall 232.9}
-    u_copy0/ring_clk  {rise 211.4 fall 231.1}
-    u_copy1/core_clk  {rise 249.2 fall 272.3}
-    u_copy1/ring_clk  {rise 248.3 fall 271.7}
+    u_copy0/core_clk  {rise 215.4 fall 234.8}
+    u_copy0/ring_clk  {rise 212.4 fall 232.2}
+    u_copy1/core_clk  {rise 251.3 fall 274.3}
+    u_copy1/ring_clk  {rise 249.5 fall 273.1}
   }
   typical {
-    u_copy0/core_clk  {rise 155.4 fall 163.1}
-    u_copy0/ring_clk  {rise 153.8 fall 161.7}
-    u_copy1/core_clk  {rise 180.5 fall 189.6}
-    u_copy1/ring_clk  {rise 180.1 fall 189.3}
+    u_copy0/core_clk  {rise 157.0 fall 164.7}
+    u_copy0/ring_clk  {rise 154.8 fall 162.8}
+    u_copy1/core_clk  {rise 182.3 fall 191.4}
+    u_copy1/ring_clk  {rise 181.3 fall 190.6}
   }
   fast {
-    u_copy0/core_clk  {rise 121.5 fall 124.3}
-    u_copy0/ring_clk  {rise 120.1 fall 123.1}
-    u_copy1/core_clk  {rise 140.5 fall 143.8}
-    u_copy1/ring_clk  {rise 140.3 fall 143.7}
+    u_copy0/core_clk  {rise 122.9 fall 125.8}
+    u_copy0/ring_clk  {rise 121.1 fall 124.3}
+    u_copy1/core_clk  {rise 142.1 fall 145.4}
+    u_copy1/ring_clk  {rise 141.5 fall 145.1}
   }
 }
