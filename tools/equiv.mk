@@ -103,6 +103,33 @@ $(EQUIV_SELFTESTS): equiv-selftest-%: tests/cases/equiv/%.txt $(EQUIV_NETLIST)
 	fi
 
 # ----------------------------------------------------------------------------
+# Netlist against netlist
+# ----------------------------------------------------------------------------
+
+equiv_comma := ,
+
+# $(call netlist_job,FOLDER,GOLDEN,CANDIDATE,EXTRA_LINES[,boxes])
+# With boxes, the job folder's inputs already hold the golden's list of
+# boxes (and any hints), and both designs are read with it. The job's exit
+# code is left in FOLDER/exit_code.
+define netlist_job
+	mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/golden.v
+	cp $(3) $(1)/inputs/candidate.v
+	printf '%s\n' "input_paths:" \
+	  $(if $(5),"  - ['inputs/golden.v'$(equiv_comma) 'inputs/golden.v.boxes']" "  - ['inputs/candidate.v'$(equiv_comma) 'inputs/golden.v.boxes']", \
+	  "  - 'inputs/golden.v'" "  - 'inputs/candidate.v'") \
+	  "verilog_design1_top: 'rsse'" "verilog_design2_top: 'rsse'" \
+	  "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',) ]" \
+	  "clock: ['core_clk', 'ring_clk']" "control_rule: off" "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" "budget_wall_s: $(EQUIV_BUDGET)" "max_reported_differences: 500" \
+	  "report_json: report.json" "log_file: eqcheck.log" $(4) \
+	  | sed 's/, \]/]/' > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(call equivalence,job.yaml,run.log) ; echo $$? > exit_code; }
+	grep -h "Verdict" $(1)/run.log
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence with the RTL of release 1.0
 # ----------------------------------------------------------------------------
 
@@ -127,28 +154,9 @@ $(EQUIV_SELFTESTS): equiv-selftest-%: tests/cases/equiv/%.txt $(EQUIV_NETLIST)
 # rtl checks of the sign-off command.
 EQUIV10_COMMIT ?= dba77f5
 EQUIV10_DIR    ?= $(BUILD)/equiv_1.0
-EQUIV10_WORK    = $$(realpath $(EQUIV10_DIR))
-equiv10_comma  := ,
 
 # $(call equiv10_job,JOB,GOLDEN,CANDIDATE,EXTRA_LINES[,boxes])
-# With boxes, the job folder's inputs already hold the golden's list of
-# boxes (and any hints), and both designs are read with it.
-define equiv10_job
-	mkdir -p $(EQUIV10_DIR)/$(1)/inputs
-	cp $(2) $(EQUIV10_DIR)/$(1)/inputs/golden.v
-	cp $(3) $(EQUIV10_DIR)/$(1)/inputs/candidate.v
-	printf '%s\n' "input_paths:" \
-	  $(if $(5),"  - ['inputs/golden.v'$(equiv10_comma) 'inputs/golden.v.boxes']" "  - ['inputs/candidate.v'$(equiv10_comma) 'inputs/golden.v.boxes']", \
-	  "  - 'inputs/golden.v'" "  - 'inputs/candidate.v'") \
-	  "verilog_design1_top: 'rsse'" "verilog_design2_top: 'rsse'" \
-	  "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',) ]" \
-	  "clock: ['core_clk', 'ring_clk']" "control_rule: off" "constants: {scan_en: 0}" \
-	  "threads: $(THREADS)" "budget_wall_s: $(EQUIV_BUDGET)" "max_reported_differences: 500" \
-	  "report_json: report.json" "log_file: eqcheck.log" $(4) \
-	  | sed 's/, \]/]/' > $(EQUIV10_DIR)/$(1)/job.yaml
-	cd "$(EQUIV10_WORK)/$(1)" && { $(call equivalence,job.yaml,run.log) ; echo $$? > exit_code; }
-	grep -h "Verdict" $(EQUIV10_DIR)/$(1)/run.log
-endef
+equiv10_job = $(call netlist_job,$(EQUIV10_DIR)/$(1),$(2),$(3),$(4),$(5))
 
 .PHONY: equiv-1.0
 equiv-1.0: $(SYNTH_DIR)/rsse.v
@@ -184,5 +192,96 @@ equiv-1.0: $(SYNTH_DIR)/rsse.v
 	  [print("equiv-1.0: FAIL", f) for f in fails]; \
 	  fails or print(f"equiv-1.0: PASS, the 1.0 RTL equals its netlist, which equals the intermediate netlist register by register; the present netlist differs from that, and all {n} points listed are read data register bits"); \
 	  sys.exit(1 if fails else 0)' $(EQUIV10_DIR)
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL of release 1.1
+# ----------------------------------------------------------------------------
+
+# Since 1.1 each delay memory of the transforms has a clock gate of its own
+# with its stage's enable. The RTL of 1.1 (the design files of 37ba040) and
+# the present RTL are synthesised by the synthesis script, and three jobs
+# make the chain:
+#   release   the 1.1 RTL against its netlist, the equiv target's job
+#   step      the 1.1 netlist against the present one, register by register,
+#             with library clock gates taken as enables
+#   present   the present RTL against its netlist, the equiv target's job
+# Every job must end in exit 0. The memory gates are copies of their
+# stage's gate, which the checker refuses in the step job unless copies of
+# a clock gate are taken to power up alike (cloned_gates: allow).
+EQUIV11_COMMIT ?= 37ba040
+EQUIV11_DIR    ?= $(BUILD)/equiv_1.1
+EQUIV11_RTL     = $(shell git show $(EQUIV11_COMMIT):design.json | $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+EQUIV11_PAIRED := "registers: paired" "clock_gates: as_enables" "cloned_gates: allow"
+EQUIV11_CLAIM   = the RTL of $(EQUIV11_COMMIT) (release 1.1) equals its netlist, which equals the present netlist register by register, which equals the present RTL
+
+# $(call equiv11_verdict,NAME,TARGET,CLAIM)
+# Runs TARGET in a make of its own, so that every way it can stop ends in
+# one PASS or FAIL line.
+define equiv11_verdict
+	@start=$$(date +%s) && status=0 && \
+	{ $(MAKE) --no-print-directory $(2) || status=$$?; } && \
+	seconds=$$(( $$(date +%s) - start )) && \
+	if [ "$$status" -eq 0 ]; then \
+	  echo "$(1): PASS, $(3), in $$seconds s"; \
+	else \
+	  echo "$(1): FAIL after $$seconds s"; \
+	  exit 1; \
+	fi
+endef
+
+# $(call equiv11_exit,JOB_FOLDER,EXIT,VERDICT)
+define equiv11_exit
+	@code=$$(cat $(1)/exit_code) && [ "$$code" -eq $(2) ] && grep -q "Verdict: $(3) (exit $(2))" $(1)/run.log \
+	  || { tail -n 20 $(1)/run.log; echo "$(notdir $(1)): exit $$code, expected $(2)"; exit 1; }
+endef
+
+.PHONY: equiv-1.1 equiv-1.1-selftest equiv11-release equiv11-chain equiv11-tied
+
+equiv-1.1:
+	$(call equiv11_verdict,equiv-1.1,equiv11-chain,$(EQUIV11_CLAIM))
+
+# 1.1 RTL exported and synthesised
+equiv11-release:
+	rm -rf $(EQUIV11_DIR)/release && mkdir -p $(EQUIV11_DIR)/release
+	git archive $(EQUIV11_COMMIT) rtl | tar -x -C $(EQUIV11_DIR)/release
+	test -n "$(EQUIV11_RTL)"
+	$(call synthesize,rsse,$(EQUIV11_DIR)/release,constraints/rsse_func.sdc,$(addprefix $(EQUIV11_DIR)/release/,$(EQUIV11_RTL)))
+
+equiv11-chain: $(SYNTH_DIR)/rsse.v equiv11-release
+	rm -rf $(EQUIV11_DIR)/release_rtl $(EQUIV11_DIR)/step $(EQUIV11_DIR)/present_rtl
+	$(MAKE) --no-print-directory equiv RTL="$(addprefix $(EQUIV11_DIR)/release/,$(EQUIV11_RTL))" \
+	  EQUIV_NETLIST=$(EQUIV11_DIR)/release/rsse.v EQUIV_HINTS=$(EQUIV11_DIR)/release/stages EQUIV_DIR=$(EQUIV11_DIR)/release_rtl
+	$(call netlist_job,$(EQUIV11_DIR)/step,$(EQUIV11_DIR)/release/rsse.v,$(SYNTH_DIR)/rsse.v,$(EQUIV11_PAIRED))
+	$(call equiv11_exit,$(EQUIV11_DIR)/step,0,EQUIVALENT)
+	$(MAKE) --no-print-directory equiv \
+	  EQUIV_NETLIST=$(SYNTH_DIR)/rsse.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_DIR=$(EQUIV11_DIR)/present_rtl
+
+# Self-test
+# The present RTL with the enable of the forward stage 0 memory gate tied
+# to 1, so that memory is clocked while its stage is held. Synthesis then
+# drops that gate, the gates no longer pair, and the step job ends without
+# an answer (exit 2). It passes only if the points that the checker lists
+# as differing are all clock pins of that memory.
+equiv-1.1-selftest:
+	$(call equiv11_verdict,equiv-1.1-selftest,equiv11-tied,the netlist with the forward stage 0 memory gate tied on was caught)
+
+equiv11-tied: equiv11-release
+	rm -rf $(EQUIV11_DIR)/tied $(EQUIV11_DIR)/tied_step && mkdir -p $(EQUIV11_DIR)/tied
+	cp -r rtl $(EQUIV11_DIR)/tied/
+	$(PYTHON) -c 'import sys; p = sys.argv[1]; s = open(p).read(); \
+	  old = "begin : g_gate\n      rsse_clock_gate u_gate (\n        .clk         (clk),\n        .enable      (stage_enable),"; \
+	  assert s.count(old) == 1, "memory gate not found"; \
+	  open(p, "w").write(s.replace(old, old.replace("(stage_enable)", "((s == 0) ? 1'"'"'b1 : stage_enable)")))' \
+	  $(EQUIV11_DIR)/tied/rtl/rsse_fft.sv
+	$(call synthesize,rsse,$(EQUIV11_DIR)/tied,constraints/rsse_func.sdc,$(addprefix $(EQUIV11_DIR)/tied/,$(RTL)))
+	$(call netlist_job,$(EQUIV11_DIR)/tied_step,$(EQUIV11_DIR)/release/rsse.v,$(EQUIV11_DIR)/tied/rsse.v,$(EQUIV11_PAIRED))
+	$(call equiv11_exit,$(EQUIV11_DIR)/tied_step,2,INCONCLUSIVE)
+	@$(PYTHON) -c 'import json, sys; \
+	  failing = json.load(open(sys.argv[1]))["diagnosis"]["failing"]; \
+	  memory = "u_fft.g_stage[0].u_stage.g_ram.u_delay.g_words_128.u_rf.u_macro."; \
+	  points = [x["golden"] for x in failing]; \
+	  print("tied_step: differing points", ", ".join(points) or "none"); \
+	  sys.exit(not points or any(x["golden"] != x["candidate"] or x["golden"] not in (memory + "rclk", memory + "wclk") for x in failing))' \
+	  $(EQUIV11_DIR)/tied_step/report.json
 
 .DEFAULT_GOAL := $(equiv_default_goal)
