@@ -298,3 +298,39 @@ Equivalence holds ``scan_en`` low and leaves out the scan outputs, which
 the RTL has no counterpart of. The scan shift and capture tests cover the
 scan path, so this is not listed as a gap. The SRAM figures of the clock
 report at SS and FF rest on the memories' typical view and are estimates.
+
+4. Changes of release 1.2
+=========================
+
+Release 1.2 changes the RTL of release 1.1 (the design files of commit
+37ba040) in one place, to let the clock tree clock the transforms' delay
+memories inside the core clock's skew window. ``make equiv-1.1``
+synthesises the RTL of 1.1 with the project's synthesis script and runs
+three equivalence jobs: the RTL of 1.1 against its netlist, the netlist
+of 1.1 against the present netlist, register by register with library
+clock gates taken as enables and the memory gates allowed as copies of
+their stage's gate, and the present RTL against its netlist. On the RTL
+of 0dddad4 all three were EQUIVALENT (184 s). Its self-test, a copy of
+the present RTL with one memory gate's enable tied high, was caught, with
+that memory's two clock pins as the only points that differ. The copies
+are taken to power up as their stage's gate, which holds after the first
+low phase of the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Change
+     - Failing case of 1.1
+     - Registers
+     - Covered by
+   * - Each transform delay memory on a clock gate of its own, with its
+       stage's enable and ``scan_en``, on the stage's free clock
+       (commit 0dddad4).
+     - The memories hung behind their stages' gates, whose nets arrive at
+       213 to 231 ps at SS, so the tree clocked them at 271 to 321 ps,
+       later than the registers that launch into them, and their inputs
+       held all 305 memory hold buffers of the 1.1 layout (run 16).
+     - kept, same values
+     - Proof against the RTL of 1.1 (``make equiv-1.1``), the transforms'
+       unit test (24 runs) and the locked bench.
