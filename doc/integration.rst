@@ -57,19 +57,19 @@ feedthroughs into the next copy's clock pin are listed below, from flat
 timing of the two-copy harness (``make pair-arrivals``, which writes them
 with each copy's mean clock arrival into
 ``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
-the block of release 1.1 (layout and views of commit 37ba040).
+the block of release 1.2 (layout and views of commit 80c8678).
 
 ==========  ==============  ==============  ==============  ==============
 Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
             rise (ps)       fall (ps)       rise (ps)       fall (ps)
 ==========  ==============  ==============  ==============  ==============
-SS          213.6           232.9           211.4           231.1
-TT          155.4           163.1           153.8           161.7
-FF          121.5           124.3           120.1           123.1
+SS          215.4           234.8           212.4           232.2
+TT          157.0           164.7           154.8           162.8
+FF          122.9           125.8           121.1           124.3
 ==========  ==============  ==============  ==============  ==============
 
 Across the column of four, copy 3's clocks lag copy 0's by three
-feedthroughs, 641 ps of rising edge at SS for ``core_clk``. The falling
+feedthroughs, 646 ps of rising edge at SS for ``core_clk``. The falling
 edge is slower than the rising one in each copy, so the high phase of
 ``core_clk`` grows by about 19 ps per copy at SS.
 
@@ -114,63 +114,62 @@ parasitics, and the pin check of ``make check-pins`` stand in for it.
 The column of four is timed from the block's abstract and Liberty views
 alone (``make column-timing``), with each seam's 61 pins joined by
 abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
-results below come from the views of release 1.1 (commit 37ba040), with
-the column run of run 16; release 1.0's figures (run 08) stand in
-brackets. Every ring, sync and scan seam met setup and hold in both modes
-at SS, TT and FF.
+results below come from the views of release 1.2 (commit 80c8678, run
+18); release 1.1's figures (run 16) stand in brackets. Every ring, sync
+and scan seam met setup and hold in both modes at SS, TT and FF.
 
 =========  ===========  ==========  ===========  ==========
 Corner     func setup   func hold   shift setup  shift hold
 =========  ===========  ==========  ===========  ==========
-SS         +112.4 ps    +27.8 ps    +772.0 ps    +27.8 ps
-           (+109.5)     (+33.1)     (+733.2)     (+33.1)
-TT         +192.5 ps    +13.2 ps    +852.1 ps    +13.2 ps
-           (+192.9)     (+17.4)     (+796.8)     (+17.4)
-FF         +232.0 ps    +4.5 ps     +879.8 ps    +4.5 ps
-           (+234.1)     (+8.2)      (+826.0)     (+8.2)
+SS         +108.3 ps    +23.5 ps    +744.2 ps    +23.5 ps
+           (+112.4)     (+27.8)     (+772.0)     (+27.8)
+TT         +188.6 ps    +12.6 ps    +798.2 ps    +12.6 ps
+           (+192.5)     (+13.2)     (+852.1)     (+13.2)
+FF         +228.2 ps    +5.1 ps     +824.9 ps    +5.1 ps
+           (+232.0)     (+4.5)      (+879.8)     (+4.5)
 =========  ===========  ==========  ===========  ==========
 
-The worst hold slack in both modes is on the decision outputs of copy 3
-against the top's registers, which lose about 7 ps of hold per copy at FF.
-Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
-under the 5% early derate, while the top's clock for that copy is taken
-at the copy's mean arrival, so the top must keep that much margin or
-balance its registers per copy against the early arrival. In release
-1.1 copy 3's decision outputs keep +4.5 ps of hold at FF
-(``c3_dec_zi[0]``; copy 0 +24.8 ps; 7.0 and 27.9 ps in 1.0). The worst
-ring hold across a seam is +558 ps at SS. The clock latency of each
-copy from the column's clock ports at SS, with no derate, is listed
-below; the earliest pins are the memories' clock pins, which are clocked
-120 ps ahead of the registers.
+In release 1.1 the worst hold slack in both modes was on the decision
+outputs of copy 3 against the top's registers, which lose about 7 ps of
+hold per copy at FF. Copy ``k`` launches them on a clock that has passed
+``k`` feedthroughs under the 5% early derate, while the top's clock for
+that copy is taken at the copy's mean arrival, so the top must keep that
+much margin or balance its registers per copy against the early arrival.
+The column report of 1.2 gives the worst hold of the whole column,
++5.1 ps at FF, without naming its pin, and was not traced further. The
+worst ring hold across a seam is +221.4 ps at FF and +513.4 ps at SS.
+The clock latency of each copy from the column's clock ports at SS, with
+no derate, is listed below. The earliest pins are the memories' clock
+pins, which are clocked inside the 60 ps skew window (specification,
+section 8.2).
 
 =======  =======================  =======================
-Copy     ``core_clk`` registers   ``ring_clk`` registers
+Copy     ``core_clk`` sinks       ``ring_clk`` registers
 =======  =======================  =======================
-0        131 to 305 ps            283 to 305 ps
-1        342 to 520 ps            492 to 518 ps
-2        552 to 734 ps            702 to 730 ps
-3        762 to 948 ps            911 to 943 ps
+0        228 to 286 ps            270 to 290 ps
+1        440 to 503 ps            480 to 504 ps
+2        652 to 720 ps            690 to 717 ps
+3        865 to 936 ps            900 to 931 ps
 =======  =======================  =======================
 
 The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
-over three copies the high phase of the clock grows by 56.9 ps at SS
-(6.7% of the period). At copy 3's registers the low phase is 360.0 ps,
+over three copies the high phase of the clock grows by 56.8 ps at SS
+(6.7% of the period). At copy 3's registers the low phase is 363.9 ps,
 against at most 57.9 ps that any sequential cell of the kit needs at a
 40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
 minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
-least +4,691 ps of setup and +4,883 ps of hold on every seam link at SS.
+least +4,716 ps of setup and +4,887 ps of hold on every seam link at SS.
 
 Seam 1 of the column is the abutment of the two-copy harness. Its slack
 agrees with flat timing of the harness, which reads each copy's own
-netlist and parasitics, within -0.5 to +5.3 ps at every corner and in
-both modes, and stays up to 3.6 ps below the harness's abutment hold
-(0.6 ps above it at most), which credits the shared clock up
-to its split inside the lower copy where the views credit it only up to
-that copy's clock pin (``make column-compare`` on the views of 37ba040
-and the harness built on them, run 16). The column's clock latencies are
-12 to 25 ps shorter than the harness's, whose copy 0 is fed through its
-own port buffers.
+netlist and parasitics, within -0.45 to +3.89 ps at every corner and in
+both modes, and stays up to 3.2 ps below the harness's abutment hold,
+which credits the shared clock up to its split inside the lower copy
+where the views credit it only up to that copy's clock pin (``make
+column-compare`` on the views of 80c8678 and the harness built on them,
+run 19). The column's clock latencies are 12 to 15 ps shorter than the
+harness's, whose copy 0 is fed through its own port buffers.
 
 3. Pins
 =======
@@ -274,26 +273,26 @@ section 5.1.
 
 The power of one copy at TT on the testbench's workload (a continuous
 stream at one symbol per cycle) is listed below, from the whole sign-off
-run of a clean checkout of commit 37ba040 (release 1.1), with release
-1.0's (commit dba77f5) beside it. The memories' power is what their
-Liberty and the planning figures above give, so it is an estimate, and
-glitch power is left out because the activity comes from a simulation
-without cell delays.
+run of a clean checkout of commit 80c8678 (release 1.2, run 19), with
+release 1.1's (commit 37ba040) beside it. The memories' power is what
+their Liberty and the planning figures above give, so it is an estimate,
+and glitch power is left out because the activity comes from a
+simulation without cell delays.
 
 ========================  ========  ========
-Group                     1.1       1.0
+Group                     1.2       1.1
 ========================  ========  ========
 Memories (estimate)       74.7 mW   74.7 mW
-Registers                 15.0 mW   17.3 mW
-Combinational cells       7.4 mW    8.1 mW
-Clock network             5.5 mW    6.5 mW
-Total                     102.6 mW  106.7 mW
+Registers                 15.0 mW   15.0 mW
+Combinational cells       7.4 mW    7.4 mW
+Clock network             5.6 mW    5.5 mW
+Total                     102.7 mW  102.6 mW
 ========================  ========  ========
 
 Leakage at TT is 2.3 mW of the total. The block's own static drop is
-0.36% (2.53 mV; 0.26% in 1.0), with its M7 straps held at the supply.
+0.33% (2.32 mV; 0.36% in 1.1), with its M7 straps held at the supply.
 Over two copies, with the chip grid above, the harness's drop is
-1.48% (whole sign-off run of 37ba040), within the chip grid's 2%
+1.48% (whole sign-off run of 80c8678), within the chip grid's 2%
 share.
 
 6. Reset and bring-up
@@ -389,8 +388,9 @@ Feltre-RSSE interface document, sections 2 and 3.
 
 The eight scan chains of each copy run from ``scan_in[i]`` on its south
 edge to ``scan_out[i]`` on its north edge, so the column has eight chains
-through four copies, each four times as long as a copy's. In the layout of
-release 1.1 (commit 37ba040) each copy's chains hold 2,651 elements each.
+through four copies, each four times as long as a copy's. In the layouts of
+releases 1.1 and 1.2 (commits 37ba040 and 80c8678) each copy's chains hold
+2,651 elements.
 Chain 0 starts with 612 flops on ``ring_clk`` and has a lockup latch where it
 changes to ``core_clk``, and every chain ends on a lockup latch
 (``DLLx1_ASAP7_75t_L``) that holds its last bit for the low half of the

@@ -112,9 +112,11 @@ still cost far fewer than the endpoint chains did.
 ==========
 
 Each layout ran floorplan to GDS with ``make gds`` at 8 threads, in
-scratch build folders. Skew is the clock report over every sink on the
-layout's extracted parasitics. Hold buffers count the repair's buffers and
-the port cells.
+scratch build folders. Skew is the clock report over every sink, run on
+the parasitics that the final stage wrote (``final.spef``). The clock
+report of ``make checks``, which extracts the routed wires again, gave
+51.0, 38.2 and 32.4 ps on the layout of step 5 (run 19). Hold buffers
+count the repair's buffers and the port cells in each ``final.v``.
 
 ====  ========================================  ==================  ======  ========
 Step  Design and settings                       Skew SS/TT/FF (ps)  Hold    At
@@ -123,12 +125,12 @@ Step  Design and settings                       Skew SS/TT/FF (ps)  Hold    At
 1     1.1 RTL, memories 45 ps before the        72.2/54.1/44.3      2,552   840
       latest register, port cells after setup
       repair
-2     own gates (ICGx1 where synthesis put      not run             5,060   2,925
+2     own gates (ICGx1 where synthesis put      not run             5,083   2,925
       them), 45 ps
 3     own gates resized and beside the          66.9/50.6/43.0      3,449   1,151
       memory, 40 ps
-4     port cells ahead of setup repair, 35 ps   59.3/45.5/39.9      2,430   834
-5     25 ps (commit c7c3783)                    49.5/37.4/31.3      2,817   1,157
+4     port cells ahead of setup repair, 35 ps   59.3/45.5/39.9      2,434   834
+5     25 ps (commit c7c3783)                    49.5/37.4/31.3      2,821   1,157
 ====  ========================================  ==================  ======  ========
 
 Step 1 ran on the placement of the 1.1 layout, the others from synthesis

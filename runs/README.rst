@@ -325,3 +325,49 @@ first column.
      - 
      - 0
      - 103,923 cells
+   * - ``18_clock_window.rst``
+     - block, 1.1 RTL, memories 45 ps before the latest register, port
+       delay cells
+     - final stage of the flow
+     - +29.1
+     - 0.0
+     - +8.9
+     - 
+     - 0
+     - 103,397 cells
+   * - ``18_clock_window.rst``
+     - block, own memory gates, 40 ps
+     - final stage of the flow
+     - +33.9
+     - 0.0
+     - +9.1
+     - 
+     - 0
+     - 105,071 cells
+   * - ``18_clock_window.rst``
+     - block, port cells ahead of setup repair, 35 ps
+     - final stage of the flow
+     - +36.1
+     - 0.0
+     - +9.4
+     - 
+     - 0
+     - 104,033 cells
+   * - ``18_clock_window.rst``
+     - block, 25 ps, commit c7c3783
+     - final stage of the flow
+     - +33.7
+     - 0.0
+     - +9.1
+     - 
+     - 0
+     - 104,419 cells
+   * - ``19_closing_1_2.rst``
+     - closing runs of release 1.2, clean checkout of 80c8678
+     - sign-off, both levels
+     - +41.6 (func)
+     - 0.0
+     - +8.7 (FF)
+     - 
+     - 0
+     - 104,419 cells
