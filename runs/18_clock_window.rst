@@ -65,8 +65,9 @@ Traceback bank 3          64.4       20.2        54.2       10.4        -17.6
 ========================  =========  ==========  =========  ==========  =========
 
 Figures in ps at FF. The window covers the need of the block buffers and
-the prefilter banks in full, and 25 to 37 ps of the delay memories' and
-the traceback banks' 35 to 55 ps. The advance that 1.2 reaches, 3 to
+the two prefilter banks in full, and about 28 ps of the capture memory's
+42 ps, of the delay memories' 25 to 38 ps and of the traceback banks' 35
+to 55 ps. The advance that 1.2 reaches, 3 to
 21 ps at FF, is less than the window, because the tree stage keeps 10 ps
 of the window at SS for the error of its estimate (section 3). In 1.1 the
 delay memories sat behind their stages' gates at 3 to 14 ps of advance,
