@@ -9,6 +9,11 @@ LAYOUT_TIMEOUT ?= 7200
 SIM_TIMEOUT    ?= 600
 EQUIV_TIMEOUT  ?= 3600
 
+# Versions of the synthesis and layout tools as they print them, without
+# the tools' names, for files that record what built a layout
+SYNTHESIS_VERSION = $(shell gatesyn --version 2>&1 | sed -n '1s/^gatesyn //p')
+LAYOUT_VERSION    = $(shell laypnr --version 2>&1 | sed -n '1s/^laypnr //p')
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
