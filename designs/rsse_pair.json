@@ -24,6 +24,7 @@
     "rtl/rsse_isi_offset.sv",
     "rtl/rsse_isi_older.sv",
     "rtl/rsse_isi_product.sv",
+    "rtl/rsse_metal_revision.sv",
     "rtl/rsse_prefilter.sv",
     "rtl/rsse_reset_sync.sv",
     "rtl/rsse_rf_128x64.sv",

@@ -7,6 +7,9 @@ package rsse_pkg;
   localparam int REC_W  = 385;
   localparam int META_W = 45;
 
+  // Metal revision, wired by tie cells and changed only by a metal-only ECO
+  localparam logic [7:0] METAL_REVISION = 8'h00;
+
   // Per-block configuration record
   typedef struct packed {
     logic [9:0]   h1_i;

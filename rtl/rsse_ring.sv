@@ -47,6 +47,7 @@ module rsse_ring
   localparam logic [8:0] ADDR_TAP1          = 9'h004;
   localparam logic [8:0] ADDR_TAP2          = 9'h005;
   localparam logic [8:0] ADDR_TAP3          = 9'h006;
+  localparam logic [8:0] ADDR_REVISION      = 9'h007;
   localparam logic [8:0] ADDR_UW0           = 9'h008;
   localparam logic [8:0] ADDR_UW9           = 9'h011;
   localparam logic [8:0] ADDR_COEF_DATA0    = 9'h020;
@@ -56,8 +57,9 @@ module rsse_ring
   localparam logic [8:0] ADDR_CAPTURE_DATA0 = 9'h025;
   localparam logic [8:0] ADDR_CAPTURE_DATA1 = 9'h026;
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_5345;
-  localparam logic [3:0]  GAIN_MAX = 4'd9;
+  localparam logic [31:0] ID_VALUE      = 32'h5253_5345;
+  localparam logic [7:0]  BASE_REVISION = 8'h13;
+  localparam logic [3:0]  GAIN_MAX      = 4'd9;
 
   // ---------------------------------------------------------------------------
   // Node decode
@@ -323,6 +325,14 @@ module rsse_ring
   // Read data
   // ---------------------------------------------------------------------------
 
+  logic [7:0] metal_revision;
+
+  rsse_metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .metal (metal_revision)
+  );
+
   logic [31:0] read_data;
 
   always_comb begin
@@ -334,6 +344,7 @@ module rsse_ring
       ADDR_TAP1:          read_data = {6'd0, shadow_tap_q[0], 6'd0, shadow_tap_i[0]};
       ADDR_TAP2:          read_data = {6'd0, shadow_tap_q[1], 6'd0, shadow_tap_i[1]};
       ADDR_TAP3:          read_data = {6'd0, shadow_tap_q[2], 6'd0, shadow_tap_i[2]};
+      ADDR_REVISION:      read_data = {16'd0, BASE_REVISION, metal_revision};
       ADDR_COEF_DATA0:    read_data = win_data[31:0];
       ADDR_COEF_DATA1:    read_data = win_data[63:32];
       ADDR_CAPTURE_DATA0: read_data = win_busy ? 32'd0 : capture_data[31:0];

@@ -46,6 +46,7 @@ module rsse_tb;
   localparam logic [8:0] REG_TAP1          = 9'h004;
   localparam logic [8:0] REG_TAP2          = 9'h005;
   localparam logic [8:0] REG_TAP3          = 9'h006;
+  localparam logic [8:0] REG_REVISION      = 9'h007;
   localparam logic [8:0] REG_UW0           = 9'h008;
   localparam logic [8:0] REG_COEF_DATA0    = 9'h020;
   localparam logic [8:0] REG_COEF_DATA1    = 9'h021;
@@ -54,8 +55,9 @@ module rsse_tb;
   localparam logic [8:0] REG_CAPTURE_DATA0 = 9'h025;
   localparam logic [8:0] REG_CAPTURE_DATA1 = 9'h026;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5253_5345;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_0433;
+  localparam logic [31:0] ID_VALUE       = 32'h5253_5345;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1300;
+  localparam logic [31:0] CONFIG_RESET   = 32'h0000_0433;
 
   localparam logic [31:0] CTRL_COMMIT  = 32'h1;
   localparam logic [31:0] CTRL_ARM     = 32'h2;
@@ -2151,7 +2153,7 @@ module rsse_tb;
   // ==========================================================================
 
   function automatic bit mapped(int address);
-    return address <= 6 || (address >= 8 && address <= 17) || (address >= 32 && address <= 34) ||
+    return address <= 17 || (address >= 32 && address <= 34) ||
            (address >= 36 && address <= 38);
   endfunction
 
@@ -2183,6 +2185,7 @@ module rsse_tb;
 
     // Reset values
     expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION");
     expect_register(REG_CONTROL, 32'h0, "CONTROL");
     expect_register(REG_CONFIG, CONFIG_RESET, "CONFIG reset");
     for (int r = 1; r < 14; r++)
@@ -2231,6 +2234,21 @@ module rsse_tb;
     ring_drain();
     for (int r = 0; r < 16; r++)
       expect_register(writable[r], shadow[r], "after writes to unmapped addresses");
+
+    // REVISION ignores writes, which leave its neighbours alone
+    for (int k = 0; k < 4; k++) begin
+      value = (k == 0) ? 32'hFFFF_FFFF : random32();
+      reg_write(REG_REVISION, value);
+      expect_register(REG_REVISION, REVISION_VALUE, "REVISION after a write");
+      expect_register(REG_TAP3, shadow[3], "TAP3 after a write to REVISION");
+      expect_register(REG_UW0, shadow[4], "UW0 after a write to REVISION");
+    end
+    ring_push(ring_word(1'b0, 9'h023, 32'd0), 1'b0, ticket);
+    ring_reply(ticket, reply);
+    if (reply[31:0] !== 32'h0)
+      error($sformatf("unmapped address 023 reads %08h beside REVISION", reply[31:0]));
+    expect_register(REG_ID, ID_VALUE, "ID after writes to REVISION");
+    expect_status(32'h0000_0100, 32'h0, "writes to REVISION");
 
     // Words for other copies, done words and empty words pass without effect
     for (int k = 0; k < 400; k++) begin

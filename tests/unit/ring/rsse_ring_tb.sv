@@ -18,6 +18,8 @@ module rsse_ring_tb;
   localparam logic [8:0] A_STATUS        = 9'h002;
   localparam logic [8:0] A_CONFIG        = 9'h003;
   localparam logic [8:0] A_TAP1          = 9'h004;
+  localparam logic [8:0] A_TAP3          = 9'h006;
+  localparam logic [8:0] A_REVISION      = 9'h007;
   localparam logic [8:0] A_UW0           = 9'h008;
   localparam logic [8:0] A_COEF_DATA0    = 9'h020;
   localparam logic [8:0] A_COEF_DATA1    = 9'h021;
@@ -389,8 +391,8 @@ module rsse_ring_tb;
 
   task automatic test_registers();
     logic [31:0] value;
-    logic [8:0]  unmapped [7];
-    unmapped = '{9'h007, 9'h012, 9'h01F, 9'h023, 9'h027, 9'h100, 9'h1FF};
+    logic [8:0]  unmapped [6];
+    unmapped = '{9'h012, 9'h01F, 9'h023, 9'h027, 9'h100, 9'h1FF};
 
     // CONFIG fields and gain limit
     wr(0, A_CONFIG, 32'hFFFF_FF7E);
@@ -426,6 +428,23 @@ module rsse_ring_tb;
     expect_reg(0, A_CAPTURE_ADDR, 32'h0, "CAPTURE_ADDR reads zero");
     wr(0, A_ID, 32'h0);
     expect_reg(0, A_ID, 32'h5253_5345, "ID ignores writes");
+
+    // REVISION ignores writes, which leave its neighbours alone
+    for (int copy = 0; copy < 2; copy++) begin
+      wr(copy, A_TAP3, 32'h0123_0321);
+      wr(copy, A_UW0, 32'h5A5A_A5A5);
+      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION");
+      wr(copy, A_REVISION, 32'hFFFF_FFFF);
+      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION ignores writes");
+      wr(copy, A_REVISION, 32'h0000_0000);
+      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION ignores writes");
+      expect_reg(copy, A_TAP3, 32'h0123_0321, "TAP3 beside REVISION");
+      expect_reg(copy, A_UW0, 32'h5A5A_A5A5, "UW0 beside REVISION");
+      expect_reg(copy, 9'h023, 32'h0, "0x023 still unmapped");
+      expect_reg(copy, A_ID, 32'h5253_5345, "ID beside REVISION");
+      wr(copy, A_TAP3, 32'h0);
+      wr(copy, A_UW0, 32'h0);
+    end
     wr(0, A_CAPTURE_DATA0, 32'h1234_5678);
     expect_reg(0, A_CAPTURE_DATA0, 32'h0, "CAPTURE_DATA0 ignores writes");
     status(0, value);
