@@ -79,6 +79,24 @@ foreach sdc $sdc_files {
 }
 
 # ----------------------------------------------------------------------------
+# Metal revision ties
+# ----------------------------------------------------------------------------
+
+# Both ties of every revision bit stay, the open one too, so a metal-only ECO
+# can rewire the bit. The kept cells also stop their constant from being
+# folded into the read multiplexer of the ring.
+set revision_ties {}
+foreach tie [get_cells -hierarchical {*.g_tie.u_high *.g_tie.u_low}] {
+  if {[string match *u_metal_revision* [get_full_name $tie]]} {
+    lappend revision_ties $tie
+  }
+}
+if {[llength $revision_ties] != 16} {
+  error "synth: [llength $revision_ties] metal revision tie cells found, 16 expected"
+}
+set_dont_touch $revision_ties
+
+# ----------------------------------------------------------------------------
 # Build and reports
 # ----------------------------------------------------------------------------
 
