@@ -73,5 +73,21 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, rows %.0f um2, utiliza
 puts [format "floorplan: %.1f%% asks for a box of %.1f x %.1f um" \
   $target_utilization $box_width [expr {$box_width * $h / $w}]]
 
+# ----------------------------------------------------------------------------
+# Metal revision ties
+# ----------------------------------------------------------------------------
+
+# Both ties of every revision bit stay as synthesized, with the bit nets, so a
+# metal-only ECO can move a bit to the other tie. No later repair may remove,
+# buffer or resize them, and the open tie is no dangling cell to clean up.
+set revision_ties [get_cells -filter "ref_name =~ TIE*" *u_metal_revision.g_bit*]
+if {[llength $revision_ties] != 16} {
+  error "floorplan: [llength $revision_ties] metal revision tie cells found, 16 expected"
+}
+set revision_nets [get_nets -quiet -of_objects [get_pins -of_objects $revision_ties -filter "direction == output"]]
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+puts "floorplan: [llength $revision_ties] revision ties and [llength $revision_nets] of their nets kept"
+
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def
