@@ -82,9 +82,10 @@ foreach sdc $sdc_files {
 # Metal revision ties
 # ----------------------------------------------------------------------------
 
-# Both ties of every revision bit stay, the open one too, so a metal-only ECO
-# can rewire the bit. The kept cells also stop their constant from being
-# folded into the read multiplexer of the ring.
+# Both ties of every revision bit stay, so a metal-only ECO can rewire the
+# bit. An open tie drives nothing and would be removed without the keep. The
+# driving tie stays as an instantiated cell, and its output is not folded
+# into the read multiplexer of the ring as a constant.
 set revision_ties {}
 foreach tie [get_cells -hierarchical {*.g_tie.u_high *.g_tie.u_low}] {
   if {[string match *u_metal_revision* [get_full_name $tie]]} {
