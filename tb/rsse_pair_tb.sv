@@ -50,6 +50,8 @@ module rsse_pair_tb;
   localparam logic [8:0] REG_CONFIG        = 9'h003;
   localparam logic [8:0] REG_TAP1          = 9'h004;
   localparam logic [8:0] REG_TAP2          = 9'h005;
+  localparam logic [8:0] REG_TAP3          = 9'h006;
+  localparam logic [8:0] REG_REVISION      = 9'h007;
   localparam logic [8:0] REG_UW0           = 9'h008;
   localparam logic [8:0] REG_COEF_DATA0    = 9'h020;
   localparam logic [8:0] REG_COEF_DATA1    = 9'h021;
@@ -59,8 +61,10 @@ module rsse_pair_tb;
   localparam logic [8:0] REG_CAPTURE_DATA1 = 9'h026;
   localparam logic [8:0] REG_UNMAPPED      = 9'h0F0;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5253_5345;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_0433;
+  localparam logic [31:0] ID_VALUE       = 32'h5253_5345;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1300;
+  localparam logic [31:0] CONFIG_RESET   = 32'h0000_0433;
+
   localparam logic [31:0] CTRL_COMMIT  = 32'h1;
   localparam logic [31:0] CTRL_ARM     = 32'h2;
   localparam logic [31:0] CTRL_CAPTURE = 32'h4;
@@ -1069,7 +1073,19 @@ module rsse_pair_tb;
 
     for (int copy = 0; copy < COPIES; copy++) begin
       expect_register(copy, REG_ID, ID_VALUE, "ID");
+      expect_register(copy, REG_REVISION, REVISION_VALUE, "REVISION");
       expect_register(copy, REG_CONFIG, CONFIG_RESET, "CONFIG after reset");
+    end
+
+    // REVISION ignores writes, which leave its neighbours alone
+    for (int copy = 0; copy < COPIES; copy++) begin
+      reg_write(copy, REG_TAP3, 32'h0155_02AA ^ 32'(copy));
+      reg_write(copy, REG_UW0, 32'hC0DE_0000 + 32'(copy));
+      reg_write(copy, REG_REVISION, 32'hFFFF_FFFF);
+      expect_register(copy, REG_REVISION, REVISION_VALUE, "REVISION after a write");
+      expect_register(copy, REG_TAP3, 32'h0155_02AA ^ 32'(copy), "TAP3 beside REVISION");
+      expect_register(copy, REG_UW0, 32'hC0DE_0000 + 32'(copy), "UW0 beside REVISION");
+      expect_register(copy, 9'h023, 32'd0, "0x023 beside REVISION");
     end
 
     // Each copy keeps its own value
@@ -1110,8 +1126,11 @@ module rsse_pair_tb;
     repeat (10) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
-    for (int copy = 0; copy < COPIES; copy++)
+    for (int copy = 0; copy < COPIES; copy++) begin
       expect_register(copy, REG_CONFIG, CONFIG_RESET, "CONFIG after a ring reset");
+      expect_register(copy, REG_TAP3, 32'd0, "TAP3 after a ring reset");
+      expect_register(copy, REG_REVISION, REVISION_VALUE, "REVISION after a ring reset");
+    end
     ring_drain();
   endtask
 
