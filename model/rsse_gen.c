@@ -1480,6 +1480,21 @@ static int self_check(int flip_twiddle)
     return failed ? 1 : 0;
 }
 
+/* REVISION against the value that the RTL wires, given in hex */
+static int revision_check(const char *rtl_value)
+{
+    char *end = 0;
+    unsigned long value = strtoul(rtl_value, &end, 16);
+    char detail[96];
+
+    if (!*rtl_value || *end) {
+        snprintf(detail, sizeof detail, "RTL value '%s' is not a hex number", rtl_value);
+        return check("REVISION of the model and the RTL", 0, detail);
+    }
+    snprintf(detail, sizeof detail, "model 0x%08lX, RTL 0x%08lX", (unsigned long)RSSE_REVISION, value);
+    return check("REVISION of the model and the RTL", value == RSSE_REVISION, detail);
+}
+
 /* ============================================================================
  * Main
  * ========================================================================= */
@@ -1489,6 +1504,7 @@ static void usage(void)
     fprintf(stderr,
             "usage: rsse_gen --case NAME --states 2|4|8 --out DIR [--dumps]\n"
             "       rsse_gen --self-check [--flip-twiddle M]\n"
+            "       rsse_gen --revision HEX\n"
             "cases:");
     {
         int c;
@@ -1508,6 +1524,7 @@ int main(int argc, char **argv)
     int dumps = 0;
     int self = 0;
     int flip = -1;
+    const char *revision = 0;
     case_result cr;
     int a, c;
 
@@ -1526,9 +1543,14 @@ int main(int argc, char **argv)
             dir = argv[++a];
         else if (!strcmp(argv[a], "--flip-twiddle"))
             flip = atoi(argv[++a]);
+        else if (!strcmp(argv[a], "--revision"))
+            revision = argv[++a];
         else
             usage();
     }
+
+    if (revision)
+        return revision_check(revision);
 
     if (self) {
         if (flip > 255)
