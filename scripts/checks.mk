@@ -213,3 +213,29 @@ scan-capture-selftest:
 	$(call expect,capture_swapped,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* registers differ from the RTL next state,scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_good/capture/layout.v LAYOUT_CHAINS=$(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt)
 	$(call expect,capture_missing,fail,^scan_capture: FAIL .* is missing,scan-capture LAYOUT_DEF=$(CASES)/none.def)
 	@echo "scan-capture-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# Both ties of every METAL bit in the layout, one of them driving the bit.
+# The value that the wiring gives must equal the RTL's, or REVISION_EXPECT.
+REVISION_CASES  := tests/cases/revision
+REVISION_EXPECT ?=
+
+.PHONY: check-revision revision-selftest
+
+check-revision:
+	@$(call bounded,check_revision,$(PYTHON) scripts/check_revision.py --def $(LAYOUT_DEF) \
+	  $(if $(REVISION_EXPECT),--expect $(REVISION_EXPECT),--rtl rtl/rsse_pkg.sv))
+
+revision-selftest:
+	@rm -rf $(SELFTEST_DIR)/revision_*
+	$(call expect,revision_good,pass,^check_revision: PASS 16 ties. METAL 0x05,check-revision LAYOUT_DEF=$(REVISION_CASES)/good_05.def REVISION_EXPECT=05)
+	$(call expect,revision_other_value,fail,^check_revision: FAIL wiring gives METAL 0x05. 0x5A expected,check-revision LAYOUT_DEF=$(REVISION_CASES)/good_05.def REVISION_EXPECT=5A)
+	$(call expect,revision_missing,fail,^check_revision: FAIL bit 3: tie-high cell is missing,check-revision LAYOUT_DEF=$(REVISION_CASES)/missing_tie.def REVISION_EXPECT=05)
+	$(call expect,revision_both,fail,^check_revision: FAIL bit 6: both ties are connected,check-revision LAYOUT_DEF=$(REVISION_CASES)/both_connected.def REVISION_EXPECT=05)
+	$(call expect,revision_neither,fail,^check_revision: FAIL bit 1: neither tie drives a load,check-revision LAYOUT_DEF=$(REVISION_CASES)/neither_connected.def REVISION_EXPECT=05)
+	$(call expect,revision_truncated,fail,^check_revision: FAIL NETS section does not end,check-revision LAYOUT_DEF=$(REVISION_CASES)/truncated.def REVISION_EXPECT=05)
+	$(call expect,revision_missing_file,fail,^check_revision: FAIL .* is missing,check-revision LAYOUT_DEF=$(CASES)/none.def)
+	@echo "revision-selftest: PASS"
