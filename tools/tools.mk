@@ -76,3 +76,4 @@ define equivalence
 endef
 
 include tools/equiv.mk
+include tools/xcheck.mk
