@@ -149,16 +149,18 @@ early: $(FLOW_DIR)/6_place.def
 
 check-floorplan: $(FLOW_DIR)/6_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_place.def --settings flow/settings.tcl \
-	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR)
+	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/rsse.v
 
 # The same check on a copy of the layout with one memory turned a quarter,
-# which it must refuse
+# and on a netlist of the memories alone, both of which it must refuse
 floorplan-selftest: $(FLOW_DIR)/6_place.def
 	mkdir -p $(BUILD)/selftest
 	sed '0,/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) N ;/s//\1 E ;/' $(FLOW_DIR)/6_place.def > $(BUILD)/selftest/turned.def
 	! cmp -s $(FLOW_DIR)/6_place.def $(BUILD)/selftest/turned.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/selftest/turned.def --settings flow/settings.tcl \
-	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR)
+	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/rsse.v
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_place.def --settings flow/settings.tcl \
+	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR) --netlist tests/cases/floorplan/macros_only.v
 
 # Final slack and router markers against signoff/pending
 gate: $(FLOW_DIR)/final.odb

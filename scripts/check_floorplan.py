@@ -14,6 +14,11 @@ import sys
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 PIN_EAST = {"MY", "R180"}
 
+# Starting utilization may stray this far from the target, in points. One
+# point of the L is about 450 um2, some 3,000 cells, and the outline stays
+# fixed while the RTL changes after freeze.
+START_TOLERANCE = 2.0
+
 
 def read_settings(path):
     """Evaluate the flow settings in Tcl and return them as a dict."""
@@ -48,6 +53,25 @@ def read_lef_sizes(platform):
                 elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
                     macro = None
     return sizes
+
+
+def read_netlist_area(path, sizes):
+    """Area of the instances of a flat netlist, and the masters not in the LEF."""
+    area = 0.0
+    count = 0
+    unknown = set()
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s+(\S+)\s+(\\\S+|\S+)\s+\($", line.rstrip())
+            if not match or match.group(1) in ("module", "input", "output", "wire"):
+                continue
+            if match.group(1) not in sizes:
+                unknown.add(match.group(1))
+                continue
+            width, height = sizes[match.group(1)]
+            area += width * height
+            count += 1
+    return area, count, unknown
 
 
 def read_def(path):
@@ -179,6 +203,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
     args = parser.parse_args()
 
     failures = []
@@ -229,6 +254,19 @@ def main():
     most = float(settings["placed_utilization"])
     if utilization > most:
         failures.append(f"utilization: {utilization:.1f}% over {most}%")
+
+    # Starting utilization: synthesized cells and memories over the L
+    start_area, start_count, unknown = read_netlist_area(args.netlist, sizes)
+    target = float(settings["target_utilization"])
+    start = 100.0 * start_area / core_area
+    print(f"start: {start:.1f}% of the L ({start_count} instances, {start_area:.0f} um2), "
+          f"target {target}% +- {START_TOLERANCE}")
+    if unknown:
+        failures.append(f"start: no LEF size for {sorted(unknown)[:5]} in {args.netlist}")
+    if start_count == 0:
+        failures.append(f"start: no instances read from {args.netlist}")
+    if abs(start - target) > START_TOLERANCE:
+        failures.append(f"start: {start:.1f}% of the L is not within {START_TOLERANCE} points of {target}%")
 
     # Macros: count, orientation, keep-outs and channels
     print(f"macros: {len(macros)}")
