@@ -147,3 +147,36 @@ built     = "build/views/rsse.lef"
 [[rebuilt]]
 committed = "views/rsse_*.lib"
 built     = "build/views/rsse_*.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the REVISION register
+# ----------------------------------------------------------------------------
+
+# Each patch breaks the read of REVISION at 0x007 or its neighbours, which
+# the testbench's ring run must catch.
+[[fault]]
+patch = "tests/cases/faults_revision/decode_at_006.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_revision/metal_bit2_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_revision/base_changed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_revision/readable_at_023.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_revision/write_sets_error.patch"
+fails = "bench"
+
+# A METAL change in the RTL alone leaves the model's REVISION behind.
+[[fault]]
+name    = "metal_rtl_only"
+patch   = "tests/cases/faults_revision/metal_rtl_only.patch"
+command = "make -C model check"
+says    = "model 0x00001300, RTL 0x00001301"
