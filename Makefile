@@ -276,3 +276,4 @@ include flow/pair/pair.mk
 include flow/handoff.mk
 include flow/column/column.mk
 include scripts/pictures.mk
+include flow/eco_metal.mk
