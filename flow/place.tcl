@@ -22,6 +22,35 @@ set_dont_use $dont_use_cells
 global_placement -skip_initial_place -timing_driven -routability_driven -virtual_cts -density $place_density
 
 # ----------------------------------------------------------------------------
+# Open revision ties
+# ----------------------------------------------------------------------------
+
+# A tie whose output is open has no net to draw it anywhere, so placement
+# left it tens of microns from its bit. It goes beside the tie that drives
+# the bit, so that a metal-only ECO moves the bit with a short wire.
+set revision_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "*u_metal_revision.g_bit*u_high" [$inst getName]]} {
+    continue
+  }
+  set partner [[ord::get_db_block] findInst [string range [$inst getName] 0 end-4]low]
+  set pair [list $inst $partner]
+  foreach tie $pair {
+    set output [lindex [lsearch -all -inline -not [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""] 0]
+    set net [$output getNet]
+    dict set driven $tie [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+  }
+  lassign [expr {[dict get $driven $inst] ? $pair : [lreverse $pair]}] driver open
+  lassign [$driver getLocation] x y
+  $open setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  incr revision_moved
+}
+if {$revision_moved != 8} {
+  error "place: $revision_moved revision bits found, 8 expected"
+}
+puts "place: the open tie of each of $revision_moved revision bits placed beside its driving tie"
+
+# ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
