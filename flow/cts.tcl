@@ -4,10 +4,11 @@
 
 source flow/settings.tcl
 set corners $clock_corners
+set corner_modes 1
 source flow/libs.tcl
 
 read_db $build_dir/6_place.odb
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_thread_count $threads
 
 source $platform_dir/setRC.tcl
@@ -671,7 +672,7 @@ detailed_placement
 
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -696,17 +697,22 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 # buffers.
 # The ring inputs may change up to the feedthrough delay before the clock
 # edge inside, and each feeds several registers through the ring logic.
+# Each corner reads that delay at its own role, and the cells are sized for
+# the worse of the two.
 # Repair at the endpoints builds a chain for every register, so a chain of
 # delay cells goes in at the port, ahead of the fan-out, for the hold that
 # all its endpoints share. The first round adds one cell to each port and
 # measures its delay, and each round after it adds the cells that the
 # worst slack still lacks at that delay.
 proc port_hold_slack {port} {
-  set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
-  if {$path eq ""} {
-    return ""
+  set worst ""
+  foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  get_property $path slack
+  return $worst
 }
 
 set port_hold_master [[ord::get_db] findMaster $port_hold_cell]

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 set corners $clock_corners
+set corner_modes 1
 source flow/libs.tcl
 
 # The stage runs once a mode. Functional timing is repaired first, then hold
@@ -16,7 +17,7 @@ set eco_sdc    [dict get [list func $sdc_func shift $sdc_shift] $eco_mode]
 
 read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
-read_sdc $eco_sdc
+read_constraints $eco_sdc
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
@@ -68,36 +69,77 @@ proc net_pins {} {
   return $pins
 }
 
-# Slack on extracted wires below which the routed database is repaired. The
-# hold figure keeps the 4 to 6 ps that flat timing of the pair loses inside
-# a copy.
+# Setup slack on extracted wires below which the routed database is
+# repaired. Hold is repaired below the flow's hold margin.
 set eco_setup_margin 5
-set eco_hold_margin  6
 if {$eco_mode eq "shift"} {
   set setup $eco_setup_margin
 }
+
+# Ends short of the hold margin on extracted wires
+# Estimates on global routes can give a net far more wire delay than its
+# routed wire has, 49 ps against 24 ps on one memory input in run 21, so
+# hold repair on them passes such an end. Each instance pin that ends a path
+# under the margin on extracted wires is listed here and gets a delay cell of
+# its own before repair, provided its setup slack can pay for the cell.
+set eco_end_cell        HB1xp67_ASAP7_75t_R
+set eco_end_setup_floor 50
+set short_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  if {[get_property $pin is_port] || ([dict exists $short_ends $name] && [lindex [dict get $short_ends $name] 1] <= $slack)} {
+    continue
+  }
+  dict set short_ends $name [list $pin $slack]
+}
+dict for {name entry} $short_ends {
+  lassign $entry pin slack
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $eco_end_setup_floor} {
+    puts [format "eco: %s left to repair, hold slack %.2f ps, setup slack %.2f ps" $name $slack $setup_slack]
+    dict unset short_ends $name
+  }
+}
+puts "eco: [dict size $short_ends] ends under the hold margin on extracted wires"
 
 # Slews on extracted wires run up to 10% over the estimates that placement
 # repaired against. Case analysis hides the scan enable tree from the slew
 # checks, so it is lifted while slews are counted and repaired.
 set eco_slew_margin 15
 set scan_enable_case [dict get {func 0 shift 1} $eco_mode]
-unset_case_analysis [get_ports scan_en]
+proc scan_enable_case {value} {
+  foreach corner [lreverse $::corners] {
+    set_mode $corner
+    if {$value eq "off"} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $value [get_ports scan_en]
+    }
+  }
+}
+scan_enable_case off
 set slew_violations [sta::max_slew_violation_count]
-set_case_analysis $scan_enable_case [get_ports scan_en]
+scan_enable_case $scan_enable_case
 puts "eco: $slew_violations pins over their slew limit"
 
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew_violations > 0} {
+if {$setup < $eco_setup_margin || $hold < $hold_margin || $slew_violations > 0} {
   set before [net_pins]
 
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_en]
+  scan_enable_case off
   repair_design -slew_margin $eco_slew_margin
-  set_case_analysis $scan_enable_case [get_ports scan_en]
+  scan_enable_case $scan_enable_case
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  dict for {name entry} $short_ends {
+    lassign $entry pin slack
+    set cell [insert_buffer -load_pins $pin -buffer_cell $eco_end_cell -buffer_name hold -net_name hold_net]
+    puts [format "eco: %s before %s, hold slack %.2f ps" [get_full_name $cell] $name $slack]
   }
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin

@@ -4,11 +4,12 @@
 
 source flow/settings.tcl
 set corners $clock_corners
+set corner_modes 1
 source flow/libs.tcl
 
 read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 
