@@ -162,16 +162,41 @@ floorplan-selftest: $(FLOW_DIR)/6_place.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_place.def --settings flow/settings.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt --platform $(PLATFORM_DIR) --netlist tests/cases/floorplan/macros_only.v
 
-# Final slack and router markers against signoff/pending
+# Final slack, the final stage's counts and router markers against
+# signoff/pending
 gate: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/ci_gate.py --report $(FLOW_DIR)/final.log --drc $(FLOW_DIR)/11_eco_shift_drc.rpt
 
+# The gate on each hand-written case: REPORT MARKERS PENDING VERDICT
+GATE_CASES := \
+  negative_hold.log         clean.rpt   pending_empty          fail \
+  missing_corner.log        clean.rpt   pending_empty          fail \
+  slow_only.log             clean.rpt   pending_empty          fail \
+  clean.log                 markers.rpt pending_empty          fail \
+  missing_count.log         clean.rpt   pending_empty          fail \
+  unconstrained.log         clean.rpt   pending_empty          fail \
+  unmatched.log             clean.rpt   pending_empty          fail \
+  illegal_macro.log         clean.rpt   pending_empty          fail \
+  unconnected_supply.log    clean.rpt   pending_empty          fail \
+  unrouted.log              clean.rpt   pending_empty          fail \
+  more_unconstrained.log    clean.rpt   pending_unconstrained  fail \
+  clean.log                 clean.rpt   pending_unconstrained  fail \
+  worse_hold.log            clean.rpt   pending_hold           fail \
+  negative_hold.log         clean.rpt   pending_no_figure      fail \
+  listed_unconstrained.log  clean.rpt   pending_unconstrained  pass \
+  negative_hold.log         clean.rpt   pending_hold           pass \
+  clean.log                 clean.rpt   pending_empty          pass
+
 gate-selftest:
-	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/negative_hold.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
-	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/missing_corner.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
-	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/slow_only.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
-	! $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/markers.rpt --pending tests/cases/gate/pending_empty
-	$(PYTHON) scripts/ci_gate.py --report tests/cases/gate/clean.log --drc tests/cases/gate/clean.rpt --pending tests/cases/gate/pending_empty
+	@mkdir -p $(BUILD); set -- $(GATE_CASES); failed=0; \
+	while [ $$# -ge 4 ]; do \
+	  if $(PYTHON) scripts/ci_gate.py --report tests/cases/gate/$$1 --drc tests/cases/gate/$$2 \
+	    --pending tests/cases/gate/$$3 > $(BUILD)/gate_case.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	  if [ $$verdict = $$4 ]; then echo "gate-selftest: $$1 $$2 $$3 $$verdict"; \
+	  else echo "gate-selftest: MISS $$1 $$2 $$3 $$verdict, $$4 expected"; cat $(BUILD)/gate_case.log; failed=1; fi; \
+	  shift 4; \
+	done; \
+	test $$failed -eq 0
 
 # Picture of the final layout
 picture: $(FLOW_DIR)/final.png
