@@ -262,7 +262,7 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	timeout 7200 signoff run signoff/rsse.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse
-	$(MAKE) checks gate scan-capture scan-capture-sdf
+	$(MAKE) checks gate xcheck scan-capture scan-capture-sdf
 	$(MAKE) pair-signoff pair-checks
 
 # ----------------------------------------------------------------------------
@@ -277,7 +277,7 @@ model-check:
 	$(MAKE) -C model check
 
 # Every step runs, and the summary line counts them.
-CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest \
+CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest xcheck xcheck-selftest \
             equiv equiv-selftest checks checks-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
             pair-checks pair-faults pair-early column-timing column-faults
 
