@@ -84,7 +84,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/4_pdn.log)
 
 $(FLOW_DIR)/5_scan.sha: $(FLOW_DIR)/4_pdn.odb FORCE
-	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl $(FLOW_DIR)/4_pdn.odb)
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl $(FLOW_DIR)/4_pdn.odb)
 $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.sha
 	$(call layout,flow/scan.tcl,$(FLOW_DIR)/5_scan.log)
 

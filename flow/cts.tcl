@@ -667,6 +667,46 @@ repair_design
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Spare flops on their trees
+# ----------------------------------------------------------------------------
+
+# The spare flops stayed free for the tree builder and the scan order by
+# leaf, which connect their pins. Each must now hang on its own clock's tree
+# with no clock gate above it, and from here on no repair may touch it.
+set spare_list [open $build_dir/spares.txt r]
+set spare_flops_hung 0
+while {[gets $spare_list line] >= 0} {
+  lassign $line group name master x y orient clock
+  if {[string match "#*" $line] || $clock eq "-"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {[null $inst]} {
+    error "cts: spare flop $name is missing"
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [null [$driver findITerm A]]} {
+      error "cts: spare flop $name is clocked through [expr {$driver eq "" ? "an undriven net" : [$driver getName]}]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[[lindex [$net getBTerms] 0] getName] ne $clock} {
+    error "cts: spare flop $name hangs on [[lindex [$net getBTerms] 0] getName], not on $clock"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops_hung
+}
+close $spare_list
+puts "cts: $spare_flops_hung spare flops on their ungated trees, now dont_touch"
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 

@@ -14,6 +14,17 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Spare flops are held through this stage's repair and freed again at its
+# end, because the tree builder cannot connect a dont_touch flop.
+set block [ord::get_db_block]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -89,6 +100,10 @@ report_checks -path_delay min -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 global_route -allow_congestion -congestion_report_file $build_dir/6_place_congestion.rpt
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 
 write_db $build_dir/6_place.odb
 write_def $build_dir/6_place.def

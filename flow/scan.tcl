@@ -136,6 +136,13 @@ set domains [lsort -unique [lmap flop $flops {lindex $flop 3}]]
 puts "scan: [llength $flops] scan flops in domains $domains"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare flops join the flops here, so they are stitched like the rest.
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 

@@ -134,6 +134,40 @@ set lockup_prefix   scan_lockup_
 set sync_stages {*.meta* *_rst_*.stage*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups stand on a grid whose worst distance to a node is 21.2 um. Every
+# register lies within spare_aim of a group when the spares are placed, and
+# must lie within spare_reach of a spare flop of its own clock and of a
+# group on the final layout. The 8 um between the two is left for the
+# registers that placement moves after the spares stand.
+set spare_pitch   30.0
+set spare_aim     22.0
+set spare_reach   30.0
+set spare_prefix  spare_
+
+set spare_flop            SDFHx1_ASAP7_75t_L
+set spare_flops_per_clock 2
+set spare_gates {
+  nand2        NAND2x2_ASAP7_75t_R
+  nor2         NOR2x2_ASAP7_75t_R
+  inverter     INVx2_ASAP7_75t_R
+  xor2         XOR2x2_ASAP7_75t_R
+  ao22         AO22x2_ASAP7_75t_R
+  mux_inverter INVx2_ASAP7_75t_R
+  aoi21        AOI21x1_ASAP7_75t_R
+  aoi22        AOI22x1_ASAP7_75t_R
+  oai21        OAI21x1_ASAP7_75t_R
+  oai22        OAI22x1_ASAP7_75t_R
+  buffer       BUFx4_ASAP7_75t_R
+}
+
+# Tie cell of each group, its output pin and the value it holds
+set spare_tie     TIELOx1_ASAP7_75t_R
+set spare_tie_pin {L 0}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
