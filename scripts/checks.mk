@@ -33,7 +33,7 @@ endef
 
 checks:
 	@status=0; \
-	for check in scan-shift clock-report vt-share; do \
+	for check in scan-shift clock-report vt-share spare-distance; do \
 	  $(CHECKS_MAKE) $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; \
@@ -161,6 +161,7 @@ CAPTURE_SPEF     ?= $(or $(LAYOUT_SPEF_slow),$(wildcard $(basename $(LAYOUT_DEF)
 CAPTURE_PATTERNS ?= 4
 CAPTURE_SDF_ROLE ?= fast
 CAPTURE_CASES    := tests/cases/scan_capture
+CAPTURE_SPARES   ?= $(dir $(LAYOUT_DEF))spares.txt
 
 .PHONY: scan-capture scan-capture-sdf scan-capture-selftest
 
@@ -177,7 +178,7 @@ define capture
 	  || { echo "scan_capture: FAIL no netlist from $(LAYOUT_DEF), log $(1)/write_netlist.log"; exit 1; })
 	$(2)
 	@$(call bounded,scan_capture,$(PYTHON) scripts/scan_capture.py prepare \
-	  --netlist $(or $(LAYOUT_NETLIST),$(1)/layout.v) --chains $(LAYOUT_CHAINS) $(3) --out $(1) \
+	  --netlist $(or $(LAYOUT_NETLIST),$(1)/layout.v) --chains $(LAYOUT_CHAINS) --spares $(CAPTURE_SPARES) $(3) --out $(1) \
 	  --platform $(PLATFORM_DIR) --patterns $(CAPTURE_PATTERNS) --seed $(SCAN_SEED) --threads $(THREADS))
 	@$(call simulate,$(1)/files.f,,rsse_capture_tb,$(SCAN_SEED),$$(cat $(1)/plusargs),$(1)/capture.log); \
 	  echo $$? > $(1)/capture.rc
@@ -211,6 +212,12 @@ scan-capture-selftest:
 	@! cmp -s $(LAYOUT_CHAINS) $(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt \
 	  || { echo "scan-capture-selftest: FAIL the pair of $(CAPTURE_CASES)/swapped_pair.txt is not in $(LAYOUT_CHAINS)"; exit 1; }
 	$(call expect,capture_swapped,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* registers differ from the RTL next state,scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_good/capture/layout.v LAYOUT_CHAINS=$(SELFTEST_DIR)/capture_swapped_input/scan_chains.txt)
+	@mkdir -p $(SELFTEST_DIR)/capture_spare_input
+	@sed 's/^\( *\)TIELOx1_ASAP7_75t_R spare_0_tie (\.L(/\1TIEHIx1_ASAP7_75t_R spare_0_tie (.H(/' \
+	  $(SELFTEST_DIR)/capture_good/capture/layout.v > $(SELFTEST_DIR)/capture_spare_input/layout.v
+	@! cmp -s $(SELFTEST_DIR)/capture_good/capture/layout.v $(SELFTEST_DIR)/capture_spare_input/layout.v \
+	  || { echo "scan-capture-selftest: FAIL no tie cell spare_0_tie in the layout's netlist"; exit 1; }
+	$(call expect,capture_spare,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* spare flops differ from their tied value,scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_spare_input/layout.v)
 	$(call expect,capture_missing,fail,^scan_capture: FAIL .* is missing,scan-capture LAYOUT_DEF=$(CASES)/none.def)
 	@echo "scan-capture-selftest: PASS"
 
@@ -239,3 +246,57 @@ revision-selftest:
 	$(call expect,revision_truncated,fail,^check_revision: FAIL NETS section does not end,check-revision LAYOUT_DEF=$(REVISION_CASES)/truncated.def REVISION_EXPECT=05)
 	$(call expect,revision_missing_file,fail,^check_revision: FAIL .* is missing,check-revision LAYOUT_DEF=$(CASES)/none.def)
 	@echo "revision-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The creation list is written by the scan step beside the layout's stages.
+LAYOUT_SPARES ?= $(dir $(LAYOUT_DEF))spares.txt
+SPARE_CASES   := tests/cases/spares
+
+.PHONY: spare-distance spare-distance-selftest
+
+spare-distance:
+	@$(call bounded,spare_distance,$(PYTHON) scripts/spare_distance.py --def $(LAYOUT_DEF) --spares $(LAYOUT_SPARES) \
+	  --chains $(LAYOUT_CHAINS) --platform $(PLATFORM_DIR))
+
+# Power of the spare cells at TT on the layout's parasitics, for the record.
+# It is no check and stays out of make checks.
+SPARE_POWER_SPEF ?= $(basename $(LAYOUT_DEF)).spef
+SPARE_POWER_DIR  := $(CHECKS_DIR)/spare_power
+
+.PHONY: spare-power
+spare-power: LAYOUT_TIMEOUT = $(CHECK_TIMEOUT)
+spare-power:
+	@rm -rf $(SPARE_POWER_DIR)
+	@mkdir -p $(SPARE_POWER_DIR)
+	@( POWER_DEF=$(LAYOUT_DEF) POWER_SPEF=$(SPARE_POWER_SPEF) POWER_SPARES=$(LAYOUT_SPARES) \
+	   $(call layout,scripts/spare_power.tcl,$(SPARE_POWER_DIR)/power.log) ) > /dev/null \
+	  || { grep "^spare_power: FAIL" $(SPARE_POWER_DIR)/power.log \
+	       || echo "spare_power: FAIL no result, log $(SPARE_POWER_DIR)/power.log"; exit 1; }
+	@sed -n '/^Kind /,/^spare_power:/p' $(SPARE_POWER_DIR)/power.log
+
+# The small cases, then the layout's own DEF with its last group taken out.
+# The cases keep a folder of their own, which the other self-tests do not
+# clear.
+checks-selftest: spare-distance-selftest
+spare-distance-selftest: SELFTEST_DIR := $(CHECKS_DIR)/selftest_spares
+spare-distance-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	$(call expect,spare_good,pass,^spare_distance: PASS,spare-distance LAYOUT_DEF=$(SPARE_CASES)/good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
+	$(call expect,spare_removed,fail,^spare_distance: FAIL 5 spare cells are missing,spare-distance LAYOUT_DEF=$(SPARE_CASES)/group_removed.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
+	$(call expect,spare_far,fail,^spare_distance: FAIL core_clk: register u_trellis.core_far lies,spare-distance LAYOUT_DEF=$(SPARE_CASES)/far_register.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
+	$(call expect,spare_moved,fail,^spare_distance: FAIL spare spare_0_nand2 stands at,spare-distance LAYOUT_DEF=$(SPARE_CASES)/moved.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
+	$(call expect,spare_resized,fail,^spare_distance: FAIL spare spare_1_nand2 is NAND2x1,spare-distance LAYOUT_DEF=$(SPARE_CASES)/resized.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
+	$(call expect,spare_missing,fail,^spare_distance: FAIL .* is missing,spare-distance LAYOUT_DEF=$(CASES)/none.def)
+	@test -f $(LAYOUT_DEF) || { echo "spare-distance-selftest: FAIL $(LAYOUT_DEF) is missing"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)/spare_layout_input
+	@last=$$(awk '!/^#/ { group = $$1 } END { print group }' $(LAYOUT_SPARES)); \
+	  awk -v group="$$last" 'NR == FNR { if ($$1 == group) { drop[$$2] = 1; count++ }; next } \
+	    /^COMPONENTS / { inside = 1; $$2 = $$2 - count } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" { name = $$2; gsub(/\\/, "", name); skip = (name in drop) } \
+	    !(inside && skip) { print } inside && skip && /;[ \t]*$$/ { skip = 0 }' \
+	  $(LAYOUT_SPARES) $(LAYOUT_DEF) > $(SELFTEST_DIR)/spare_layout_input/group_removed.def
+	$(call expect,spare_layout_removed,fail,^spare_distance: FAIL [0-9]* spare cells are missing from the layout,spare-distance LAYOUT_DEF=$(SELFTEST_DIR)/spare_layout_input/group_removed.def LAYOUT_SPARES=$(LAYOUT_SPARES) LAYOUT_CHAINS=$(LAYOUT_CHAINS))
+	@echo "spare-distance-selftest: PASS"

@@ -159,6 +159,21 @@ def rtl_registers(files, out_dir, macros, timeout):
     return {name: count for name, count in counts.items() if not name.startswith(inside_models)}
 
 
+def read_spare_flops(path):
+    """Tied value of each spare flop in the scan step's creation list."""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 8 or words[6] not in ("core_clk", "ring_clk", "-") or words[7] not in ("0", "1"):
+                raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            if words[6] != "-":
+                spares[words[1].replace("\\", "")] = int(words[7])
+    return spares
+
+
 def model_ports(models_dir, master):
     """Names of the array and of the read register in a memory model."""
     path = os.path.join(models_dir, f"{master}.sv")
@@ -191,7 +206,7 @@ def clock_arrivals(path):
 # ----------------------------------------------------------------------------
 
 def prepare(options):
-    for path in (options.netlist, options.chains, options.design, options.testbench, options.harness,
+    for path in (options.netlist, options.chains, options.spares, options.design, options.testbench, options.harness,
                  options.clock_gate, options.sdf or options.clock_report):
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
@@ -227,6 +242,14 @@ def prepare(options):
                          for (name, clock), hop, polarity in zip(listed, hops, polarities(hops, to_out))]
     longest = max(sum(1 for element in elements if element["flop"]) for elements in layout.values())
     say(f"traced {CHAINS} chains, longest {longest} flops")
+
+    # Spare flops capture the value that their D is tied to.
+    spares = read_spare_flops(options.spares)
+    chained = {element["name"] for elements in layout.values() for element in elements}
+    off_chain = sorted(set(spares) - chained)
+    if off_chain:
+        raise CheckError(f"{len(off_chain)} spare flops of {options.spares} are in no chain, first {off_chain[0]}")
+    say(f"{len(spares)} spare flops of {options.spares} in the chains")
 
     # Macros of the netlist and their models
     macros = {}
@@ -277,6 +300,8 @@ def prepare(options):
             if not element["flop"]:
                 unplaced.append((name, chain, "lockup latch of the scan path, no register of the RTL"))
                 continue
+            if name in spares:
+                continue
             register = FLOP_SUFFIX.sub("", name)
             if register not in rtl_bits:
                 unplaced.append((name, chain, f"no RTL register bit named {register}"))
@@ -286,8 +311,8 @@ def prepare(options):
                 continue
             placed[register] = (chain, position)
     removed = sorted(set(rtl_bits) - set(placed))
-    say(f"{len(placed)} flops placed on RTL registers, {len(unplaced)} chain elements not placed, "
-        f"{len(removed)} RTL register bits without a flop")
+    say(f"{len(placed)} flops placed on RTL registers, {len(spares)} spare flops, {len(unplaced)} chain elements "
+        f"not placed, {len(removed)} RTL register bits without a flop")
 
     # Patterns
     patterns = options.patterns
@@ -296,6 +321,10 @@ def prepare(options):
     for pattern in range(patterns + 1):
         draw = random.Random(f"{options.seed}:{pattern}:state")
         state.append({name: draw.getrandbits(1) for name in every_register})
+    spare_state = []
+    for pattern in range(patterns + 1):
+        draw = random.Random(f"{options.seed}:{pattern}:spares")
+        spare_state.append({name: draw.getrandbits(1) for name in sorted(spares)})
     ports = []
     for pattern in range(patterns):
         draw = random.Random(f"{options.seed}:{pattern}:ports")
@@ -313,7 +342,10 @@ def prepare(options):
                 if not element["flop"]:
                     continue
                 register = FLOP_SUFFIX.sub("", element["name"])
-                value = state[pattern].get(register, 0)
+                if element["name"] in spares:
+                    value = spare_state[pattern][element["name"]]
+                else:
+                    value = state[pattern].get(register, 0)
                 stream[longest - 1 - element["before"]][chain] = value ^ element["load"]
         streams.append(stream)
     with open(os.path.join(options.out, "load.txt"), "w") as handle:
@@ -363,6 +395,7 @@ def prepare(options):
     structure = {"layout": layout, "patterns": patterns, "longest": longest, "unplaced": unplaced,
                  "removed": [(name, rtl_bits[name]) for name in removed], "placed": len(placed),
                  "state": [{name: state[patterns][name] for name in placed}],
+                 "spares": spares, "spare_state": spare_state,
                  "delays": [delays["core_clk"], delays["ring_clk"]], "clock_report": options.clock_report,
                  "sdf": options.sdf}
     with open(os.path.join(options.out, "structure.json"), "w") as handle:
@@ -582,17 +615,27 @@ def judge(options):
 
     # Captured state against the RTL, and the last block against its load
     blocks = read_unload(os.path.join(options.out, "unload.txt"), patterns + 1, longest)
+    spares = structure["spares"]
+    spare_state = structure["spare_state"]
     rows = []
     for block in range(patterns + 1):
         compared = 0
+        spares_compared = 0
         changed = {"core_clk": 0, "ring_clk": 0}
         errors = []
+        spare_errors = []
         for chain, elements in layout.items():
             for element in elements:
                 if not element["flop"]:
                     continue
                 register = FLOP_SUFFIX.sub("", element["name"])
-                if block < patterns:
+                if element["name"] in spares:
+                    register = element["name"]
+                    value = spares[register] if block < patterns else spare_state[patterns][register]
+                    if block < patterns and value != spare_state[block][register]:
+                        changed[element["clock"]] += 1
+                    spares_compared += 1
+                elif block < patterns:
                     if register not in expected[block]:
                         continue
                     value = expected[block][register]
@@ -606,14 +649,18 @@ def judge(options):
                 want = str(value ^ element["unload"])
                 compared += 1
                 if seen != want:
-                    errors.append((register, chain, element["after"], seen, want))
-        rows.append((block, compared, changed, len(errors)))
+                    (spare_errors if register in spares else errors).append(
+                        (register, chain, element["after"], seen, want))
+        rows.append((block, compared, spares_compared, changed, len(errors) + len(spare_errors)))
         label = f"pattern {block}" if block < patterns else "shift without capture"
-        for register, chain, sample, seen, want in errors[:options.show]:
+        for register, chain, sample, seen, want in (errors + spare_errors)[:options.show]:
             print(f"  {label}: {register} (chain {chain}, unload bit {sample}) is {seen}, expected {want}")
         if errors:
-            failures.append(f"{label}: {len(errors)} of {compared} registers differ from the "
+            failures.append(f"{label}: {len(errors)} of {compared - spares_compared} registers differ from the "
                             + ("RTL next state" if block < patterns else "loaded state"))
+        if spare_errors:
+            failures.append(f"{label}: {len(spare_errors)} of {spares_compared} spare flops differ from their "
+                            + ("tied value" if block < patterns else "loaded value"))
 
     # Registers that the mapping cannot place, and RTL registers without a flop
     report = os.path.join(options.out, "registers.txt")
@@ -651,12 +698,14 @@ def judge(options):
         print(f"Capture pulse of {clock} reaches {register} after {delay:.1f} ps")
     print("Registers compared, those whose RTL next state differs from the loaded state, by clock, and those")
     print("that differ from the expectation")
-    print(f"{'block':<12} {'compared':>9} {'changed core_clk':>17} {'changed ring_clk':>17} {'differing':>10}")
-    for block, compared, changed, errors in rows:
+    print("Spare flops are compared with the value their D is tied to and counted among the registers.")
+    print(f"{'block':<12} {'compared':>9} {'of them spares':>15} {'changed core_clk':>17} {'changed ring_clk':>17} "
+          f"{'differing':>10}")
+    for block, compared, spares_compared, changed, errors in rows:
         label = f"pattern {block}" if block < patterns else "shift only"
         core = changed["core_clk"] if block < patterns else "-"
         ring = changed["ring_clk"] if block < patterns else "-"
-        print(f"{label:<12} {compared:>9} {core:>17} {ring:>17} {errors:>10}")
+        print(f"{label:<12} {compared:>9} {spares_compared:>15} {core:>17} {ring:>17} {errors:>10}")
     print()
     return failures
 
@@ -667,6 +716,7 @@ def main():
     parser.add_argument("step", choices=("prepare", "judge"))
     parser.add_argument("--netlist", help="flat Verilog netlist of a stitched layout")
     parser.add_argument("--chains", help="chain file of the scan step")
+    parser.add_argument("--spares", help="creation list of the spare cells, beside the chain file unless given")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--testbench", default="tests/scan/rsse_capture_tb.sv")
@@ -690,6 +740,7 @@ def main():
         if options.step == "prepare":
             if not options.netlist or not options.chains or not (options.clock_report or options.sdf):
                 raise CheckError("prepare needs --netlist, --chains and --clock-report or --sdf")
+            options.spares = options.spares or os.path.join(os.path.dirname(options.chains), "spares.txt")
             prepare(options)
             return 0
         failures = judge(options)
@@ -700,8 +751,8 @@ def main():
         print(f"scan_capture: FAIL {failure}")
     if failures:
         return 1
-    print("scan_capture: PASS every placed register captures its RTL next state, and the chains shift "
-          "with both clocks at their layout arrivals")
+    print("scan_capture: PASS every placed register captures its RTL next state and every spare flop its tied "
+          "value, and the chains shift with both clocks at their layout arrivals")
     return 0
 
 

@@ -6,7 +6,9 @@
 import argparse
 import collections
 import csv
+import glob
 import json
+import os
 import re
 import sys
 
@@ -43,6 +45,7 @@ ROWS = (
     ("hold_register", "Other hold buffers", "hold_register"),
     ("repair", "Setup and slew buffers", "repair"),
     ("restructured", "Gates rebuilt by setup repair", "repair"),
+    ("spare", "Spare cells", "spare"),
 )
 
 GROUPS = (
@@ -57,6 +60,7 @@ GROUPS = (
     ("hold_memory", "SRAM hold buffers"),
     ("hold_register", "Other hold buffers"),
     ("repair", "Setup and slew repair"),
+    ("spare", "Spare cells"),
 )
 
 UNITS = {
@@ -83,6 +87,7 @@ NAMED = (
     (re.compile(r"^hold(_port_)?\d+$"), "hold"),
     (re.compile(r"^(rebuffer|load_slew)\d+(_\d+)?$"), "repair"),
     (re.compile(r"^remap\d+$"), "restructured"),
+    (re.compile(r"^spare_\d+_[a-z0-9_]+$"), "spare"),
 )
 
 
@@ -286,7 +291,7 @@ def classify(layout):
 # Report
 # ----------------------------------------------------------------------------
 
-def report(path, layout, rows, physical):
+def report(path, layout, rows, physical, areas):
     counts = collections.Counter(rows.values())
     sequential = collections.Counter(row for name, row in rows.items() if SEQUENTIAL.match(layout.cells[name][0]))
     ties = sum(1 for name in rows if TIE.match(layout.cells[name][0]))
@@ -309,6 +314,13 @@ def report(path, layout, rows, physical):
     print(f"components {components:,d}, fill {physical['fill']:,d}, decap {physical['decap']:,d}, "
           f"tap {physical['tap']:,d}, memories {physical['macro']:,d}")
     print(f"placed cells without fill, decap, tap and memories {total:,d}, of them tie cells {ties:,d}")
+    spares = [name for name, row in rows.items() if row == "spare"]
+    unsized = sorted({layout.cells[name][0] for name in spares} - set(areas))
+    if unsized:
+        raise LayoutError(f"no LEF size of the spare cells {', '.join(unsized)}")
+    groups = {name.split("_")[1] for name in spares}
+    print(f"spare cells {len(spares):,d} in {len(groups):,d} groups, of them flops {sequential['spare']:,d}, "
+          f"area {sum(areas[layout.cells[name][0]] for name in spares):,.1f} um2")
     unplaced = sum(1 for name in rows if layout.cells[name][1] is None)
     if unplaced:
         print(f"unplaced cells {unplaced:,d}")
@@ -337,6 +349,7 @@ KIND_ROWS = (
     ("scan_enable", "Scan enable tree"),
     ("port", "Port buffers"),
     ("feedthrough", "Feedthrough repeaters"),
+    ("spare", "Spare cells"),
 )
 
 # Rows whose cells are credited to the unit that they drive
@@ -620,6 +633,7 @@ def power_report(layout, rows, power, areas, report_file, stages=()):
         ("Clock gates", ["clock_gate"]),
         ("Scan lockups and enable tree", ["lockup", "scan_enable"]),
         ("Port buffers and feedthroughs", ["port", "feedthrough"]),
+        ("Spare cells", ["spare"]),
     )
     for title, keys in kinds:
         values = summed(keys)
@@ -755,6 +769,9 @@ def main():
     parser.add_argument("--expect", type=int, help="total that the count must equal")
     parser.add_argument("--power", help="power of each instance, as the sign-off command's instances.tsv")
     parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs for the area of each master")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"),
+                        help="kit whose cell LEFs give the spare cells' area where --lef is not given")
     parser.add_argument("--report", help="the sign-off command's report.json, to compare totals with")
     parser.add_argument("--stages", nargs="+", default=[], metavar="STAGE=DEF",
                         help="earlier layouts of the flow, in order, to find the stage that added each hold buffer")
@@ -765,10 +782,11 @@ def main():
     try:
         layout = read_def(args.def_file)
         rows, physical = classify(layout)
+        lefs = args.lef or sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
+        total = report(args.def_file, layout, rows, physical, read_lef_areas(lefs))
     except (OSError, LayoutError) as error:
         print(f"unit_cells: FAIL {error}")
         return 1
-    total = report(args.def_file, layout, rows, physical)
     if args.power:
         try:
             stages = [tuple(stage.split("=", 1)) for stage in args.stages]
