@@ -198,10 +198,9 @@ checks.
 
 Each limit that the project's own checks apply was set against the
 specification and the block's requirements. The table lists every check
-that judges less than they state. The first three are fixed, each with a
+that judged less than they state. Every gap but one is fixed, each with a
 self-test case that the check before the fix passed and the fixed check
-fails. The others are planned work and stand as known weaknesses until
-then.
+fails. The layers of the routed wires are left to the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -242,29 +241,51 @@ then.
      - CI also fails on an unconstrained endpoint, a constraint that
        matches nothing, an illegal macro, an unconnected supply and an
        unrouted net
-     - No own check counts the first, second, fourth or fifth. Macros
-       are judged on the placed layout alone, by the floorplan check.
-     - Planned: the final stage reports each count, and the gate fails
-       on a count above zero that the pending list does not name.
+     - No own check counted the first, second, fourth or fifth. Macros
+       were judged on the placed layout alone, by the floorplan check.
+     - Fixed in commit f8a24f6: the final stage counts each from the
+       layout tools' own reports (the timing engine's endpoint check in
+       the mode of each corner, the warnings of reading the constraints,
+       the placement check, the supply pins of every instance and the
+       wires of every signal net), and the gate fails on a count that the
+       pending list does not hold. Cases ``unconstrained.log``,
+       ``unmatched.log``, ``illegal_macro.log``, ``unconnected_supply.log``
+       and ``unrouted.log`` fail it and pass the gate of 1.2. On a copy of
+       a routed layout of the 1.2 design files with one memory moved onto
+       another, one supply pin left open, three nets stripped of their
+       wires and the constraints given an unknown port and twelve outputs
+       without a delay, the final stage counted one illegal macro, one
+       open supply pin, three unrouted nets, two warnings of constraints
+       that match nothing and 19 unconstrained endpoints (run 21). The
+       seven unconstrained endpoints of the 1.3 layout are listed in the
+       pending list.
    * - Final gate (``make gate``)
      - Any negative slack when the pending list has a row for slack
      - Each miss stands in the pending list with its figure
-     - A worse figure than the listed one passes.
-     - Planned: the gate reads the listed figure and fails on a worse
-       one.
+     - A worse figure than the listed one passed.
+     - Fixed in commit f8a24f6: a row of the gate's own key holds the
+       worst figure accepted, and the gate fails on a worse figure, on a
+       row without a figure and on a row whose item is met. Cases
+       ``worse_hold.log`` and ``more_unconstrained.log`` fail it against
+       the rows of ``pending_hold`` and ``pending_unconstrained``.
    * - Floorplan check (``make check-floorplan``)
      - Utilization of the placed layout against 72% (the flow's
        ``placed_utilization``)
      - Starting utilization of 62% (specification, section 13.1)
-     - The starting utilization is not judged.
-     - Planned: the synthesized cells and memories over the L, judged
-       against 62% with a stated tolerance.
+     - The starting utilization was not judged.
+     - Fixed in commit e354fb3: the synthesized cells and memories over
+       the L, within 2 points of the flow's ``target_utilization``. One
+       point is about 450 um2, some 3,000 cells, and the outline stays
+       fixed while the RTL changes after freeze. Case ``macros_only.v``
+       (28.7%) fails it. The netlist of 1.3 gives 60.7%.
    * - Floorplan check (``make check-floorplan``)
      - Layers of the settings and of the wires in the placed DEF, which
        holds the supply straps alone
      - Signals on M1 to M7 (specification, section 13.5)
      - The routed signal wires are not read.
-     - Planned: the layer check on the final DEF.
+     - Not fixed: the sign-off command's routing check judges the layers
+       of the routed wires in every whole run, so the project does not
+       check them again.
    * - Four-state reset run (``tools/xcheck.sh``, and the control group's
        ``tb_xcheck`` in ``tests/unit/ctrl``)
      - No unknown ``dec_valid``, ``dec_first``, ``dec_tag``, ``ring_out``
@@ -272,12 +293,14 @@ then.
        outputs
      - A short four-state run with no control output unknown after
        reset, which must pass for sign-off
-     - No make target calls either, and the bench runs of
-       ``design.json`` leave ``xcheck`` out, so neither CI nor
-       ``make signoff`` runs them. Its last recorded pass is at commit
-       ec02e36 (testbench README, section 6).
-     - Planned: a make target for the script, run by CI and
-       ``make signoff``.
+     - No make target called either, so neither CI nor ``make signoff``
+       ran them.
+     - Fixed in commits e6d9754 and cfba114: ``make xcheck`` runs both,
+       and CI and ``make signoff`` run it. ``make xcheck-selftest`` runs
+       the block with ``tests/cases/xcheck/rsse_egress_unreset.sv``, in
+       which ``dec_valid`` stays unknown after reset, and the control
+       group with the ring reset left out, and both fail. Both runs pass
+       on commit cfba114.
 
 The following were read in full: ``scripts/clock_report.tcl``,
 ``scan_shift.py``, ``vt_share.py``, ``ci_gate.py``,
