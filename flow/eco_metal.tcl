@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 set corners $clock_corners
+set corner_modes 1
 source flow/libs.tcl
 
 set eco_dir         $::env(ECO_OUT)
@@ -11,7 +12,7 @@ set eco_connections $::env(ECO_CONNECTIONS)
 
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 

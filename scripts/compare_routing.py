@@ -38,6 +38,7 @@ def read_def(path, via_layers):
     """Routing elements of every regular net, the text of every special net
     and a hash of each other section."""
     nets = {}
+    pins = {}
     special = {}
     sections = {}
     section = None
@@ -72,6 +73,7 @@ def read_def(path, via_layers):
                 name = text.split()[1]
                 if section == "NETS":
                     nets[name] = route_elements(text, path)
+                    pins[name] = connection_count(text)
                 else:
                     special[name] = route_elements(text, path)
     if section is not None:
@@ -79,7 +81,15 @@ def read_def(path, via_layers):
     for required in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
         if required not in sections:
             sys.exit(f"compare_routing: FAIL {path} has no {required} section")
-    return nets, special, {name: digest.hexdigest() for name, digest in sections.items()}
+    return nets, pins, special, {name: digest.hexdigest() for name, digest in sections.items()}
+
+
+def connection_count(text):
+    """Pins of a net, counted ahead of its routing."""
+    start = ROUTE_START.search(text)
+    head = text[:start.start()] if start else text
+    head = head.split(" + ")[0]
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
 
 
 def route_elements(text, path):
@@ -158,8 +168,8 @@ def main():
     args = parser.parse_args()
 
     via_layers = read_via_layers(args.lef)
-    start_nets, start_special, start_sections = read_def(args.start, via_layers)
-    result_nets, result_special, result_sections = read_def(args.result, via_layers)
+    start_nets, _, start_special, start_sections = read_def(args.start, via_layers)
+    result_nets, result_pins, result_special, result_sections = read_def(args.result, via_layers)
     with open(args.touched) as file:
         touched = {line.strip() for line in file if line.strip()}
 
@@ -179,8 +189,8 @@ def main():
         removed, added, layers = difference(before, after, via_layers, args.start)
         changed_layers |= layers
         state = "removed" if name not in result_nets else "new" if name not in start_nets else "rerouted"
-        if name in result_nets and not after:
-            failures.append(f"touched net {name} has no wire in the result")
+        if name in result_nets and not after and result_pins[name] > 1:
+            failures.append(f"touched net {name} joins {result_pins[name]} pins and has no wire in the result")
         lines.append(f"  {name:<60} {state:<9} -{removed:<5} +{added:<5} {' '.join(sorted(layers, key=layer_order))}")
 
     moved = []

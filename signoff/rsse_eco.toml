@@ -24,17 +24,16 @@ gds   = "$build/eco/$eco/final.gds"
 # The released layout, rebuilt by make from the frozen design and held to the
 # committed digest of its base layers before the ECO is made. The command
 # holds the layers listed here to the start, so the ECO may change wires and
-# vias from M1 to M6 and nothing above. The tie-high cells of the revision
-# bits stand up to 60 um from their loads, and the router takes such a net
-# up to M6.
+# vias from M1 to M4 alone. An ECO that needs more layers states them in its
+# own change of this list.
 [frozen]
 start  = "$build/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO rewires the pins of cells that the release already holds"
 
-# No cell is added or removed, and the patch list of the trial touches two
-# nets at most.
+# No cell is added or removed. The trial's patch list touches two nets, one
+# of which joins a single pin and carries no wire.
 [[goal]]
 figure = "cells_added"
 max    = 0

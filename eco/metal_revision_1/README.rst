@@ -26,9 +26,10 @@ The ECO consists of the files below.
        REVISION to ``0x0000_1301``
    * - ``connections.txt``
      - the pin connections, written from the patched RTL and the
-       release's netlist: the tie-low cell of bit 0 is opened and its net
-       is moved to the tie-high cell of the same bit
+       release's netlist: the two ties of bit 0 swap nets, so the tie-high
+       cell drives the bit and the tie-low cell keeps the open net
 
-The net name in ``connections.txt`` is the one that synthesis gave the bit
-in the release's netlist (``u_ring._0447_``). A release built from other
-design files names it anew, so the list must be written again for it.
+The net names in ``connections.txt`` are those that synthesis gave in the
+release's netlist (``u_ring._0447_`` for the bit). A release built from
+other design files names them anew, so the list must be written again
+for it.
