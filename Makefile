@@ -257,12 +257,16 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each in turn, then the
-# project's own checks. A step that fails stops the rest. SIGNOFF_FLAGS
-# passes --record or --release to both runs.
+# project's own checks. The metal-only ECO is made on the block's layout and
+# signed off with its own configuration after the block's checks. A step
+# that fails stops the rest. SIGNOFF_FLAGS passes --record or --release to
+# every run.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff: gds views base-layers
 	timeout 7200 signoff run signoff/rsse.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse
 	$(MAKE) checks gate xcheck scan-capture scan-capture-sdf
+	$(MAKE) metal-eco
+	timeout 7200 signoff run signoff/rsse_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse_eco
 	$(MAKE) pair-signoff pair-checks
 
 # ----------------------------------------------------------------------------
@@ -279,7 +283,8 @@ model-check:
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest xcheck xcheck-selftest \
             equiv equiv-selftest checks checks-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
-            pair-checks pair-faults pair-early column-timing column-faults
+            pair-checks pair-faults pair-early column-timing column-faults \
+            metal-eco metal-eco-frozen metal-eco-selftest
 
 ci:
 	@passed=0; failed=0; failures=""; \

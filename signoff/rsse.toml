@@ -148,6 +148,12 @@ built     = "build/views/rsse.lef"
 committed = "views/rsse_*.lib"
 built     = "build/views/rsse_*.lib"
 
+# The digest of the base layers of the released layout, made by make
+# base-layers-view. Every metal-only ECO holds its rebuilt start to it.
+[[rebuilt]]
+committed = "views/rsse_base_layers.txt"
+built     = "build/flow/rsse_base_layers.txt"
+
 # ----------------------------------------------------------------------------
 # Faults of the REVISION register
 # ----------------------------------------------------------------------------
