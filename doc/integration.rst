@@ -427,3 +427,98 @@ the box of the L, with the notch covered by obstructions on every layer.
 The top must therefore let the front-end block overlap the abstract's box
 in the notch, and may draw there what that block needs.
 
+
+10. Metal-only ECOs
+===================
+
+A change after tape-out is made as a metal-only ECO on the routed layout
+of the release, so that the four copies keep their base layers and only
+the upper masks are made again. The design files of the release stay as
+they are, and make rebuilds the release's layout from them. An ECO is a
+folder ``eco/NAME`` with a patch of the design files, a list of pin
+connections and a README. ``make metal-eco ECO=NAME`` makes it, and the
+sign-off command judges the result with the ECO's own configuration,
+``signoff/rsse_eco.toml``, which includes the block's limits. The
+specification (section 17.3) gives the steps and bounds of the stage.
+
+10.1 Writing an ECO
+-------------------
+
+The patch (``rtl.patch``, for ``patch -p1``) changes the RTL, the C model
+and the testbenches as the new function needs. It is applied to a copy of
+the design in the build folder, never to the project's own files, and the
+copy is synthesized again. That netlist is the reference of the ECO's
+equivalence check, and its testbench runs on the ECO's netlist.
+
+No tool derives the layout change from the new RTL. The pin connections
+(``connections.txt``) are written by hand from the patched RTL and the
+release's netlist, one pin a line, and each pin is moved to the net named
+after it (``-`` leaves the pin open). The trial ECO of release 1.3 swaps
+the nets of the two ties of METAL bit 0:
+
+.. code-block:: text
+
+   u_ring.u_metal_revision.g_bit[0].g_tie.u_low/L     u_ring.u_metal_revision._05_
+   u_ring.u_metal_revision.g_bit[0].g_tie.u_high/H    u_ring._0447_
+
+Names are those of the release's netlist, without escapes. The net names
+that synthesis makes up change whenever other design files are
+synthesized, so a list holds only for the release that it was written
+for. A cell whose only pin is left open has no net at all, which the
+sign-off command's frozen check counts as a removed cell, so such a pin
+is moved to an open net instead, as the tie-low cell above is.
+
+10.2 Routing and checks
+-----------------------
+
+Before the patch, the stage holds the rebuilt layout to the digest of the
+release's base layers in ``views/rsse_base_layers.txt``. A rebuild that
+differs in any instance, place or orientation, or that was made by other
+versions of the synthesis and layout tools, stops the stage, which prints
+the masters and rows that differ. The digest is renewed only at a release
+(``make base-layers-view``), and the sign-off command's rebuilt check
+holds every whole run of the block to it.
+
+The stage then moves the listed pins on the routed database, removes the
+wires of every net that gained or lost a pin, and routes those nets
+again. Every other wire stays where it is. The stage fails on a router
+marker, on a metal revision other than the patched RTL's, and on any
+moved wire of a net that the list does not touch, and its report
+(``build/eco/NAME/routing_changes.txt``) names the touched nets and the
+layers whose shapes changed. ``make signoff`` makes the trial ECO after
+the block's own checks and runs the ECO's configuration on it.
+
+10.3 Reach
+----------
+
+An ECO changes only wires and vias, and its configuration lists the
+layers that must stay as released. What lies in its reach is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Reach
+   * - Logic
+     - Only cells that the layout already holds: the revision ties and
+       the spare groups, whose gates and flops stand near every register
+       (specification, section 17.1). A change that needs another cell,
+       size or threshold flavour changes the base layers.
+   * - Metal revision
+     - Each METAL bit of REVISION changes by one net between the two
+       ties of its pair, which stand side by side (specification,
+       section 7.7).
+   * - Clock tree
+     - No clock buffer can be added, sized or moved. The spare flops are
+       already on the ungated trees, so a spare flop used by an ECO
+       changes no load of the tree. A new clock gate is out of reach.
+   * - Scan chains
+     - The spare flops are in the chains, with D on the tie, so an ECO
+       that uses one moves D alone and the chains keep their order and
+       length. A change of the order needs a new scan shift run and a new
+       chain file for the tester.
+   * - Ports, pins, outline, grid
+     - Held by the frozen check (ports, pins, pin order and outline). The
+       power grid is never touched.
