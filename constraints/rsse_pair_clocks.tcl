@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 287.8 ring_clk_c0_io 307.7 core_clk_c1_io 501.9 ring_clk_c1_io 519.5}
-  typical  {core_clk_c0_io 215.2 ring_clk_c0_io 230.2 core_clk_c1_io 370.7 ring_clk_c1_io 384.3}
-  fast     {core_clk_c0_io 174.7 ring_clk_c0_io 185.6 core_clk_c1_io 296.0 ring_clk_c1_io 306.0}
+  slow     {core_clk_c0_io 283.2 ring_clk_c0_io 289.1 core_clk_c1_io 498.0 ring_clk_c1_io 505.1}
+  typical  {core_clk_c0_io 210.7 ring_clk_c0_io 216.7 core_clk_c1_io 366.2 ring_clk_c1_io 373.3}
+  fast     {core_clk_c0_io 170.1 ring_clk_c0_io 175.7 core_clk_c1_io 291.2 ring_clk_c1_io 297.6}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 215.4 fall 234.8}
-    u_copy0/ring_clk  {rise 212.4 fall 232.2}
-    u_copy1/core_clk  {rise 251.3 fall 274.3}
-    u_copy1/ring_clk  {rise 249.5 fall 273.1}
+    u_copy0/core_clk  {rise 216.2 fall 235.2}
+    u_copy0/ring_clk  {rise 216.6 fall 235.6}
+    u_copy1/core_clk  {rise 251.9 fall 274.6}
+    u_copy1/ring_clk  {rise 253.6 fall 276.5}
   }
   typical {
-    u_copy0/core_clk  {rise 157.0 fall 164.7}
-    u_copy0/ring_clk  {rise 154.8 fall 162.8}
-    u_copy1/core_clk  {rise 182.3 fall 191.4}
-    u_copy1/ring_clk  {rise 181.3 fall 190.6}
+    u_copy0/core_clk  {rise 157.1 fall 164.7}
+    u_copy0/ring_clk  {rise 157.2 fall 165.0}
+    u_copy1/core_clk  {rise 182.3 fall 191.3}
+    u_copy1/ring_clk  {rise 183.7 fall 192.8}
   }
   fast {
-    u_copy0/core_clk  {rise 122.9 fall 125.8}
-    u_copy0/ring_clk  {rise 121.1 fall 124.3}
-    u_copy1/core_clk  {rise 142.1 fall 145.4}
-    u_copy1/ring_clk  {rise 141.5 fall 145.1}
+    u_copy0/core_clk  {rise 122.7 fall 125.5}
+    u_copy0/ring_clk  {rise 122.6 fall 125.7}
+    u_copy1/core_clk  {rise 141.8 fall 145.0}
+    u_copy1/ring_clk  {rise 142.9 fall 146.4}
   }
 }
