@@ -148,8 +148,10 @@ have not judged it. Its record check has no row of
 ``rsse_eco`` in ``runs/signoff.csv`` until a run with ``--record``. The
 ECO's GDS was written but not checked by the rule deck or LVS. CI was
 not run in a clean clone. The flow gave a byte-equal ``final.def`` at
-``THREADS=2`` and ``THREADS=4`` (layout of e354fb3), but the committed
-digest was not compared with a build at CI's thread count.
+``THREADS=2`` and ``THREADS=4`` (layout of e354fb3), and two other builds
+of the design files of 511895d on this machine, of unknown thread count,
+gave the same ``final.def`` and passed the committed digest. A build at
+CI's own thread count was not compared.
 
 In one of five runs of the stage on the layout of release 1.2, the layout
 session stopped at ``read_spef -corner`` (STA-0102, "there is no slow")
