@@ -264,7 +264,7 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 SIGNOFF_FLAGS ?=
 signoff: gds views base-layers
 	timeout 7200 signoff run signoff/rsse.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse
-	$(MAKE) checks gate xcheck scan-capture scan-capture-sdf
+	$(MAKE) checks check-revision gate xcheck scan-capture scan-capture-sdf
 	$(MAKE) metal-eco
 	timeout 7200 signoff run signoff/rsse_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse_eco
 	$(MAKE) pair-signoff pair-checks
@@ -282,7 +282,7 @@ model-check:
 
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest xcheck xcheck-selftest \
-            equiv equiv-selftest checks checks-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
+            equiv equiv-selftest checks checks-selftest check-revision revision-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
             pair-checks pair-faults pair-early column-timing column-faults \
             metal-eco metal-eco-frozen metal-eco-selftest
 
