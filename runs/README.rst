@@ -371,3 +371,21 @@ first column.
      - 
      - 0
      - 104,419 cells
+   * - ``20_eco_trial.rst``
+     - metal-only ECO trial, METAL 0x00 to 0x01 on the 1.3 layout
+     - ECO stage
+     - +33.3
+     - 0.0
+     - +10.0 (FF)
+     - 
+     - 0
+     - 221,061 instances, 0 added
+   * - ``21_ring_input_hold.rst``
+     - block, each corner at its own ring input delay, 1.3 netlist
+     - sign-off slack
+     - +41.2
+     - 0.0
+     - +9.5 (FF)
+     - 
+     - 0
+     - 2,440 hold buffers
