@@ -357,3 +357,154 @@ low phase of the clock.
      - kept, same values
      - Proof against the RTL of 1.1 (``make equiv-1.1``), the transforms'
        unit test (24 runs) and the locked bench.
+
+5. Changes of release 1.3
+=========================
+
+Release 1.3 adds a metal-programmable revision, spare cells and a
+metal-only ECO stage, and takes the open items of 1.2 that the base
+layers fix. The plan of these provisions was reviewed once against the
+requirements, by working cases at limits, errors and mode changes through
+it. The five findings below were each shown with a failing case and are
+fixed in the specification, section 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - major
+     - A spare flop with scan enable tied stops the shift, one added after
+       stitching is in no chain, and one stitched has no RTL register, so
+       the scan capture test fails on it.
+     - Spare flops are scan flops in the chains, D tied, SE, SI and QN on
+       the chain. The scan capture test expects their tied value and
+       counts them.
+     - ``make scan-shift``, ``make scan-capture`` (252 spares) and the
+       ``capture_spare`` case of its self-test
+   * - E2
+     - major
+     - Spares chosen by area give the control group, a core clock unit,
+       only ring clock flops, so a control fix finds no flop within
+       reach. The kit has no multiplexer cell that the design uses.
+     - A spare flop of every register's own clock within 30 um, measured
+       per clock. AO22 with an inverter stands in for a multiplexer.
+     - ``make spare-distance`` and its self-test
+   * - E3
+     - major
+     - The ECO's start is a rebuild, so ``[frozen]`` base_layers compares
+       the patched rebuild with the same rebuild and passes even if the
+       base moved after a tool update. Wires of untouched nets are not
+       compared.
+     - A committed digest of the released base layers with the tool
+       versions, compared before the patch. Changed layers and moved
+       untouched nets are reported, and a moved untouched wire fails the
+       stage.
+     - ``make metal-eco-selftest`` (one instance moved by a site is
+       stopped), run 20
+   * - E4
+     - major
+     - Leaving the gate's counts to the whole run lets CI pass on an
+       unconnected supply or an unrouted net.
+     - The final stage reports the five counts from the layout tools' own
+       reports, and the gate fails on any that ``signoff/pending`` does
+       not hold at its figure.
+     - ``make gate-selftest``, one case for each count
+   * - E5
+     - major
+     - A trial whose metal revision is set by the configuration does not
+       go the way that every real ECO must.
+     - The trial is a patch of the RTL, model and bench in ``eco/``,
+       resynthesised, with its own configuration that includes the
+       block's limits.
+     - Run 20, and the whole run of ``signoff/rsse_eco.toml`` in
+       ``make signoff``
+
+The table below gives each change of 1.3, its failing case in 1.2 and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Failing case of 1.2
+     - Covered by
+   * - Read-only REVISION at 0x007. METAL [7:0] comes from a tie-high and
+       a tie-low cell for each bit, the unused one left open, and BASE
+       [15:8] is 0x13. Synthesis keeps both cells, and the floorplan
+       marks them and their nets dont_touch.
+     - 0x007 reads zero like any unmapped address, so software cannot
+       tell one metal revision from another, and a constant METAL value
+       would be folded into the read multiplexer, leaving no cell for an
+       ECO to rewire.
+     - Bench run ``ring``, the harness's run ``ring`` and the ring unit
+       test (0x006, 0x007, 0x008, 0x023, writes ignored), six sign-off
+       faults, ``make check-revision`` and its self-test,
+       ``make -C model check``
+   * - The open tie of each revision bit is placed beside the tie that
+       drives the bit, after global placement.
+     - On the first layout with the ties, each open tie stood 58 to
+       67 um from its bit, so an ECO of one bit needed a wire that long.
+     - Run 20 (the trial's bit net is rerouted on M1 to M4)
+   * - 63 spare groups on a 30 um grid over the L, each with two scan
+       flops of each clock, eleven gates and a tie cell, created FIXED at
+       the scan step, flops on the ungated trees.
+     - 1.2 has no spare cell, so any fix needs new base layers.
+     - ``make spare-distance`` (worst 20.6 um on the core clock, 17.8 um
+       on the ring clock), ``make clock-report``, ``make scan-capture``
+   * - Spares are FIXED and dont_touch, and held to the list written when
+       they were made.
+     - Repair, legalization and fill may move, resize or remove any cell
+       that they can.
+     - The moved, resized and removed cases of the spare-distance
+       self-test
+   * - Digest of the base layers in ``views/rsse_base_layers.txt``, held
+       by the command's rebuilt check and compared by the ECO stage
+       before any pin moves.
+     - Nothing compares a rebuild with the released base.
+     - ``make metal-eco-selftest``, the rebuilt check of every whole run
+   * - ``make metal-eco`` patches a copy of the design, resynthesises it,
+       applies the patch list, reroutes only the touched nets, and fails
+       on any moved untouched wire. Its configuration has the block's
+       limits, ``[frozen]`` and goals.
+     - The ``10_eco`` stage is timing repair. It reroutes whatever it
+       touches and compares no wire, so a METAL change needed a new
+       release of all layers.
+     - Run 20 (0 of 114,075 untouched nets moved), the whole run of the
+       ECO's configuration in ``make signoff``, and the frozen check in CI
+   * - Each corner reads the constraints at its own role, in a mode of its
+       own, in the tree, route, ECO and final stages.
+     - Hold repair at FF met the ring inputs' minimum input delay of SS
+       (-238 ps against -142 ps), so 195 to 196 port delay cells carried
+       about 100 ps more than sign-off needs.
+     - Run 21 (74 port cells, 7.6 against 20.0 um2), the sign-off slack
+       check
+   * - The timing ECO puts a delay cell before each end short of the hold
+       margin on extracted wires.
+     - The first layout at FF's own input delay held +4.99 ps at a block
+       buffer input, where the estimate gave 48.9 ps of wire against
+       23.7 ps extracted.
+     - Run 21
+   * - The final stage counts unconstrained endpoints, constraints that
+       match nothing, illegal macros, open supply pins and unrouted nets,
+       and the gate fails on an unlisted count or a worse figure than the
+       listed one.
+     - The 1.2 gate passed each of the five count cases, and passed any
+       slack once a slack row stood in ``signoff/pending``.
+     - ``make gate-selftest`` (17 cases)
+   * - The floorplan check judges the starting utilization against 62%
+       within 2 points.
+     - Only the placed utilization was judged.
+     - ``make floorplan-selftest`` (a netlist of the memories alone,
+       28.7%)
+   * - ``make xcheck`` runs the four-state reset runs of the block and the
+       control group in CI and ``make signoff``.
+     - No target ran them.
+     - ``make xcheck-selftest`` (an egress without reset on
+       ``dec_valid``, and the control group's bad run)
