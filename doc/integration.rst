@@ -441,6 +441,16 @@ sign-off command judges the result with the ECO's own configuration,
 ``signoff/rsse_eco.toml``, which includes the block's limits. The
 specification (section 17.3) gives the steps and bounds of the stage.
 
+The base layers carry 63 groups of spare cells, one near each node of a
+30 um grid over the L, moved to free rows beside the memories where a node
+falls on one. Each group holds two scan flops on ``core_clk`` and two on
+``ring_clk``, a NAND2, NOR2, XOR2, AO22 with an inverter for a
+multiplexer, AOI21, AOI22, OAI21, OAI22, an inverter and a buffer, with
+their inputs on the group's own tie-low cell and their outputs open. Every
+register lies within 30 um of a spare flop of its own clock and of a
+group (specification, section 17.1). An ECO that uses a gate moves its
+inputs off the tie, and one that frees an input ties it again.
+
 10.1 Writing an ECO
 -------------------
 
