@@ -284,7 +284,7 @@ model-check:
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest xcheck xcheck-selftest \
             equiv equiv-selftest checks checks-selftest check-revision revision-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
             pair-checks pair-faults pair-early column-timing column-faults \
-            metal-eco metal-eco-frozen metal-eco-selftest
+            metal-eco metal-eco-frozen metal-eco-selftest eco-config eco-config-selftest
 
 ci:
 	@passed=0; failed=0; failures=""; \

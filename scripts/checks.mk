@@ -300,3 +300,23 @@ spare-distance-selftest:
 	  $(LAYOUT_SPARES) $(LAYOUT_DEF) > $(SELFTEST_DIR)/spare_layout_input/group_removed.def
 	$(call expect,spare_layout_removed,fail,^spare_distance: FAIL [0-9]* spare cells are missing from the layout,spare-distance LAYOUT_DEF=$(SELFTEST_DIR)/spare_layout_input/group_removed.def LAYOUT_SPARES=$(LAYOUT_SPARES) LAYOUT_CHAINS=$(LAYOUT_CHAINS))
 	@echo "spare-distance-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# ECO configuration
+# ----------------------------------------------------------------------------
+
+# The ECO's configuration repeats the block's design sections, which must
+# stay equal. The self-test changes one port budget in a copy.
+.PHONY: eco-config eco-config-selftest
+
+eco-config:
+	$(PYTHON) scripts/check_eco_config.py --block signoff/rsse.toml --eco signoff/rsse_eco.toml
+
+eco-config-selftest:
+	@mkdir -p $(BUILD)/selftest
+	sed 's/input_pct = \[0, 45\]/input_pct = [0, 40]/' signoff/rsse_eco.toml > $(BUILD)/selftest/drifted_eco.toml
+	! cmp -s signoff/rsse_eco.toml $(BUILD)/selftest/drifted_eco.toml
+	! $(PYTHON) scripts/check_eco_config.py --block signoff/rsse.toml --eco $(BUILD)/selftest/drifted_eco.toml \
+	  > $(BUILD)/selftest/drifted_eco.txt
+	grep "^check_eco_config: FAIL timing differs" $(BUILD)/selftest/drifted_eco.txt
+	@echo "eco-config-selftest: PASS"
