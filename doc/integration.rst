@@ -57,19 +57,19 @@ feedthroughs into the next copy's clock pin are listed below, from flat
 timing of the two-copy harness (``make pair-arrivals``, which writes them
 with each copy's mean clock arrival into
 ``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
-the block of release 1.2 (layout and views of commit 80c8678).
+the harness built on the views of release 1.3 (commit 25bc581), run 22.
 
 ==========  ==============  ==============  ==============  ==============
 Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
             rise (ps)       fall (ps)       rise (ps)       fall (ps)
 ==========  ==============  ==============  ==============  ==============
-SS          215.4           234.8           212.4           232.2
-TT          157.0           164.7           154.8           162.8
-FF          122.9           125.8           121.1           124.3
+SS          216.2           235.2           216.6           235.6
+TT          157.1           164.7           157.2           165.0
+FF          122.7           125.5           122.6           125.7
 ==========  ==============  ==============  ==============  ==============
 
 Across the column of four, copy 3's clocks lag copy 0's by three
-feedthroughs, 646 ps of rising edge at SS for ``core_clk``. The falling
+feedthroughs, 649 ps of rising edge at SS for ``core_clk``. The falling
 edge is slower than the rising one in each copy, so the high phase of
 ``core_clk`` grows by about 19 ps per copy at SS.
 
@@ -81,14 +81,25 @@ abutment is a register-to-register path from one copy to the next on the
 ring clock. The receiving copy's clock is later by the sending copy's
 feedthrough, which helps setup and hurts hold. Each copy therefore
 constrains ``ring_in`` and ``sync_in`` with a minimum input delay of
-minus the routed ring clock feedthrough with its 5% late derate (228,
-166 and 130 ps at SS, TT and FF), less another 15 ps for the drift of a
-rebuild, and meets hold inside itself against that. ``make
-check-arrivals`` fails once a rebuilt block's feedthrough is more than
-5 ps from those values. The top adds no buffers on these nets, which are
-joined by abutment alone. The scan chains end in lockup latches for the same
-reason, and their shift timing leaves 40% of the 10 ns period on either
-side of the abutment.
+minus the routed ring clock feedthrough with its 5% late derate (223,
+163 and 127 ps at SS, TT and FF, measured on release 1.1), less another
+15 ps for the drift of a rebuild, and meets hold inside itself against
+that. ``make check-arrivals`` fails once a rebuilt block's derated
+feedthrough is more than 5 ps from those values. The top adds no buffers
+on these nets, which are joined by abutment alone. The scan chains end in
+lockup latches for the same reason, and their shift timing leaves 40% of
+the 10 ns period on either side of the abutment.
+
+On the views of release 1.3 (commit 25bc581), run 22, the derated
+feedthrough is 227.4, 165.1 and 128.8 ps (228, 166 and 129 ps rounded
+up), within the bound but only 0.6 ps short of it at SS. Flat timing of
+the two-copy harness built on them gives +144.8 ps of hold across the
+abutment at FF (``ring_in[35]``) and +357.2 ps at SS, against +222.2 and
++515.5 ps in release 1.2 (run 19). The margin is smaller because the
+layout flow of 1.3 repairs hold at FF against FF's own minimum input
+delay (-142 ps), where that of 1.2 used the SS value (-238 ps) at every
+corner. The ring inputs therefore carry 81 port delay cells instead of
+196, and ``ring_in[35]`` passes three of them where it passed five.
 
 2.3 Seam nets
 -------------
@@ -114,62 +125,72 @@ parasitics, and the pin check of ``make check-pins`` stand in for it.
 The column of four is timed from the block's abstract and Liberty views
 alone (``make column-timing``), with each seam's 61 pins joined by
 abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
-results below come from the views of release 1.2 (commit 80c8678, run
-18); release 1.1's figures (run 16) stand in brackets. Every ring, sync
+results below come from the views of release 1.3 (commit 25bc581), run
+22. Release 1.2's figures (run 18) stand in brackets. Every ring, sync
 and scan seam met setup and hold in both modes at SS, TT and FF.
 
 =========  ===========  ==========  ===========  ==========
 Corner     func setup   func hold   shift setup  shift hold
 =========  ===========  ==========  ===========  ==========
-SS         +108.3 ps    +23.5 ps    +744.2 ps    +23.5 ps
-           (+112.4)     (+27.8)     (+772.0)     (+27.8)
-TT         +188.6 ps    +12.6 ps    +798.2 ps    +12.6 ps
-           (+192.5)     (+13.2)     (+852.1)     (+13.2)
-FF         +228.2 ps    +5.1 ps     +824.9 ps    +5.1 ps
-           (+232.0)     (+4.5)      (+879.8)     (+4.5)
+SS         +113.8 ps    +26.5 ps    +761.0 ps    +26.5 ps
+           (+108.3)     (+23.5)     (+744.2)     (+23.5)
+TT         +191.8 ps    +13.8 ps    +809.1 ps    +13.8 ps
+           (+188.6)     (+12.6)     (+798.2)     (+12.6)
+FF         +230.3 ps    +5.1 ps     +831.1 ps    +5.1 ps
+           (+228.2)     (+5.1)      (+824.9)     (+5.1)
 =========  ===========  ==========  ===========  ==========
 
-In release 1.1 the worst hold slack in both modes was on the decision
-outputs of copy 3 against the top's registers, which lose about 7 ps of
-hold per copy at FF. Copy ``k`` launches them on a clock that has passed
-``k`` feedthroughs under the 5% early derate, while the top's clock for
-that copy is taken at the copy's mean arrival, so the top must keep that
-much margin or balance its registers per copy against the early arrival.
-The column report of 1.2 gives the worst hold of the whole column,
-+5.1 ps at FF, without naming its pin, and was not traced further. The
-worst ring hold across a seam is +221.4 ps at FF and +513.4 ps at SS.
-The clock latency of each copy from the column's clock ports at SS, with
-no derate, is listed below. The earliest pins are the memories' clock
-pins, which are clocked inside the 60 ps skew window (specification,
-section 8.2).
+The worst hold slack of the column, the same in both modes, is on the
+decision outputs of copy 3 against the top's registers, +5.1 ps at FF and
++26.5 ps at SS on ``c3_dec_first`` (copy 0 +25.4 ps at FF, traced in
+functional mode). These outputs lose about 7 ps of hold per copy at FF.
+Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
+under the 5% early derate, while the top's clock for that copy is taken at
+the copy's mean arrival, so the top must keep that much margin or balance
+its registers per copy against the early arrival. The views of release 1.2
+give the same pin at +5.1 ps. The worst ring hold across a seam is
++144.0 ps at FF and +355.1 ps at SS (+221.4 and +513.4 ps in 1.2), lower
+for the reason given in section 2.2. The clock latency of each copy from
+the column's clock ports at SS, with no derate, is listed below. The
+earliest pins are the memories' clock pins, which are clocked inside the
+60 ps skew window (specification, section 8.2).
 
 =======  =======================  =======================
 Copy     ``core_clk`` sinks       ``ring_clk`` registers
 =======  =======================  =======================
-0        228 to 286 ps            270 to 290 ps
-1        440 to 503 ps            480 to 504 ps
-2        652 to 720 ps            690 to 717 ps
-3        865 to 936 ps            900 to 931 ps
+0        225 to 280 ps            254 to 275 ps
+1        438 to 497 ps            469 to 492 ps
+2        651 to 714 ps            683 to 710 ps
+3        864 to 931 ps            898 to 928 ps
 =======  =======================  =======================
 
 The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
-over three copies the high phase of the clock grows by 56.8 ps at SS
-(6.7% of the period). At copy 3's registers the low phase is 363.9 ps,
+over three copies the high phase of the clock grows by 55.9 ps at SS
+(6.6% of the period). At copy 3's registers the low phase is 364.1 ps,
 against at most 57.9 ps that any sequential cell of the kit needs at a
 40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
 minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
-least +4,716 ps of setup and +4,887 ps of hold on every seam link at SS.
+least +4,775 ps of setup and +4,892 ps of hold on every seam link at SS.
 
 Seam 1 of the column is the abutment of the two-copy harness. Its slack
 agrees with flat timing of the harness, which reads each copy's own
-netlist and parasitics, within -0.45 to +3.89 ps at every corner and in
-both modes, and stays up to 3.2 ps below the harness's abutment hold,
-which credits the shared clock up to its split inside the lower copy
-where the views credit it only up to that copy's clock pin (``make
-column-compare`` on the views of 80c8678 and the harness built on them,
-run 19). The column's clock latencies are 12 to 15 ps shorter than the
-harness's, whose copy 0 is fed through its own port buffers.
+netlist and parasitics, within -0.62 to +3.83 ps at every corner and in
+both modes, and stays up to 3.7 ps below the harness's abutment hold,
+which credits the shared clock up to its split inside the lower copy where
+the views credit it only up to that copy's clock pin (``make
+column-compare`` on the views of release 1.3 (commit 25bc581) and the
+harness built on them, run 22). The column's clock latencies are shorter
+than the harness's, whose copy 0 is fed through its own port buffers, by
+12 to 15 ps at FF and 20 to 26 ps at SS.
+
+Flat timing of the harness agrees with the same harness timed on the
+views within 1.05 ps in functional mode and within 9.97 ps in shift mode,
+inside the 10 ps of section 4 but close to it (1.04 and 0.75 ps in
+release 1.2, run 19). In shift mode the views are pessimistic by 4 to
+10 ps on the setup of the scan inputs and outputs of chains 0, 3 and 4,
+worst on ``scan_out[4]`` of copy 0 into copy 1 at SS, a path with 4.9 ns
+of slack. The cause was not traced.
 
 3. Pins
 =======
@@ -388,16 +409,19 @@ Feltre-RSSE interface document, sections 2 and 3.
 
 The eight scan chains of each copy run from ``scan_in[i]`` on its south
 edge to ``scan_out[i]`` on its north edge, so the column has eight chains
-through four copies, each four times as long as a copy's. In the layouts of
-releases 1.1 and 1.2 (commits 37ba040 and 80c8678) each copy's chains hold
-2,651 elements.
-Chain 0 starts with 612 flops on ``ring_clk`` and has a lockup latch where it
-changes to ``core_clk``, and every chain ends on a lockup latch
-(``DLLx1_ASAP7_75t_L``) that holds its last bit for the low half of the
-shift clock, because the next copy's clock arrives one feedthrough later.
-The chain order, element by element, is written by the layout flow to
-``scan_chains.txt`` beside the routed database. The flops have an
-inverting output only, so a bit inverts at every flop.
+through four copies, each four times as long as a copy's. In the layout of
+release 1.3 (views of commit 25bc581, run 22) each chain of a copy holds
+2,682 or 2,683 elements, 21,460 in all, of which 252 are the spare flops
+of section 10, 126 on each clock. The column's chains therefore hold
+10,728 or 10,732 elements. In releases 1.1 and 1.2 (commits 37ba040 and
+80c8678) each chain of a copy held 2,651. Chain 0 starts with 737 flops on
+``ring_clk`` (611 registers and the 126 spare flops of that clock) and has
+a lockup latch where it changes to ``core_clk``, and every chain ends on a
+lockup latch (``DLLx1_ASAP7_75t_L``) that holds its last bit for the low
+half of the shift clock, because the next copy's clock arrives one
+feedthrough later. The chain order, element by element, is written by the
+layout flow to ``scan_chains.txt`` beside the routed database. The flops
+have an inverting output only, so a bit inverts at every flop.
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is high in every
 copy. The tester changes ``scan_en`` only while both clocks are stopped,
