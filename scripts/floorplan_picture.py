@@ -28,6 +28,7 @@ SHADES = (
     ("Control group", 0x2ca02c, ("ingress", "blockbuf", "ctrl", "ring", "cdc", "egress", "reset", "top")),
     ("SRAM hold buffers", 0x8c564b, ("hold_memory",)),
     ("Other hold buffers", 0xf09ad0, ("hold_register",)),
+    ("Spare cells", 0xbcbd22, ("spare",)),
     ("Clock trees", 0x000000, ("clock",)),
     ("Scan, ports and repair", 0xa0a0a0, ("lockup", "scan_enable", "port", "feedthrough", "repair", "restructured")),
 )
