@@ -389,3 +389,12 @@ first column.
      - 
      - 0
      - 2,440 hold buffers
+   * - ``22_closing_1_3.rst``
+     - closing runs of release 1.3, clean checkout of e64ee2e
+     - sign-off, both levels and the trial ECO
+     - +41.7 (func)
+     - 0.0
+     - +9.6 (FF)
+     - 
+     - 0
+     - 104,458 cells
