@@ -294,27 +294,29 @@ section 5.1.
 
 The power of one copy at TT on the testbench's workload (a continuous
 stream at one symbol per cycle) is listed below, from the whole sign-off
-run of a clean checkout of commit 80c8678 (release 1.2, run 19), with
-release 1.1's (commit 37ba040) beside it. The memories' power is what
-their Liberty and the planning figures above give, so it is an estimate,
-and glitch power is left out because the activity comes from a
+run of a clean checkout of commit e64ee2e (release 1.3, run 22), with
+release 1.2's (commit 80c8678, run 19) beside it. The memories' power is
+what their Liberty and the planning figures above give, so it is an
+estimate, and glitch power is left out because the activity comes from a
 simulation without cell delays.
 
 ========================  ========  ========
-Group                     1.2       1.1
+Group                     1.3       1.2
 ========================  ========  ========
 Memories (estimate)       74.7 mW   74.7 mW
-Registers                 15.0 mW   15.0 mW
+Registers                 15.1 mW   15.0 mW
 Combinational cells       7.4 mW    7.4 mW
-Clock network             5.6 mW    5.5 mW
-Total                     102.7 mW  102.6 mW
+Clock network             5.7 mW    5.6 mW
+Total                     102.9 mW  102.7 mW
 ========================  ========  ========
 
-Leakage at TT is 2.3 mW of the total. The block's own static drop is
-0.33% (2.32 mV; 0.36% in 1.1), with its M7 straps held at the supply.
-Over two copies, with the chip grid above, the harness's drop is
-1.48% (whole sign-off run of 80c8678), within the chip grid's 2%
-share.
+The spare cells take 0.33 mW of the total, almost all of it in the clock
+pins of their flops (``make spare-power``, an estimate at the timing
+engine's default activity). Leakage at TT is 2.3 mW of the total. The
+block's own static drop is 0.26% (1.85 mV; 0.33% in 1.2), with its M7
+straps held at the supply. Over two copies, with the chip grid above,
+the harness's drop is 1.49% (whole sign-off run of e64ee2e), within the
+chip grid's 2% share.
 
 6. Reset and bring-up
 =====================
