@@ -61,7 +61,10 @@ Releases 1.0 to 1.2 stay buildable from their commits.
   (-238 ps). The timing ECO puts a delay cell before each end that
   extraction leaves short of the hold margin. The ring inputs carry 81
   port delay cells at 48 inputs (8.15 um2), against 196 (20.0 um2) in
-  1.2.
+  1.2: 77 HB4 cells of 41.8 to 75.5 ps at FF on their slower edge (45.6 ps
+  on average) and four that setup repair sized down to BUFx2 (16 to
+  26 ps), by the timing engine's delay calculation on the extracted
+  closing layout.
 * Own checks. The final stage counts unconstrained endpoints,
   constraints that match nothing, illegal macros, open supply pins and
   unrouted nets, and ``make gate`` fails on a count or slack that

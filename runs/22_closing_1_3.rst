@@ -195,7 +195,10 @@ The own checks printed these lines (cut):
    scan_capture: PASS every placed register captures its RTL next state and every spare flop ...
 
 The 81 ring input port cells are 77 HB4 delay cells and four that setup
-repair sized down to ``BUFx2``, at 48 ring inputs. Run 21 counted 74 on a
+repair sized down to ``BUFx2``, at 48 ring inputs. On the extracted
+layout at FF the HB4 cells take 41.8 to 75.5 ps on their slower edge
+(45.6 ps on average) and the four buffers 16 to 26 ps (``report_dcalc``
+on each cell, in a scratch session that was not committed). Run 21 counted 74 on a
 layout of the same flow before the spare cells were added. The hold
 buffer count and the port cells come from ``make unit-cells`` on this
 layout, and the starting utilization of 60.7% from ``make
