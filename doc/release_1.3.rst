@@ -267,9 +267,9 @@ commit e64ee2e made the figures above in 5,609 s (94 minutes) on the
 15-core machine (run 22), the trial ECO and its whole run included.
 ``signoff run signoff/rsse.toml --release`` on commit bf52c64 took
 1,608 s and ended in SIGNOFF PASS (31 checks passed, the record check among them). CI
-(``.ci/run`` in a clean clone of commit 5ed88aa with an empty ``HOME``)
-passed all 31 steps in 3,128 s, at the lowest priority beside the
-closing runs; its layout and the closing run's equal the integration
+(``.ci/run`` in a clean clone with an empty ``HOME``) passed all 31
+steps on commit 462ac74 in 2,023 s, and on commit 5ed88aa in 3,128 s at
+the lowest priority beside the closing runs; its layout and the closing run's equal the integration
 build's, byte for byte.
 
 6. Open items

@@ -271,7 +271,8 @@ integration notes, section 2, give the latencies and the seam figures.
 ``.ci/run`` in a clean clone of commit 5ed88aa (e64ee2e with the CI
 script installing ``patch`` and ``diffutils``) with an empty ``HOME``
 passed 31 of 31 steps in 3,128 s. It ran at the lowest priority beside
-the closing runs, so its time is longer than it would be alone.
+the closing runs, so its time is longer than it would be alone. In a clean clone of commit 462ac74, later and with documents
+changed only, it passed 31 of 31 steps in 2,023 s alone on the machine.
 
 7. Not run
 ==========
