@@ -51,6 +51,10 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# Hook of the metal-only ECO stage: the router's own layer range for the
+# ECO's nets, and its wiring check after the route
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 # $(call layout,SCRIPT,LOG)
 define layout
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) \
