@@ -5,7 +5,7 @@
 # Included by the top-level Makefile. The ECO is the folder eco/$(ECO): its
 # patch of the design files, its list of pin connections and a README.
 
-ECO            ?= metal_revision_1
+ECO            ?= sync_seen
 ECO_SOURCE     := eco/$(ECO)
 ECO_DIR         = $(BUILD)/eco/$(ECO)
 ECO_DESIGN      = $(ECO_DIR)/design
@@ -13,13 +13,15 @@ ECO_SYNTH_DIR   = $(ECO_DIR)/synth
 ECO_CONFIG     := signoff/rsse_eco.toml
 BASE_DIGEST    := views/rsse_base_layers.txt
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_LAYERS     := M1,V1,M2,V2,M3,V3,M4
+ECO_SIGNOFF    ?= $(BUILD)/signoff/rsse_eco
 
 BASE_VERSIONS   = --version synthesis "$(SYNTHESIS_VERSION)" --version layout "$(LAYOUT_VERSION)"
 
 # RTL of the patched copy, read from its own design.json once the copy exists
 ECO_RTL         = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)/design.json"))["files"]))')
 
-.PHONY: base-layers base-layers-view metal-eco metal-eco-frozen metal-eco-selftest
+.PHONY: base-layers base-layers-view metal-eco metal-eco-paths metal-eco-frozen metal-eco-selftest
 
 # ----------------------------------------------------------------------------
 # Base layers
@@ -79,8 +81,8 @@ $(ECO_SYNTH_DIR)/rsse.v: $(ECO_SYNTH_DIR)/inputs.sha
 # ----------------------------------------------------------------------------
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/base_check.txt $(FLOW_DIR)/final.odb $(ECO_SOURCE)/connections.txt \
-                      flow/eco_metal.tcl $(FLOW_COMMON)
-	ECO_OUT=$(ECO_DIR) ECO_CONNECTIONS=$(ECO_SOURCE)/connections.txt \
+                      flow/eco_metal.tcl $(ECO_ROUTE_HOOK) $(FLOW_COMMON)
+	ECO_OUT=$(ECO_DIR) ECO_CONNECTIONS=$(ECO_SOURCE)/connections.txt ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
 	  $(call layout,flow/eco_metal.tcl,$(ECO_DIR)/eco_metal.log)
 	grep "^eco_metal:" $(ECO_DIR)/eco_metal.log
 
@@ -95,16 +97,28 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/def2gds.py
 # The router's markers, the metal revision that the wiring gives against the
 # patched RTL, then the wiring of every net against the start, with the
 # layers whose shapes changed. The stage fails on a marker, on a revision
-# other than the patched one, and on a moved wire of a net that the patch
-# list does not touch.
+# other than the patched one, on a moved wire of a net that the patch list
+# does not touch, and on a changed shape outside M1 to M4.
 
 metal-eco: $(ECO_SYNTH_DIR)/rsse.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.spef
 	@test -f $(ECO_DIR)/route_drc.rpt || { echo "metal-eco: no router report $(ECO_DIR)/route_drc.rpt"; exit 1; }
 	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "metal-eco: router markers left in $(ECO_DIR)/route_drc.rpt"; exit 1; }
 	$(PYTHON) scripts/check_revision.py --def $(ECO_DIR)/final.def --rtl $(ECO_DESIGN)/rtl/rsse_pkg.sv
 	$(PYTHON) scripts/compare_routing.py --start $(FLOW_DIR)/final.def --result $(ECO_DIR)/final.def \
-	  --touched $(ECO_DIR)/touched_nets.txt --lef $(TECH_LEF) --hold \
+	  --touched $(ECO_DIR)/touched_nets.txt --lef $(TECH_LEF) --hold --layers $(ECO_LAYERS) \
 	  --out $(ECO_DIR)/routing_changes.txt
+
+# Setup and hold of the worst path through every pin of every touched net,
+# old loads included, at SS and FF in both modes, on the parasitics of the
+# ECO's sign-off run
+ECO_PATH_RUNS := slow-func fast-func slow-shift fast-shift
+metal-eco-paths: $(ECO_DIR)/final.odb
+	$(foreach run,$(ECO_PATH_RUNS), \
+	  PATHS_ROLE=$(word 1,$(subst -, ,$(run))) PATHS_MODE=$(word 2,$(subst -, ,$(run))) PATHS_DB=$(ECO_DIR)/final.odb \
+	  PATHS_SPEF=$(ECO_SIGNOFF)/parasitics/$(if $(filter slow,$(word 1,$(subst -, ,$(run)))),SS,FF).spef \
+	  PATHS_NETS=$(ECO_DIR)/touched_nets.txt PATHS_OUT=$(ECO_DIR)/paths_$(run).txt \
+	  $(call layout,scripts/eco_paths.tcl,$(ECO_DIR)/paths_$(run).log) && \
+	  grep "^worst" $(ECO_DIR)/paths_$(run).txt &&) true
 
 # The frozen check of the sign-off command on the ECO's layout against the
 # released one
@@ -116,7 +130,8 @@ metal-eco-frozen: metal-eco
 # ----------------------------------------------------------------------------
 
 # The digest must stop a start with one cell moved by one site, and the
-# routing comparison must stop an ECO whose touched nets it is not told.
+# routing comparison must stop an ECO whose touched nets it is not told and
+# one whose shapes leave the layers that it is given.
 ECO_SELFTEST = $(BUILD)/selftest/eco
 metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
 	@mkdir -p $(ECO_SELFTEST)
@@ -133,3 +148,6 @@ metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
 	! $(PYTHON) scripts/compare_routing.py --start $(FLOW_DIR)/final.def --result $(ECO_DIR)/final.def \
 	  --touched $(ECO_SELFTEST)/no_touched_nets.txt --lef $(TECH_LEF) --hold --out $(ECO_SELFTEST)/untold.txt
 	grep "untouched nets moved" $(ECO_SELFTEST)/untold.txt
+	! $(PYTHON) scripts/compare_routing.py --start $(FLOW_DIR)/final.def --result $(ECO_DIR)/final.def \
+	  --touched $(ECO_DIR)/touched_nets.txt --lef $(TECH_LEF) --layers M1,V1,M2,V2,M3 --out $(ECO_SELFTEST)/narrow.txt
+	grep "outside the ECO's layers" $(ECO_SELFTEST)/narrow.txt

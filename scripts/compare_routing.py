@@ -164,8 +164,10 @@ def main():
     parser.add_argument("--touched", required=True, help="file with the names of the nets that the ECO routes again")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF that defines the vias")
     parser.add_argument("--hold", action="store_true", help="fail when an untouched net moved")
+    parser.add_argument("--layers", help="comma-separated layers and cuts that the ECO may change; others fail")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    allowed = set(args.layers.split(",")) if args.layers else None
 
     via_layers = read_via_layers(args.lef)
     start_nets, _, start_special, start_sections = read_def(args.start, via_layers)
@@ -237,6 +239,11 @@ def main():
 
     lines.append("")
     lines.append(f"Layers whose shapes changed: {' '.join(sorted(changed_layers, key=layer_order)) or 'none'}")
+    if allowed is not None:
+        outside = sorted(changed_layers - allowed, key=layer_order)
+        lines.append(f"Layers that the ECO may change: {' '.join(sorted(allowed, key=layer_order))}")
+        if outside:
+            failures.append(f"shapes changed on {' '.join(outside)}, outside the ECO's layers")
 
     lines.append("")
     if failures:
