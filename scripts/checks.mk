@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan shift, clock tree and SLVT checks of a layout
+# checks.mk  Scan, clock tree, SLVT and spare checks of a layout
 # ============================================================================
 
 LAYOUT_DEF     ?= $(FLOW_DIR)/final.def
@@ -155,13 +155,16 @@ checks-selftest:
 # LAYOUT_DEF, on cell models without delays. scan-capture-sdf runs the same
 # test on the kit's timed cell models with the layout's delays at
 # CAPTURE_SDF_ROLE, which takes about 17 minutes, so it stays out of CI.
-CAPTURE_DIR      := $(CHECKS_DIR)/capture
-CAPTURE_SDF_DIR  := $(CHECKS_DIR)/capture_sdf
-CAPTURE_SPEF     ?= $(or $(LAYOUT_SPEF_slow),$(wildcard $(basename $(LAYOUT_DEF)).spef))
-CAPTURE_PATTERNS ?= 4
-CAPTURE_SDF_ROLE ?= fast
-CAPTURE_CASES    := tests/cases/scan_capture
-CAPTURE_SPARES   ?= $(dir $(LAYOUT_DEF))spares.txt
+CAPTURE_DIR       := $(CHECKS_DIR)/capture
+CAPTURE_SDF_DIR   := $(CHECKS_DIR)/capture_sdf
+CAPTURE_SPEF      ?= $(or $(LAYOUT_SPEF_slow),$(wildcard $(basename $(LAYOUT_DEF)).spef))
+CAPTURE_PATTERNS  ?= 4
+CAPTURE_SDF_ROLE  ?= fast
+CAPTURE_CASES     := tests/cases/scan_capture
+CAPTURE_SPARES    ?= $(dir $(LAYOUT_DEF))spares.txt
+CAPTURE_DESIGN    ?= design.json
+CAPTURE_REGISTERS ?=
+CAPTURE_CONSUMED  ?=
 
 .PHONY: scan-capture scan-capture-sdf scan-capture-selftest
 
@@ -179,6 +182,8 @@ define capture
 	$(2)
 	@$(call bounded,scan_capture,$(PYTHON) scripts/scan_capture.py prepare \
 	  --netlist $(or $(LAYOUT_NETLIST),$(1)/layout.v) --chains $(LAYOUT_CHAINS) --spares $(CAPTURE_SPARES) $(3) --out $(1) \
+	  --design $(CAPTURE_DESIGN) $(if $(CAPTURE_REGISTERS),--registers $(CAPTURE_REGISTERS)) \
+	  $(if $(CAPTURE_CONSUMED),--consumed $(CAPTURE_CONSUMED)) \
 	  --platform $(PLATFORM_DIR) --patterns $(CAPTURE_PATTERNS) --seed $(SCAN_SEED) --threads $(THREADS))
 	@$(call simulate,$(1)/files.f,,rsse_capture_tb,$(SCAN_SEED),$$(cat $(1)/plusargs),$(1)/capture.log); \
 	  echo $$? > $(1)/capture.rc
@@ -218,6 +223,12 @@ scan-capture-selftest:
 	@! cmp -s $(SELFTEST_DIR)/capture_good/capture/layout.v $(SELFTEST_DIR)/capture_spare_input/layout.v \
 	  || { echo "scan-capture-selftest: FAIL no tie cell spare_0_tie in the layout's netlist"; exit 1; }
 	$(call expect,capture_spare,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* spare flops differ from their tied value,scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_spare_input/layout.v)
+	@mkdir -p $(SELFTEST_DIR)/capture_off_chain_input
+	@$(PYTHON) $(CAPTURE_CASES)/unchain_spare.py --netlist $(SELFTEST_DIR)/capture_good/capture/layout.v \
+	  --chains $(LAYOUT_CHAINS) --case $(CAPTURE_CASES)/off_chain_spare.txt \
+	  --out-netlist $(SELFTEST_DIR)/capture_off_chain_input/layout.v \
+	  --out-chains $(SELFTEST_DIR)/capture_off_chain_input/scan_chains.txt
+	$(call expect,capture_off_chain,fail,^scan_capture: FAIL 1 spare flops of .* are in no chain. first $(shell awk '!/^#/ { print $$1 }' $(CAPTURE_CASES)/off_chain_spare.txt),scan-capture LAYOUT_NETLIST=$(SELFTEST_DIR)/capture_off_chain_input/layout.v LAYOUT_CHAINS=$(SELFTEST_DIR)/capture_off_chain_input/scan_chains.txt)
 	$(call expect,capture_missing,fail,^scan_capture: FAIL .* is missing,scan-capture LAYOUT_DEF=$(CASES)/none.def)
 	@echo "scan-capture-selftest: PASS"
 
@@ -252,14 +263,15 @@ revision-selftest:
 # ----------------------------------------------------------------------------
 
 # The creation list is written by the scan step beside the layout's stages.
-LAYOUT_SPARES ?= $(dir $(LAYOUT_DEF))spares.txt
-SPARE_CASES   := tests/cases/spares
+LAYOUT_SPARES  ?= $(dir $(LAYOUT_DEF))spares.txt
+SPARE_CASES    := tests/cases/spares
+SPARE_CONSUMED ?=
 
 .PHONY: spare-distance spare-distance-selftest
 
 spare-distance:
 	@$(call bounded,spare_distance,$(PYTHON) scripts/spare_distance.py --def $(LAYOUT_DEF) --spares $(LAYOUT_SPARES) \
-	  --chains $(LAYOUT_CHAINS) --platform $(PLATFORM_DIR))
+	  --chains $(LAYOUT_CHAINS) --platform $(PLATFORM_DIR) $(if $(SPARE_CONSUMED),--consumed $(SPARE_CONSUMED)))
 
 # Power of the spare cells at TT on the layout's parasitics, for the record.
 # It is no check and stays out of make checks.
@@ -300,6 +312,88 @@ spare-distance-selftest:
 	  $(LAYOUT_SPARES) $(LAYOUT_DEF) > $(SELFTEST_DIR)/spare_layout_input/group_removed.def
 	$(call expect,spare_layout_removed,fail,^spare_distance: FAIL [0-9]* spare cells are missing from the layout,spare-distance LAYOUT_DEF=$(SELFTEST_DIR)/spare_layout_input/group_removed.def LAYOUT_SPARES=$(LAYOUT_SPARES) LAYOUT_CHAINS=$(LAYOUT_CHAINS))
 	@echo "spare-distance-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Spares of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's consumed spares come from its layout against the creation list
+# and chain file of the released layout. eco-spares writes the list into
+# the build, eco-spares-list copies it into the ECO's folder for a commit,
+# and spare-distance-eco holds the layout to the committed copy.
+ECO_LAYOUT_DEF  ?= $(ECO_DIR)/final.def
+ECO_SPARES_LIST ?= $(ECO_SOURCE)/spares_consumed.txt
+ECO_REGISTERS   ?= $(ECO_SOURCE)/connections.txt
+ECO_CHECKS_DIR  ?= $(BUILD)/checks_eco/$(ECO)
+RELEASED_CHAINS := $(FLOW_DIR)/scan_chains_cts.txt
+RELEASED_SPARES := $(FLOW_DIR)/spares.txt
+
+.PHONY: eco-spares eco-spares-list spare-distance-eco spare-distance-eco-selftest
+
+eco-spares:
+	@mkdir -p $(ECO_DIR)
+	@$(call bounded,eco_spares,$(PYTHON) scripts/eco_spares.py --def $(ECO_LAYOUT_DEF) --spares $(RELEASED_SPARES) \
+	  --chains $(RELEASED_CHAINS) --title "Spare cells consumed by ECO $(ECO)" --platform $(PLATFORM_DIR) \
+	  --out $(ECO_DIR)/spares_consumed.txt)
+
+eco-spares-list: eco-spares
+	install -m 644 $(ECO_DIR)/spares_consumed.txt $(ECO_SPARES_LIST)
+
+spare-distance-eco:
+	@$(CHECKS_MAKE) spare-distance LAYOUT_DEF=$(ECO_LAYOUT_DEF) LAYOUT_SPARES=$(RELEASED_SPARES) \
+	  LAYOUT_CHAINS=$(RELEASED_CHAINS) SPARE_CONSUMED=$(ECO_SPARES_LIST)
+
+# The small ECO layouts, then the ECO's own layout against its list with the
+# first consumed spare taken out
+spare-distance-eco-selftest: SELFTEST_DIR := $(CHECKS_DIR)/selftest_eco_spares
+spare-distance-eco-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	$(call expect,eco_good,pass,^spare_distance: PASS,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
+	$(call expect,eco_used_flop,fail,^spare_distance: FAIL core_clk: register u_traceback.core_c lies .* from the nearest unused spare flop of its clock,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_used_flop.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_used_flop_consumed.txt)
+	$(call expect,eco_unlisted,fail,^spare_distance: FAIL spare spare_0_nand2 is used in the layout .* and missing from,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_unlisted_consumed.txt)
+	$(call expect,eco_free_listed,fail,^spare_distance: FAIL spare spare_1_nand2 is listed as consumed in .* and free in the layout,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_free_listed_consumed.txt)
+	$(call expect,eco_no_nets,fail,^spare_distance: FAIL .* no complete NETS section,spare-distance LAYOUT_DEF=$(SPARE_CASES)/good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
+	@test -f $(ECO_SPARES_LIST) || { echo "spare-distance-eco-selftest: FAIL $(ECO_SPARES_LIST) is missing"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)/eco_layout_input
+	@awk '/^consumed/ && !done { done = 1; next } 1' $(ECO_SPARES_LIST) > $(SELFTEST_DIR)/eco_layout_input/spares_consumed.txt
+	@! cmp -s $(ECO_SPARES_LIST) $(SELFTEST_DIR)/eco_layout_input/spares_consumed.txt \
+	  || { echo "spare-distance-eco-selftest: FAIL $(ECO_SPARES_LIST) names no consumed spare"; exit 1; }
+	$(call expect,eco_layout_unlisted,fail,^spare_distance: FAIL spare .* is used in the layout .* and missing from,spare-distance-eco ECO_SPARES_LIST=$(SELFTEST_DIR)/eco_layout_input/spares_consumed.txt)
+	@echo "spare-distance-eco-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Scan of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The chains of the released layout run through the ECO's netlist. Every
+# register is expected as the patched copy of the RTL, a spare flop with a
+# register line in the ECO's connections as its RTL register, and every
+# other spare flop its tied value.
+ECO_SCAN = LAYOUT_DEF=$(ECO_LAYOUT_DEF) LAYOUT_CHAINS=$(RELEASED_CHAINS) CAPTURE_SPARES=$(RELEASED_SPARES) \
+  CAPTURE_DESIGN=$(ECO_DESIGN)/design.json CAPTURE_REGISTERS=$(ECO_REGISTERS) CAPTURE_CONSUMED=$(ECO_SPARES_LIST) \
+  CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+.PHONY: scan-shift-eco scan-capture-eco scan-capture-sdf-eco
+
+scan-shift-eco:
+	@$(CHECKS_MAKE) scan-shift $(ECO_SCAN)
+
+scan-capture-eco:
+	@$(CHECKS_MAKE) scan-capture $(ECO_SCAN)
+
+scan-capture-sdf-eco:
+	@$(CHECKS_MAKE) scan-capture-sdf $(ECO_SCAN)
+
+# The used spare flop must be named as its RTL register, and without that
+# name the test must see it leave its tied value.
+.PHONY: scan-capture-eco-selftest
+scan-capture-eco-selftest: SELFTEST_DIR := $(ECO_CHECKS_DIR)/selftest
+scan-capture-eco-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	$(call expect,capture_eco_good,pass,^scan_capture: PASS,scan-capture-eco ECO_CHECKS_DIR=$(SELFTEST_DIR)/capture_eco_good)
+	$(call expect,capture_eco_unnamed,fail,^scan_capture: FAIL spare flop .* is consumed in .* and has no register line,scan-capture-eco ECO_REGISTERS= ECO_CHECKS_DIR=$(SELFTEST_DIR)/capture_eco_unnamed)
+	$(call expect,capture_eco_as_spare,fail,^scan_capture: FAIL pattern [0-9]*: [0-9]* of [0-9]* spare flops differ from their tied value,scan-capture-eco ECO_REGISTERS= ECO_SPARES_LIST= ECO_CHECKS_DIR=$(SELFTEST_DIR)/capture_eco_as_spare)
+	@echo "scan-capture-eco-selftest: PASS"
 
 # ----------------------------------------------------------------------------
 # ECO configuration

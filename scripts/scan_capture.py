@@ -174,6 +174,37 @@ def read_spare_flops(path):
     return spares
 
 
+def read_register_lines(path):
+    """RTL register of each spare flop that an ECO uses, from the ECO's connection list."""
+    registers = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] != "register":
+                continue
+            if len(words) != 3:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            registers[words[1].replace("\\", "")] = words[2]
+    if not registers:
+        raise CheckError(f"{path} has no register line")
+    return registers
+
+
+def read_consumed_flops(path):
+    """Spare flops that the ECO's list of consumed spares names."""
+    flops = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] != "consumed":
+                continue
+            if len(words) < 6:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            if words[4] in ("core_clk", "ring_clk"):
+                flops.append(words[2])
+    return flops
+
+
 def model_ports(models_dir, master):
     """Names of the array and of the read register in a memory model."""
     path = os.path.join(models_dir, f"{master}.sv")
@@ -221,6 +252,37 @@ def prepare(options):
             f"ring_clk {delays['ring_clk']:.1f} ps")
     chains = read_chains(options.chains)
     say(f"read chain file {options.chains}")
+
+    # Spare flops against the chain file, ahead of the netlist, so that a
+    # spare left out of the stitch is named as such and not as a length
+    # difference of its chain
+    spares = read_spare_flops(options.spares)
+    chained = {name for elements in chains.values() for name, _ in elements}
+    off_chain = sorted(set(spares) - chained)
+    if off_chain:
+        raise CheckError(f"{len(off_chain)} spare flops of {options.spares} are in no chain, first {off_chain[0]}")
+    say(f"{len(spares)} spare flops of {options.spares} in the chains")
+
+    # Spare flops that an ECO made into RTL registers capture their RTL next
+    # state, and the others their tied value.
+    mapped = read_register_lines(options.registers) if options.registers else {}
+    strangers = sorted(set(mapped) - set(spares))
+    if strangers:
+        raise CheckError(f"{strangers[0]} of {options.registers} is not a spare flop of {options.spares}")
+    if options.consumed:
+        consumed = read_consumed_flops(options.consumed)
+        unnamed = sorted(set(consumed) - set(mapped))
+        if unnamed:
+            raise CheckError(f"spare flop {unnamed[0]} is consumed in {options.consumed} and has no register line"
+                             + (f" in {options.registers}" if options.registers else ""))
+        unused = sorted(set(mapped) - set(consumed))
+        if unused:
+            raise CheckError(f"spare flop {unused[0]} has a register line in {options.registers} and is not "
+                             f"consumed in {options.consumed}")
+    for name, register in sorted(mapped.items()):
+        del spares[name]
+        say(f"spare flop {name} holds the RTL register {register}")
+
     instances, aliases = read_netlist(options.netlist)
     say(f"read netlist {options.netlist}, {len(instances)} instances")
     loads = loads_by_net(instances, aliases)
@@ -242,14 +304,6 @@ def prepare(options):
                          for (name, clock), hop, polarity in zip(listed, hops, polarities(hops, to_out))]
     longest = max(sum(1 for element in elements if element["flop"]) for elements in layout.values())
     say(f"traced {CHAINS} chains, longest {longest} flops")
-
-    # Spare flops capture the value that their D is tied to.
-    spares = read_spare_flops(options.spares)
-    chained = {element["name"] for elements in layout.values() for element in elements}
-    off_chain = sorted(set(spares) - chained)
-    if off_chain:
-        raise CheckError(f"{len(off_chain)} spare flops of {options.spares} are in no chain, first {off_chain[0]}")
-    say(f"{len(spares)} spare flops of {options.spares} in the chains")
 
     # Macros of the netlist and their models
     macros = {}
@@ -302,7 +356,7 @@ def prepare(options):
                 continue
             if name in spares:
                 continue
-            register = FLOP_SUFFIX.sub("", name)
+            register = mapped.get(name) or FLOP_SUFFIX.sub("", name)
             if register not in rtl_bits:
                 unplaced.append((name, chain, f"no RTL register bit named {register}"))
                 continue
@@ -341,7 +395,7 @@ def prepare(options):
             for element in elements:
                 if not element["flop"]:
                     continue
-                register = FLOP_SUFFIX.sub("", element["name"])
+                register = mapped.get(element["name"]) or FLOP_SUFFIX.sub("", element["name"])
                 if element["name"] in spares:
                     value = spare_state[pattern][element["name"]]
                 else:
@@ -395,7 +449,7 @@ def prepare(options):
     structure = {"layout": layout, "patterns": patterns, "longest": longest, "unplaced": unplaced,
                  "removed": [(name, rtl_bits[name]) for name in removed], "placed": len(placed),
                  "state": [{name: state[patterns][name] for name in placed}],
-                 "spares": spares, "spare_state": spare_state,
+                 "spares": spares, "spare_state": spare_state, "mapped": mapped,
                  "delays": [delays["core_clk"], delays["ring_clk"]], "clock_report": options.clock_report,
                  "sdf": options.sdf}
     with open(os.path.join(options.out, "structure.json"), "w") as handle:
@@ -628,7 +682,7 @@ def judge(options):
             for element in elements:
                 if not element["flop"]:
                     continue
-                register = FLOP_SUFFIX.sub("", element["name"])
+                register = structure["mapped"].get(element["name"]) or FLOP_SUFFIX.sub("", element["name"])
                 if element["name"] in spares:
                     register = element["name"]
                     value = spares[register] if block < patterns else spare_state[patterns][register]
@@ -717,6 +771,9 @@ def main():
     parser.add_argument("--netlist", help="flat Verilog netlist of a stitched layout")
     parser.add_argument("--chains", help="chain file of the scan step")
     parser.add_argument("--spares", help="creation list of the spare cells, beside the chain file unless given")
+    parser.add_argument("--registers", help="ECO connection list, whose register lines name the RTL register "
+                                            "of each used spare flop")
+    parser.add_argument("--consumed", help="ECO list of consumed spares, whose flops must all have a register line")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--testbench", default="tests/scan/rsse_capture_tb.sv")

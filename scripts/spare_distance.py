@@ -14,6 +14,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_lef_sizes, read_settings  # noqa: E402
 from unit_cells import ROWS, UNIT_ROWS, by_name  # noqa: E402
+import eco_spares  # noqa: E402
 
 CLOCKS = ("core_clk", "ring_clk")
 REGISTER = re.compile(r"^(SDF|DFF)")
@@ -120,7 +121,8 @@ def nearest(point, others):
 
 
 def check(options):
-    for path in (options.def_file, options.spares, options.chains, options.settings):
+    for path in (options.def_file, options.spares, options.chains, options.settings) + \
+            ((options.consumed,) if options.consumed else ()):
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
     settings = read_settings(options.settings)
@@ -154,26 +156,49 @@ def check(options):
     if unknown:
         raise CheckError(f"no LEF size of {', '.join(unknown)}")
 
+    # On an ECO layout, the spares that it consumes against the committed
+    # list, and only the others counted
+    consumed = set()
+    ties = set()
+    if options.consumed:
+        try:
+            _, used, tie_cells = eco_spares.derive(options.def_file, options.spares, options.chains,
+                                                   options.platform)
+        except eco_spares.CheckError as error:
+            raise CheckError(str(error))
+        text = eco_spares.render("", eco_spares.read_spares(options.spares), used, tie_cells)
+        failures += eco_spares.compare(options.consumed, text)
+        consumed = set(used)
+        ties = {cell for cell, _ in tie_cells.values()}
+        print(f"spare_distance: {len(consumed)} spares consumed by the layout, {', '.join(sorted(consumed))}")
+
     # Spare flops by clock and gate groups, as they stand
     flop_places = {clock: [] for clock in CLOCKS}
     group_cells = collections.defaultdict(list)
+    gates_left = set()
     for name, entry in spares.items():
-        if name not in components or components[name][1] is None:
+        if name not in components or components[name][1] is None or name in consumed:
             continue
         point = centre(components[name], sizes, units)
         if entry["clock"] == "-":
             group_cells[entry["group"]].append(point)
+            if name not in ties:
+                gates_left.add(entry["group"])
         else:
             flop_places[entry["clock"]].append(point)
     group_places = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-                    for group, points in group_cells.items()}
+                    for group, points in group_cells.items() if group in gates_left or not options.consumed}
     if not group_places:
-        raise CheckError("no spare gate group stands in the layout")
+        raise CheckError("no spare gate group with gates left stands in the layout" if options.consumed
+                         else "no spare gate group stands in the layout")
 
     # Registers by clock
     registers = []
     unclocked = []
     for name, (master, place) in components.items():
+        if name in consumed and spares[name]["clock"] != "-":
+            registers.append((name, spares[name]["clock"], centre(components[name], sizes, units)))
+            continue
         if not REGISTER.match(master) or name in spares:
             continue
         if name not in clocks:
@@ -197,7 +222,7 @@ def check(options):
     unit_registers = collections.Counter()
     for name, clock, point in registers:
         if not flop_places[clock]:
-            raise CheckError(f"no spare flop of {clock} stands in the layout")
+            raise CheckError(f"no {'unused ' if options.consumed else ''}spare flop of {clock} stands in the layout")
         to_flop = nearest(point, flop_places[clock])
         to_group = min(((math.hypot(point[0] - x, point[1] - y), group) for group, (x, y) in group_places.items()))
         flop_distance[clock].append(to_flop)
@@ -208,8 +233,10 @@ def check(options):
             if distance > worst.get((clock, kind), (0.0, ""))[0]:
                 worst[(clock, kind)] = (distance, name)
 
-    print(f"spare_distance: {len(spares)} spare cells in {len(group_places)} groups, "
-          f"{sum(len(places) for places in flop_places.values())} spare flops, {len(registers)} registers")
+    free = "with gates left, " if options.consumed else ""
+    print(f"spare_distance: {len(spares)} spare cells in {len(group_places)} groups {free}"
+          f"{sum(len(places) for places in flop_places.values())} {'unused ' if options.consumed else ''}"
+          f"spare flops, {len(registers)} registers")
     print()
     print(f"{'Clock':10s} {'Registers':>9s} {'Spare flops':>11s} {'To flop, worst':>15s} {'mean':>6s} "
           f"{'To group, worst':>16s} {'mean':>6s}")
@@ -246,8 +273,12 @@ def check(options):
 
     for (clock, kind), (distance, name) in sorted(worst.items()):
         if distance > reach:
-            failures.append(f"{clock}: register {name} lies {distance:.1f} um from the nearest spare "
-                            f"{'flop of its clock' if kind == 'flop' else 'group'}, over {reach:g} um")
+            if options.consumed:
+                target = "unused spare flop of its clock" if kind == "flop" else "spare group with gates left"
+            else:
+                target = "spare flop of its clock" if kind == "flop" else "spare group"
+            failures.append(f"{clock}: register {name} lies {distance:.1f} um from the nearest {target}, "
+                            f"over {reach:g} um")
     return failures
 
 
@@ -257,6 +288,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the layout")
     parser.add_argument("--spares", required=True, help="creation list of the scan step")
     parser.add_argument("--chains", required=True, help="chain file, for the clock of each register")
+    parser.add_argument("--consumed", help="committed list of the spares that an ECO consumes; the layout is "
+                                           "held to it and only the other spares count")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -270,6 +303,11 @@ def main():
         print(f"spare_distance: FAIL {failure}")
     if failures:
         return 1
+    if options.consumed:
+        print(f"spare_distance: PASS every spare stands as created, the consumed spares are those of "
+              f"{options.consumed}, and every register has an unused spare flop of its clock and a spare group "
+              f"with gates left within reach")
+        return 0
     print("spare_distance: PASS every spare stands as created, and every register has a spare flop of its clock "
           "and a spare group within reach")
     return 0
