@@ -90,3 +90,21 @@ column-faults: column-netlist $(COLUMN_SCRIPTS) scripts/column_bad_view.tcl
 	! $(call column_session,func,slow,$(COLUMN_FAULTS)/no_clock_tree,COLUMN_BLOCK_LIB=$(COLUMN_FAULTS)/no_clock_tree/rsse_SS.lib)
 	grep "^PROBLEM no clock tree arc on core_clk" $(COLUMN_FAULTS)/no_clock_tree/column_timing_func_slow.txt
 	@echo "column-faults: the column run failed on each bad view by its own finding"
+
+# ----------------------------------------------------------------------------
+# Column of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The same runs on the committed views of eco/$(ECO), into a folder of their
+# own, and the seam compared with the ECO's own harness
+ECO_COLUMN_VIEWS ?= eco/$(ECO)/views
+ECO_COLUMN_DIR   ?= $(BUILD)/eco/$(ECO)/column
+
+.PHONY: column-timing-eco column-compare-eco
+
+column-timing-eco:
+	$(MAKE) --no-print-directory column-timing VIEWS_DIR=$(ECO_COLUMN_VIEWS) COLUMN_DIR=$(ECO_COLUMN_DIR)
+
+column-compare-eco:
+	$(MAKE) --no-print-directory column-compare COLUMN_DIR=$(ECO_COLUMN_DIR) \
+	  COLUMN_PAIR_FLAT=$(BUILD)/eco/$(ECO)/pair/flow/flat

@@ -14,6 +14,11 @@ BLOCK_GDS     ?= $(FLOW_DIR)/final.gds
 BLOCK_CTS     ?= $(FLOW_DIR)/7_cts.odb
 STANDIN_DB    := $(PAIR_DIR)/block/7_cts.odb
 
+# The harness of a metal-only ECO reads the design file of the patched copy
+# and keeps its feed points in its own configuration (flow/eco_pair.mk).
+PAIR_DESIGN   ?= designs/rsse_pair.json
+PAIR_CONFIG   ?= signoff/rsse_pair.toml
+
 # PAIR_STANDIN=1 builds the harness on stand-in views written from a copy of
 # the block's clock tree database, before the block is routed. They have the
 # tree but only estimated wires, and no GDS.
@@ -35,7 +40,7 @@ export PAIR_BUILD   := $(PAIR_FLOW_DIR)
 export PAIR_NETLIST := $(PAIR_SYNTH)/rsse_pair.v
 export PAIR_VIEWS PAIR_VIEW_STEM
 
-pair_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/rsse_pair.json")); print(" ".join($(1)))')
+pair_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(PAIR_DESIGN)")); print(" ".join($(1)))')
 
 PAIR_RTL    := $(call pair_list,d["files"])
 PAIR_SDC    := constraints/rsse_pair_func.sdc constraints/rsse_pair_shift.sdc constraints/rsse_pair_clocks.tcl
@@ -93,7 +98,7 @@ $(VIEW_FILES): $(PAIR_VIEWS)/views.done ;
 pair-netlist: $(PAIR_NETLIST)
 
 $(PAIR_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$@,designs/rsse_pair.json $(PAIR_RTL))
+	$(call stamp,$@,$(PAIR_DESIGN) $(PAIR_RTL))
 
 $(PAIR_NETLIST): $(PAIR_SYNTH)/inputs.sha $(PAIR_VIEWS)/$(PAIR_VIEW_STEM)_SS.lib
 	$(if $(value harness_netlist),,@echo "pair-netlist: the tool layer defines no harness_netlist"; exit 1)
@@ -146,10 +151,10 @@ $(PAIR_FLOW_DIR)/final.gds: $(PAIR_FLOW_DIR)/final.def $(BLOCK_GDS) flow/pair/gd
 # The sign-off configuration holds a copy of the feed points that the grid
 # step derives, which must not fall behind the grid.
 check-feed-points: $(PAIR_FLOW_DIR)/2_pdn.odb
-	@sed -n '/^# FEED POINTS BEGIN/,/^# FEED POINTS END/p' signoff/rsse_pair.toml | grep '^sources' \
+	@sed -n '/^# FEED POINTS BEGIN/,/^# FEED POINTS END/p' $(PAIR_CONFIG) | grep '^sources' \
 	  > $(PAIR_FLOW_DIR)/feed_points.committed
 	@grep '^sources' $(PAIR_FLOW_DIR)/feed_points.toml | cmp -s - $(PAIR_FLOW_DIR)/feed_points.committed \
-	  || { echo "check-feed-points: signoff/rsse_pair.toml differs from $(PAIR_FLOW_DIR)/feed_points.toml"; exit 1; }
+	  || { echo "check-feed-points: $(PAIR_CONFIG) differs from $(PAIR_FLOW_DIR)/feed_points.toml"; exit 1; }
 	@echo "check-feed-points: $$(grep -o '"M9"' $(PAIR_FLOW_DIR)/feed_points.committed | wc -l) feed points agree"
 
 # Drop of the chip grid at the copies' planning power, an estimate
