@@ -21,7 +21,7 @@ BASE_VERSIONS   = --version synthesis "$(SYNTHESIS_VERSION)" --version layout "$
 # RTL of the patched copy, read from its own design.json once the copy exists
 ECO_RTL         = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)/design.json"))["files"]))')
 
-.PHONY: base-layers base-layers-view metal-eco metal-eco-paths metal-eco-frozen metal-eco-selftest
+.PHONY: base-layers base-layers-view metal-eco metal-eco-paths eco-picture metal-eco-frozen metal-eco-selftest
 
 # ----------------------------------------------------------------------------
 # Base layers
@@ -119,6 +119,16 @@ metal-eco-paths: $(ECO_DIR)/final.odb
 	  PATHS_NETS=$(ECO_DIR)/touched_nets.txt PATHS_OUT=$(ECO_DIR)/paths_$(run).txt \
 	  $(call layout,scripts/eco_paths.tcl,$(ECO_DIR)/paths_$(run).log) && \
 	  grep "^worst" $(ECO_DIR)/paths_$(run).txt &&) true
+
+# Picture of the ECO's new wires over the cells near them. ECO_WINDOW is in
+# um and ECO_PICTURE_OUT may be doc/ for the documents.
+ECO_WINDOW      ?= 25 84 165 102
+ECO_PICTURE_OUT ?= $(ECO_DIR)
+eco-picture: $(ECO_DIR)/final.def
+	timeout 900 $(PYTHON) scripts/eco_picture.py --start $(FLOW_DIR)/final.def --result $(ECO_DIR)/final.def \
+	  --touched $(ECO_DIR)/touched_nets.txt --connections $(ECO_SOURCE)/connections.txt \
+	  --lef $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --window $(ECO_WINDOW) --width 2400 --out $(ECO_PICTURE_OUT)/eco_$(ECO).png --title "ECO $(ECO), new wires on the released layout"
 
 # The frozen check of the sign-off command on the ECO's layout against the
 # released one

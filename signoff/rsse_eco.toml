@@ -10,7 +10,7 @@ design  = "$build/eco/$eco/design/design.json"
 
 [vars]
 build = "build"
-eco   = "metal_revision_1"
+eco   = "sync_seen"
 
 [files]
 synth = "$build/eco/$eco/synth/rsse.v"
@@ -32,8 +32,8 @@ keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO rewires the pins of cells that the release already holds"
 
-# No cell is added or removed. The trial's patch list touches two nets, one
-# of which joins a single pin and carries no wire.
+# No cell is added or removed. Release 1.3.1 (SYNC_SEEN) touches 14 nets:
+# nine of the release's nets and the five that it declares.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -44,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2
+max    = 14
 
 # The sections below are those of the block's own configuration, repeated
 # because an included file may not set files or design a second time.
