@@ -289,9 +289,9 @@ spare-power:
 	       || echo "spare_power: FAIL no result, log $(SPARE_POWER_DIR)/power.log"; exit 1; }
 	@sed -n '/^Kind /,/^spare_power:/p' $(SPARE_POWER_DIR)/power.log
 
-# The small cases, then the layout's own DEF with its last group taken out.
-# The cases keep a folder of their own, which the other self-tests do not
-# clear.
+# The small cases, with and without an ECO's nets, then the layout's own
+# DEF with its last group taken out. The cases keep a folder of their own,
+# which the other self-tests do not clear.
 checks-selftest: spare-distance-selftest
 spare-distance-selftest: SELFTEST_DIR := $(CHECKS_DIR)/selftest_spares
 spare-distance-selftest:
@@ -302,6 +302,11 @@ spare-distance-selftest:
 	$(call expect,spare_moved,fail,^spare_distance: FAIL spare spare_0_nand2 stands at,spare-distance LAYOUT_DEF=$(SPARE_CASES)/moved.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
 	$(call expect,spare_resized,fail,^spare_distance: FAIL spare spare_1_nand2 is NAND2x1,spare-distance LAYOUT_DEF=$(SPARE_CASES)/resized.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/scan_chains.txt)
 	$(call expect,spare_missing,fail,^spare_distance: FAIL .* is missing,spare-distance LAYOUT_DEF=$(CASES)/none.def)
+	$(call expect,eco_good,pass,^spare_distance: PASS,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
+	$(call expect,eco_used_flop,fail,^spare_distance: FAIL core_clk: register u_traceback.core_c lies .* from the nearest unused spare flop of its clock,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_used_flop.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_used_flop_consumed.txt)
+	$(call expect,eco_unlisted,fail,^spare_distance: FAIL spare spare_0_nand2 is used in the layout .* and missing from,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_unlisted_consumed.txt)
+	$(call expect,eco_free_listed,fail,^spare_distance: FAIL spare spare_1_nand2 is listed as consumed in .* and free in the layout,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_free_listed_consumed.txt)
+	$(call expect,eco_no_nets,fail,^spare_distance: FAIL .* no complete NETS section,spare-distance LAYOUT_DEF=$(SPARE_CASES)/good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
 	@test -f $(LAYOUT_DEF) || { echo "spare-distance-selftest: FAIL $(LAYOUT_DEF) is missing"; exit 1; }
 	@mkdir -p $(SELFTEST_DIR)/spare_layout_input
 	@last=$$(awk '!/^#/ { group = $$1 } END { print group }' $(LAYOUT_SPARES)); \
@@ -343,16 +348,11 @@ spare-distance-eco:
 	@$(CHECKS_MAKE) spare-distance LAYOUT_DEF=$(ECO_LAYOUT_DEF) LAYOUT_SPARES=$(RELEASED_SPARES) \
 	  LAYOUT_CHAINS=$(RELEASED_CHAINS) SPARE_CONSUMED=$(ECO_SPARES_LIST)
 
-# The small ECO layouts, then the ECO's own layout against its list with the
-# first consumed spare taken out
+# The ECO's own layout against its list with the first consumed spare taken
+# out. The small ECO cases run in spare-distance-selftest.
 spare-distance-eco-selftest: SELFTEST_DIR := $(CHECKS_DIR)/selftest_eco_spares
 spare-distance-eco-selftest:
 	@rm -rf $(SELFTEST_DIR)
-	$(call expect,eco_good,pass,^spare_distance: PASS,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
-	$(call expect,eco_used_flop,fail,^spare_distance: FAIL core_clk: register u_traceback.core_c lies .* from the nearest unused spare flop of its clock,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_used_flop.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_used_flop_consumed.txt)
-	$(call expect,eco_unlisted,fail,^spare_distance: FAIL spare spare_0_nand2 is used in the layout .* and missing from,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_unlisted_consumed.txt)
-	$(call expect,eco_free_listed,fail,^spare_distance: FAIL spare spare_1_nand2 is listed as consumed in .* and free in the layout,spare-distance LAYOUT_DEF=$(SPARE_CASES)/eco_good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_free_listed_consumed.txt)
-	$(call expect,eco_no_nets,fail,^spare_distance: FAIL .* no complete NETS section,spare-distance LAYOUT_DEF=$(SPARE_CASES)/good.def LAYOUT_SPARES=$(SPARE_CASES)/spares.txt LAYOUT_CHAINS=$(SPARE_CASES)/eco_chains.txt SPARE_CONSUMED=$(SPARE_CASES)/eco_consumed.txt)
 	@test -f $(ECO_SPARES_LIST) || { echo "spare-distance-eco-selftest: FAIL $(ECO_SPARES_LIST) is missing"; exit 1; }
 	@mkdir -p $(SELFTEST_DIR)/eco_layout_input
 	@awk '/^consumed/ && !done { done = 1; next } 1' $(ECO_SPARES_LIST) > $(SELFTEST_DIR)/eco_layout_input/spares_consumed.txt
