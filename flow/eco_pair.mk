@@ -18,8 +18,8 @@ ECO_PAIR_MAKE = $(MAKE) --no-print-directory ECO=$(ECO) VIEWS_DIR=$(ECO_VIEWS) B
                   BLOCK_GDS=$(ECO_DIR)/final.gds PAIR_DIR=$(ECO_PAIR_DIR) PAIR_DESIGN=$(ECO_PAIR_DESIGN) \
                   PAIR_CONFIG=$(ECO_PAIR_CONFIG)
 
-.PHONY: eco-views eco-check-views eco-handoff-views eco-pair-design eco-pair-gds eco-pair-checks \
-        eco-pair-faults eco-pair-signoff eco-pair-config eco-pair-config-selftest
+.PHONY: eco-views eco-check-views eco-handoff-views eco-pair-design eco-pair-design-selftest eco-pair-gds \
+        eco-pair-checks eco-pair-faults eco-pair-signoff eco-pair-config eco-pair-config-selftest
 
 # ----------------------------------------------------------------------------
 # Views of the ECO
@@ -56,6 +56,41 @@ eco-pair-design: $(ECO_PAIR_DESIGN)
 $(ECO_PAIR_DESIGN): $(ECO_DESIGN)/design.json designs/rsse_pair.json scripts/eco_pair_design.py
 	$(PYTHON) scripts/eco_pair_design.py --copy $(ECO_DESIGN) --design designs/rsse_pair.json \
 	  --patch $(ECO_SOURCE)/rtl.patch
+
+# The script runs inside the self-test folder, which stands in for the
+# project root with the hand-written copy of tests/cases/eco_pair.
+ECO_DESIGN_CASES    := tests/cases/eco_pair
+ECO_DESIGN_SELFTEST  = $(BUILD)/selftest/eco_pair_design
+
+# $(call eco_design_case,COPY,PATCH)
+eco_design_case = cd $(ECO_DESIGN_SELFTEST) && $(PYTHON) $(CURDIR)/scripts/eco_pair_design.py --copy $(1) \
+                    --design designs/rsse_pair.json --patch $(CURDIR)/$(ECO_DESIGN_CASES)/$(2)
+
+eco-pair-design-selftest:
+	@rm -rf $(ECO_DESIGN_SELFTEST)
+	@mkdir -p $(ECO_DESIGN_SELFTEST)
+	cp -r $(ECO_DESIGN_CASES)/designs $(ECO_DESIGN_CASES)/copy $(ECO_DESIGN_SELFTEST)/
+	for copy in patched extra short; do \
+	  cp -r $(ECO_DESIGN_SELFTEST)/copy $(ECO_DESIGN_SELFTEST)/copy_$$copy; \
+	  sed -i "s|\"copy/|\"copy_$$copy/|" $(ECO_DESIGN_SELFTEST)/copy_$$copy/design.json; \
+	done
+	sed -i '0,/"files"/s|"files": \[|"files": ["copy_extra/rtl/rsse_extra.sv",|' $(ECO_DESIGN_SELFTEST)/copy_extra/design.json
+	cp $(ECO_DESIGN_SELFTEST)/copy/rtl/rsse.sv $(ECO_DESIGN_SELFTEST)/copy_extra/rtl/rsse_extra.sv
+	rm $(ECO_DESIGN_SELFTEST)/copy_short/tb/rsse_pair_tb.sv
+
+	$(call eco_design_case,copy,rtl.patch)
+	grep -q '"copy/tb/rsse_pair_tb.sv"' $(ECO_DESIGN_SELFTEST)/copy/designs/rsse_pair.json
+	cp $(ECO_DESIGN_SELFTEST)/copy/designs/rsse_pair.json $(ECO_DESIGN_SELFTEST)/first.json
+	$(call eco_design_case,copy,rtl.patch)
+	cmp $(ECO_DESIGN_SELFTEST)/first.json $(ECO_DESIGN_SELFTEST)/copy/designs/rsse_pair.json
+
+	! ( $(call eco_design_case,copy_patched,harness.patch) ) > $(ECO_DESIGN_SELFTEST)/patched.log
+	grep "^eco_pair_design: FAIL .*copy designs/ before the patch" $(ECO_DESIGN_SELFTEST)/patched.log
+	! ( $(call eco_design_case,copy_extra,rtl.patch) ) > $(ECO_DESIGN_SELFTEST)/extra.log
+	grep "^eco_pair_design: FAIL 1 RTL files of copy_extra/design.json are not in" $(ECO_DESIGN_SELFTEST)/extra.log
+	! ( $(call eco_design_case,copy_short,rtl.patch) ) > $(ECO_DESIGN_SELFTEST)/short.log
+	grep "^eco_pair_design: FAIL 1 files named by .* first copy_short/tb/rsse_pair_tb.sv" $(ECO_DESIGN_SELFTEST)/short.log
+	@echo "eco-pair-design-selftest: PASS"
 
 # ----------------------------------------------------------------------------
 # Harness of two ECO copies
