@@ -271,6 +271,12 @@ def check(options):
               f"{100.0 * owner[unit] / len(group_places):6.1f}% {unit_registers[unit]:10,d}")
     print()
 
+    # Farthest registers
+    print(f"{'Clock':10s} {'To':6s} {'Distance':>9s}  Register")
+    for (clock, kind), (distance, name) in sorted(worst.items()):
+        print(f"{clock:10s} {kind:6s} {distance:6.1f} um  {name}")
+    print()
+
     for (clock, kind), (distance, name) in sorted(worst.items()):
         if distance > reach:
             if options.consumed:
