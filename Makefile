@@ -307,3 +307,4 @@ include flow/handoff.mk
 include flow/column/column.mk
 include scripts/pictures.mk
 include flow/eco_metal.mk
+include flow/eco_pair.mk

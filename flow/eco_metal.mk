@@ -53,11 +53,15 @@ $(ECO_DIR)/base_check.txt: $(FLOW_DIR)/final.def scripts/base_digest.py FORCE
 
 # The copy's design.json names its own files, since the sign-off command
 # reads every path from the project's root.
-$(ECO_DESIGN)/design.json: design.json $(RTL) $(BENCH_FILES) $(MODELS) $(wildcard model/*) $(ECO_SOURCE)/rtl.patch
+# The patch may change the specification, the interface and the unit tests
+# too, and the harness's design file names the block's RTL, so those are
+# copied as well.
+$(ECO_DESIGN)/design.json: design.json designs/rsse_pair.json $(RTL) $(BENCH_FILES) $(MODELS) $(wildcard model/*) \
+                           $(ECO_SOURCE)/rtl.patch
 	rm -rf $(ECO_DESIGN)
 	mkdir -p $(ECO_DESIGN)/tests
-	cp -r rtl model tb design.json $(ECO_DESIGN)/
-	cp -r tests/cases $(ECO_DESIGN)/tests/
+	cp -r rtl model tb design.json designs doc $(ECO_DESIGN)/
+	cp -r tests/cases tests/unit $(ECO_DESIGN)/tests/
 	patch -p1 -d $(ECO_DESIGN) --no-backup-if-mismatch < $(ECO_SOURCE)/rtl.patch
 	$(PYTHON) -c 'import json, sys; \
 	  prefix = sys.argv[1].rstrip("/") + "/"; \

@@ -32,8 +32,9 @@ keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO rewires the pins of cells that the release already holds"
 
-# No cell is added or removed. Release 1.3.1 (SYNC_SEEN) touches 14 nets:
-# nine of the release's nets and the five that it declares.
+# No cell is added or removed. Release 1.3.1 (SYNC_SEEN and METAL 0x01)
+# touches 16 nets: eleven of the release's nets and the five that it
+# declares.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -44,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 14
+max    = 16
 
 # The sections below are those of the block's own configuration, repeated
 # because an included file may not set files or design a second time.
@@ -172,3 +173,18 @@ reason = "window words are held from before the request until the acknowledge, a
 scheme = "qualified"
 from   = ["u_ring.shadow_*"]
 reason = "the shadow configuration is frozen while a commit is pending, and the core takes it only at the swap that follows the synchronized commit request"
+
+# ----------------------------------------------------------------------------
+# Views of the ECO's block
+# ----------------------------------------------------------------------------
+
+# The abstract and timing models of the ECO's layout, made by make eco-views
+# and committed in the ECO's folder by make eco-handoff-views. The release's
+# views/ stay as they were.
+[[rebuilt]]
+committed = "eco/$eco/views/rsse.lef"
+built     = "$build/eco/$eco/views/rsse.lef"
+
+[[rebuilt]]
+committed = "eco/$eco/views/rsse_*.lib"
+built     = "$build/eco/$eco/views/rsse_*.lib"

@@ -50,3 +50,9 @@ spare_38_oai21/Y               eco_read_bit12_n
 spare_38_inverter/A            eco_read_bit12_n
 spare_38_inverter/Y            eco_read_bit12
 u_ring._2598_/A                eco_read_bit12
+
+# METAL bit 0 changes from its tie-low cell to its tie-high cell, which
+# abut. The two ties swap nets, so the tie-high cell drives the bit into the
+# read multiplexer and the tie-low cell keeps the open net.
+u_ring.u_metal_revision.g_bit[0].g_tie.u_low/L     u_ring.u_metal_revision._05_
+u_ring.u_metal_revision.g_bit[0].g_tie.u_high/H    u_ring._0447_
