@@ -38,7 +38,7 @@ define equiv_prepare
 	@echo "equiv: reference of the RTL in $(1)/inputs"
 	@$(call reference,rsse,$(1)/inputs/rsse_ref.v,$(RTL),$(EQUIV_LIBS)) \
 	  > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
-	@tclsh tools/equiv_job.tcl -dir "$$(realpath $(1))" -netlist $(EQUIV_NETLIST) -hints $(EQUIV_HINTS) \
+	@tclsh tools/equiv_job.tcl -dir "$$(realpath $(1))" -netlist $(EQUIV_NETLIST) -hints "$(EQUIV_HINTS)" \
 	  -libs "$(strip $(EQUIV_LIBS))" -clocks "$(EQUIV_CLOCKS)" -threads $(THREADS) -budget $(EQUIV_BUDGET) \
 	  $(if $(2),-case $(2))
 endef
@@ -56,20 +56,25 @@ equiv_dropped_only_unconnected = $(PYTHON) -c 'import json, sys; \
   dropped == expected or print("equiv: instances dropped", dropped, "expected", expected); \
   sys.exit(dropped != expected)'
 
-.PHONY: equiv
-equiv: $(EQUIV_NETLIST)
-	$(call equiv_prepare,$(EQUIV_DIR)/netlist,)
-	@cd "$$(realpath $(EQUIV_DIR)/netlist)" && start=$$(date +%s) && status=0 && \
+# $(call equiv_prove,WORK_DIR,LABEL)
+define equiv_prove
+	$(call equiv_prepare,$(1),)
+	@cd "$$(realpath $(1))" && start=$$(date +%s) && status=0 && \
 	{ $(call equivalence,job.yaml,run.log) || status=$$?; } && \
 	seconds=$$(( $$(date +%s) - start )) && \
 	grep -h "Verdict" run.log; \
 	if [ "$$status" -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" run.log && $(equiv_dropped_only_unconnected); then \
-	  echo "equiv: PASS $(EQUIV_NETLIST) in $$seconds s"; \
+	  echo "$(2): PASS $(EQUIV_NETLIST) in $$seconds s"; \
 	else \
 	  tail -n 20 run.log; \
-	  echo "equiv: FAIL $(EQUIV_NETLIST), exit $$status after $$seconds s"; \
+	  echo "$(2): FAIL $(EQUIV_NETLIST), exit $$status after $$seconds s"; \
 	  exit 1; \
 	fi
+endef
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	$(call equiv_prove,$(EQUIV_DIR)/netlist,equiv)
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -86,21 +91,55 @@ equiv-selftest: $(EQUIV_SELFTESTS)
 	@test -n "$(EQUIV_SELFTESTS)" || { echo "equiv-selftest: FAIL, no cases in tests/cases/equiv"; exit 1; }
 	@echo "equiv-selftest: PASS, $(words $(EQUIV_SELFTESTS)) bad netlists caught"
 
-$(EQUIV_SELFTESTS): equiv-selftest-%: tests/cases/equiv/%.txt $(EQUIV_NETLIST)
-	$(call equiv_prepare,$(EQUIV_DIR)/selftest/$*,$<)
-	@cd "$$(realpath $(EQUIV_DIR)/selftest/$*)" && start=$$(date +%s) && status=0 && \
+# $(call equiv_catch,WORK_DIR,CASE_FILE,LABEL,CASE_NAME)
+define equiv_catch
+	$(call equiv_prepare,$(1),$(2))
+	@cd "$$(realpath $(1))" && start=$$(date +%s) && status=0 && \
 	{ $(call equivalence,job.yaml,run.log) || status=$$?; } && \
 	seconds=$$(( $$(date +%s) - start )) && \
 	grep -h "Found difference\|Verdict" run.log; \
 	expected=$$(cat expected_exit) && \
 	case $$expected in 1) verdict=NOT-EQUIVALENT ;; 2) verdict=INCONCLUSIVE ;; esac && \
 	if [ "$$status" -eq "$$expected" ] && grep -q "Verdict: $$verdict (exit $$expected)" run.log; then \
-	  echo "equiv-selftest: $* caught, exit $$status in $$seconds s"; \
+	  echo "$(3): $(4) caught, exit $$status in $$seconds s"; \
 	else \
 	  tail -n 20 run.log; \
-	  echo "equiv-selftest: FAIL $*, exit $$status where $$expected was expected, after $$seconds s"; \
+	  echo "$(3): FAIL $(4), exit $$status where $$expected was expected, after $$seconds s"; \
 	  exit 1; \
 	fi
+endef
+
+$(EQUIV_SELFTESTS): equiv-selftest-%: tests/cases/equiv/%.txt $(EQUIV_NETLIST)
+	$(call equiv_catch,$(EQUIV_DIR)/selftest/$*,$<,equiv-selftest,$*)
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's layout netlist against the RTL of its patched copy, with the hints
+# of the copy's synthesis where that wrote them. Both targets read what make
+# metal-eco left and rebuild nothing, so a proof never starts a layout.
+EQUIV_ECO_DIR  = $(ECO_DIR)/equiv
+EQUIV_ECO_CASE = tests/cases/equiv_eco/$(ECO).txt
+
+equiv-eco equiv-eco-selftest: RTL             = $(if $(wildcard $(ECO_DESIGN)/design.json),$(ECO_RTL))
+equiv-eco equiv-eco-selftest: EQUIV_NETLIST   = $(ECO_DIR)/final.v
+equiv-eco equiv-eco-selftest: EQUIV_HINTS     = $(patsubst %/hints.lec,%,$(wildcard $(ECO_SYNTH_DIR)/stages/hints.lec))
+
+.PHONY: equiv-eco equiv-eco-selftest
+equiv-eco:
+	@test -f $(EQUIV_NETLIST) -a -n "$(strip $(RTL))" \
+	  || { echo "equiv-eco: FAIL, no netlist or patched copy of ECO $(ECO) (make metal-eco ECO=$(ECO))"; exit 1; }
+	$(call equiv_prove,$(EQUIV_ECO_DIR)/netlist,equiv-eco)
+
+# The ECO's netlist must pass, and its copy with the one pin of its case moved
+# must end in a difference. No answer is not taken for a catch here.
+equiv-eco-selftest: equiv-eco
+	@test -f $(EQUIV_ECO_CASE) || { echo "equiv-eco-selftest: FAIL, no case $(EQUIV_ECO_CASE)"; exit 1; }
+	@test "$$(grep -c '^move ' $(EQUIV_ECO_CASE))" -eq 1 -a "$$(grep -c '^expect difference' $(EQUIV_ECO_CASE))" -eq 1 \
+	  || { echo "equiv-eco-selftest: FAIL, $(EQUIV_ECO_CASE) must move one pin and expect a difference"; exit 1; }
+	$(call equiv_catch,$(EQUIV_ECO_DIR)/moved_pin,$(EQUIV_ECO_CASE),equiv-eco-selftest,$(ECO))
+	@echo "equiv-eco-selftest: PASS, the netlist of ECO $(ECO) passed and its copy with one pin moved differed"
 
 # ----------------------------------------------------------------------------
 # Netlist against netlist

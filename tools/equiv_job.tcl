@@ -39,6 +39,30 @@ proc instance_starts {text name} {
   return $starts
 }
 
+# Start and end of an instance, and the first and last index of one pin's net
+proc find_pin {netlist instance pin} {
+  set starts [instance_starts $netlist $instance]
+  if {[llength $starts] != 1} {
+    fail "instance $instance is in the netlist [llength $starts] times, expected once"
+  }
+  set start [lindex $starts 0]
+  set finish [string first ";" $netlist $start]
+  set body [string range $netlist $start $finish]
+  if {![regexp -indices "\\.$pin\\s*\\((\[^()\]+)\\)" $body -> net]} {
+    fail "instance $instance has no connected pin $pin"
+  }
+  lassign $net first last
+  return [list $start $finish [expr {$start + $first}] [expr {$start + $last}]]
+}
+
+# A net as the netlist writes it: plain, a bit of a bus, or escaped.
+proc net_text {name} {
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*(\[[0-9]+\])?$} $name]} {
+    return $name
+  }
+  return "\\$name "
+}
+
 proc yaml_list {items} {
   set quoted {}
   foreach item $items {
@@ -110,14 +134,16 @@ if {[regexp -all "\\n\\s*wire(\\s+\\\[\[^\]\]*\\\])?\\s+$removed\\s*;" $netlist]
 }
 
 # ----------------------------------------------------------------------------
-# Inverted pins for the self-test
+# Inverted and moved pins for the self-tests
 # ----------------------------------------------------------------------------
 
 # A case file has lines 'invert INSTANCE PIN', each of which puts an inverter
-# between that pin and its net, and may name the expected verdict with
-# 'expect difference' (exit 1) or 'expect no-answer' (exit 2).
+# between that pin and its net, or 'move INSTANCE PIN NET', which takes the
+# pin to another net that the netlist already holds. It may name the expected
+# verdict with 'expect difference' (exit 1) or 'expect no-answer' (exit 2).
 set case_file [dict get $options -case]
 set inverted 0
+set moved 0
 set expected_exit 1
 if {$case_file ne {}} {
   foreach line [split [read_text $case_file] \n] {
@@ -133,26 +159,31 @@ if {$case_file ne {}} {
       }
       continue
     }
+    if {[llength $line] == 4 && [lindex $line 0] eq "move"} {
+      lassign $line -> instance pin target
+      lassign [find_pin $netlist $instance $pin] start finish net_first net_last
+      set original [string trim [string range $netlist $net_first $net_last]]
+      set target [net_text $target]
+      if {[string trim $target] eq $original} {
+        fail "$instance/$pin is already on net $original"
+      }
+      if {![regexp "\\(\\s*[regsub -all {\W} [string trim $target] {\\&}]\\s*\\)" $netlist]} {
+        fail "net [string trim $target] drives or loads no pin of the netlist"
+      }
+      set netlist [string replace $netlist $net_first $net_last $target]
+      puts "equiv_job: $instance/$pin moved from net $original to net [string trim $target]"
+      incr moved
+      continue
+    }
     if {[llength $line] != 3 || [lindex $line 0] ne "invert"} {
       fail "unparsed line in $case_file: $line"
     }
     lassign $line -> instance pin
 
-    set starts [instance_starts $netlist $instance]
-    if {[llength $starts] != 1} {
-      fail "instance $instance is in the netlist [llength $starts] times, expected once"
-    }
-    set start [lindex $starts 0]
-    set finish [string first ";" $netlist $start]
-    set body [string range $netlist $start $finish]
-    if {![regexp -indices "\\.$pin\\s*\\((\[^()\]+)\\)" $body -> net]} {
-      fail "instance $instance has no connected pin $pin"
-    }
-    lassign $net net_first net_last
-    set original [string trim [string range $body $net_first $net_last]]
+    lassign [find_pin $netlist $instance $pin] start finish net_first net_last
+    set original [string trim [string range $netlist $net_first $net_last]]
     set wire selftest_inverted_$inverted
-    set body [string replace $body $net_first $net_last $wire]
-    set netlist [string replace $netlist $start $finish $body]
+    set netlist [string replace $netlist $net_first $net_last $wire]
 
     regexp -indices "module\\s+$top\\s*\\(\[^;\]*\\)\\s*;" $netlist header
     set end [string first "\nendmodule" $netlist [lindex $header 1]]
@@ -162,8 +193,8 @@ if {$case_file ne {}} {
     puts "equiv_job: inverter between $instance/$pin and net $original"
     incr inverted
   }
-  if {$inverted == 0} {
-    fail "$case_file inverts nothing"
+  if {$inverted + $moved == 0} {
+    fail "$case_file inverts and moves nothing"
   }
   write_text $work/expected_exit "$expected_exit\n"
 }
@@ -180,12 +211,19 @@ puts "equiv_job: $unconnected instances without connections"
 # Hints
 # ----------------------------------------------------------------------------
 
+# An ECO's copy may come without stages, and its job then runs without hints.
 set hints [dict get $options -hints]
-if {![file isdirectory $hints] || ![file exists $hints/hints.lec]} {
-  fail "synthesis stages $hints are missing"
-}
 file delete -force $inputs/stages
-file copy $hints $inputs/stages
+if {$hints ne {}} {
+  if {![file isdirectory $hints] || ![file exists $hints/hints.lec]} {
+    fail "synthesis stages $hints are missing"
+  }
+  file copy $hints $inputs/stages
+  set hint_lines [list "hints: \['inputs/stages'\]"]
+} else {
+  set hint_lines {}
+  puts "equiv_job: no synthesis stages, so no hints"
+}
 
 # ----------------------------------------------------------------------------
 # Job file
@@ -208,7 +246,7 @@ set job [join [list \
   "clock: [yaml_list [dict get $options -clocks]]" \
   "control_rule: off" \
   "constants: $constants" \
-  "hints: \['inputs/stages'\]" \
+  {*}$hint_lines \
   "threads: [dict get $options -threads]" \
   "budget_wall_s: [dict get $options -budget]" \
   "report_json: report.json" \
