@@ -45,7 +45,7 @@
  =========
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -715,11 +715,18 @@
+@@ -715,16 +715,23 @@
    outside a reset, but pulses closer together than one handshake (about
    6 ring cycles) are merged into one report. A sticky flag sets 4 to 5
    ring cycles after its core pulse.
@@ -60,11 +60,21 @@
  ------------
  
 -REVISION (0x007) reads ``0x0000_1300`` at release 1.3. BASE (bits 15:8)
+-is a constant of ``rsse_ring`` and changes only with a release of all
+-layers. METAL (bits 7:0) is named once, as ``METAL_REVISION`` in
+-``rsse_pkg``, so an ECO's patch changes one value. The C model holds the
+-same word as ``RSSE_REVISION``, and ``make -C model check`` compares it
+-with the RTL.
 +REVISION (0x007) reads ``0x0000_1301`` at release 1.3.1, the metal-only
-+ECO that adds SYNC_SEEN, and read ``0x0000_1300`` at release 1.3. BASE (bits 15:8)
- is a constant of ``rsse_ring`` and changes only with a release of all
- layers. METAL (bits 7:0) is named once, as ``METAL_REVISION`` in
- ``rsse_pkg``, so an ECO's patch changes one value. The C model holds the
++ECO that adds SYNC_SEEN, and read ``0x0000_1300`` at release 1.3. BASE
++(bits 15:8) is a constant of ``rsse_ring`` and changes only with a
++release of all layers. METAL (bits 7:0) is named once, as
++``METAL_REVISION`` in ``rsse_pkg``, so an ECO's patch changes one value.
++The C model holds the same word as ``RSSE_REVISION``, and
++``make -C model check`` compares it with the RTL.
+ 
+ METAL comes from the wrapper ``rsse_metal_revision`` in the ring node.
+ Every bit has a tie-high and a tie-low cell (``TIEHIx1_ASAP7_75t_L`` and
 --- a/model/rsse_model.h
 +++ b/model/rsse_model.h
 @@ -23,7 +23,22 @@
