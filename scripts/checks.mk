@@ -378,8 +378,12 @@ ECO_SCAN = LAYOUT_DEF=$(ECO_LAYOUT_DEF) LAYOUT_CHAINS=$(RELEASED_CHAINS) CAPTURE
 scan-shift-eco:
 	@$(CHECKS_MAKE) scan-shift $(ECO_SCAN)
 
+# Four patterns assert the ring reset in three and leave the hold path of a
+# one-bit ECO register unseen, so the untimed test loads more.
+ECO_CAPTURE_PATTERNS ?= 32
+
 scan-capture-eco:
-	@$(CHECKS_MAKE) scan-capture $(ECO_SCAN)
+	@$(CHECKS_MAKE) scan-capture $(ECO_SCAN) CAPTURE_PATTERNS=$(ECO_CAPTURE_PATTERNS)
 
 scan-capture-sdf-eco:
 	@$(CHECKS_MAKE) scan-capture-sdf $(ECO_SCAN)
