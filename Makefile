@@ -288,7 +288,7 @@ CI_STEPS := model-check function gds gate early check-floorplan floorplan-selfte
             equiv equiv-selftest checks checks-selftest check-revision revision-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
             pair-checks pair-faults pair-early column-timing column-faults \
             metal-eco metal-eco-frozen metal-eco-selftest eco-config eco-config-selftest eco-evidence eco-evidence-selftest \
-            spare-distance-eco spare-distance-eco-selftest scan-capture-eco scan-capture-eco-selftest equiv-eco equiv-eco-selftest \
+            spare-distance-eco spare-distance-eco-selftest scan-shift-eco scan-capture-eco scan-capture-eco-selftest equiv-eco equiv-eco-selftest \
             eco-views eco-check-views eco-pair-gds eco-pair-checks eco-pair-faults column-timing-eco \
             eco-pair-config eco-pair-config-selftest eco-pair-design-selftest
 

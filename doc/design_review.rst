@@ -508,3 +508,106 @@ the test or run that covers it.
      - No target ran them.
      - ``make xcheck-selftest`` (an egress without reset on
        ``dec_valid``, and the control group's bad run)
+
+6. Changes of release 1.3.1
+===========================
+
+Release 1.3.1 is the first functional metal-only ECO on the base layers of
+1.3. Its plan was reviewed once against the requirements, by working cases
+in ordinary operation, at limits, errors and mode changes through it and
+against the budgets. Five faults were shown with a failing case, and all
+five are fixed in the plan, one by dropping a planned change (a framing
+rule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - major
+     - Every spare flop has SE, SI and CLK on the scan enable, its chain
+       and its clock, and its QN drives the next chain element, so a rule
+       that calls a spare used when any input leaves the tie net or its
+       output is loaded calls all 252 spare flops used. SDFHx1 gives QN
+       only.
+     - A flop is used when its D leaves its group's tie net or its QN
+       gains a load beyond its chain successor, a gate when an input
+       leaves the tie net or its output gains a load. This is read from
+       the layout and held equal to the ECO's list. The ECO's logic takes
+       the QN polarity.
+     - ``make spare-distance-eco`` on the ECO layout, with the cases of a
+       used flop counted as free and of a consumed spare missing from the
+       list
+   * - F2
+     - critical
+     - Sending the ingress to NEXT after a bad block reports one slip
+       twice, since an early first starts the true block and the next
+       sample has no first. The model's framing case gives three pulses
+       for two faults.
+     - The framing change is dropped, and the rule of 1.3 stands. A bench
+       case counts as evidence of a change only if it fails on 1.3's RTL
+       and passes on the patched RTL.
+     - ``make eco-evidence``, whose record is part of the ECO's run
+       record
+   * - F3
+     - major
+     - A wrong-pin ECO made to fail the sign-off command's equiv and rtl
+       checks is a test of the command, and a failing proof there can run
+       past an hour in CI.
+     - The bad input is built at run time from the ECO netlist with one
+       pin moved and run through the project's own equivalence target
+       only. The trial ECO leaves CI.
+     - ``make equiv-eco-selftest`` in CI
+   * - F4
+     - major
+     - The stage deletes every wire of a net that gains a pin. SYNC_SEEN
+       taps nets such as the registered sync, which runs on M5 to M7, so
+       1.3 shapes on V4 and above are lost. Old loads of a tapped net get
+       new wiring that a list of new paths leaves out.
+     - A net that only gains pins keeps its wires, the ECO's nets are held
+       to M1 to M4, and the registered sync is taken at its register's
+       output, whose wires lie on M1 to M4. Every path through every
+       touched net is timed.
+     - The routing comparison with its layer bound, and ``make
+       metal-eco-paths`` at SS and FF in both modes
+   * - F5
+     - major
+     - The stage copies the block's design files but not the harness's,
+       so a harness of two 1.3.1 copies reads 1.3's RTL and fails the
+       levels check. 1.3.1 views written into ``views/`` break the
+       rebuilt check of 1.3.
+     - The harness's design file is copied and patched too. The 1.3.1
+       harness has its own configuration with the harness limits and the
+       ECO's views, GDS and block run. The 1.3.1 views stand in
+       ``eco/sync_seen/views`` under the ECO configuration's rebuilt
+       check, and the column is timed from them.
+     - The whole run of ``signoff/rsse_pair_eco.toml`` and the column
+       timing from the 1.3.1 views
+
+The change itself is listed below with the failing case that it answers
+and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Change
+     - Failing case of 1.3
+     - Test or run
+   * - STATUS[12] SYNC_SEEN, set by the registered sync, cleared by a
+       write of 1 and by the ring reset, kept through a core reset, made
+       from spare group 38 and the spare buffer of group 34
+     - An ARMED commit that never fires cannot be told from a sync line
+       that never reaches the copy.
+     - The SYNC_SEEN cases of both benches on 1.3's RTL (failing) and on
+       the patched RTL (passing), equivalence of the ECO layout with the
+       patched RTL, and the whole run of ``signoff/rsse_eco.toml``
+   * - METAL_REVISION 0x01
+     - REVISION does not tell 1.3.1 from 1.3.
+     - ``make check-revision`` on the ECO layout, the REVISION cases of
+       both benches
