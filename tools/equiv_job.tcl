@@ -39,7 +39,7 @@ proc instance_starts {text name} {
   return $starts
 }
 
-# Start and end of an instance, and the first and last index of one pin's net
+# First and last index of the net on one pin of an instance
 proc find_pin {netlist instance pin} {
   set starts [instance_starts $netlist $instance]
   if {[llength $starts] != 1} {
@@ -52,7 +52,7 @@ proc find_pin {netlist instance pin} {
     fail "instance $instance has no connected pin $pin"
   }
   lassign $net first last
-  return [list $start $finish [expr {$start + $first}] [expr {$start + $last}]]
+  return [list [expr {$start + $first}] [expr {$start + $last}]]
 }
 
 # A net as the netlist writes it: plain, a bit of a bus, or escaped.
@@ -160,18 +160,19 @@ if {$case_file ne {}} {
       continue
     }
     if {[llength $line] == 4 && [lindex $line 0] eq "move"} {
-      lassign $line -> instance pin target
-      lassign [find_pin $netlist $instance $pin] start finish net_first net_last
+      lassign $line -> instance pin net
+      lassign [find_pin $netlist $instance $pin] net_first net_last
       set original [string trim [string range $netlist $net_first $net_last]]
-      set target [net_text $target]
-      if {[string trim $target] eq $original} {
+      set text [net_text $net]
+      if {[string trim $text] eq $original} {
         fail "$instance/$pin is already on net $original"
       }
-      if {![regexp "\\(\\s*[regsub -all {\W} [string trim $target] {\\&}]\\s*\\)" $netlist]} {
-        fail "net [string trim $target] drives or loads no pin of the netlist"
+      set pattern "\\(\\s*[regsub -all {\W} [string trim $text] {\\&}]\\s*\\)"
+      if {![regexp $pattern $netlist]} {
+        fail "net $net drives or loads no pin of the netlist"
       }
-      set netlist [string replace $netlist $net_first $net_last $target]
-      puts "equiv_job: $instance/$pin moved from net $original to net [string trim $target]"
+      set netlist [string replace $netlist $net_first $net_last $text]
+      puts "equiv_job: $instance/$pin moved from net $original to net $net"
       incr moved
       continue
     }
@@ -180,7 +181,7 @@ if {$case_file ne {}} {
     }
     lassign $line -> instance pin
 
-    lassign [find_pin $netlist $instance $pin] start finish net_first net_last
+    lassign [find_pin $netlist $instance $pin] net_first net_last
     set original [string trim [string range $netlist $net_first $net_last]]
     set wire selftest_inverted_$inverted
     set netlist [string replace $netlist $net_first $net_last $wire]
