@@ -80,6 +80,13 @@ $(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN)/design.json FORCE
 $(ECO_SYNTH_DIR)/rsse.v: $(ECO_SYNTH_DIR)/inputs.sha
 	$(call synthesize,rsse,$(ECO_SYNTH_DIR),$(SDC_FUNC),$(ECO_RTL))
 
+# The netlist that the ECO's equivalence check compares with: the copy's
+# synthesis, with each register that a spare flop holds named as that spare,
+# since the base layers keep the spare's name and the check pairs registers
+# by name.
+$(ECO_SYNTH_DIR)/rsse_named.v: $(ECO_SYNTH_DIR)/rsse.v $(ECO_SOURCE)/connections.txt scripts/eco_register_names.py
+	$(PYTHON) scripts/eco_register_names.py --netlist $< --connections $(ECO_SOURCE)/connections.txt --out $@
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -104,7 +111,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/def2gds.py
 # other than the patched one, on a moved wire of a net that the patch list
 # does not touch, and on a changed shape outside M1 to M4.
 
-metal-eco: $(ECO_SYNTH_DIR)/rsse.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.spef
+metal-eco: $(ECO_SYNTH_DIR)/rsse_named.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.spef
 	@test -f $(ECO_DIR)/route_drc.rpt || { echo "metal-eco: no router report $(ECO_DIR)/route_drc.rpt"; exit 1; }
 	@test ! -s $(ECO_DIR)/route_drc.rpt || { echo "metal-eco: router markers left in $(ECO_DIR)/route_drc.rpt"; exit 1; }
 	$(PYTHON) scripts/check_revision.py --def $(ECO_DIR)/final.def --rtl $(ECO_DESIGN)/rtl/rsse_pkg.sv
@@ -143,11 +150,12 @@ metal-eco-frozen: metal-eco
 # Self-test
 # ----------------------------------------------------------------------------
 
-# The digest must stop a start with one cell moved by one site, and the
-# routing comparison must stop an ECO whose touched nets it is not told and
-# one whose shapes leave the layers that it is given.
+# The digest must stop a start with one cell moved by one site, the
+# routing comparison an ECO whose touched nets it is not told and one whose
+# shapes leave the layers that it is given, and the naming of the ECO's
+# registers a register line that names no register of the synthesis.
 ECO_SELFTEST = $(BUILD)/selftest/eco
-metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
+metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(ECO_SYNTH_DIR)/rsse.v
 	@mkdir -p $(ECO_SELFTEST)
 	$(PYTHON) scripts/base_digest.py --def $(FLOW_DIR)/final.def $(BASE_VERSIONS) --out $(ECO_SELFTEST)/base_layers.txt
 	perl -pe 'if (!$$moved && /^ *- / && !/FILLER|DECAP|TAPCELL/ && s/(\+ PLACED \( )(\d+)/$$1.($$2 + 54)/e) { $$moved = 1 }' \
@@ -165,3 +173,8 @@ metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
 	! $(PYTHON) scripts/compare_routing.py --start $(FLOW_DIR)/final.def --result $(ECO_DIR)/final.def \
 	  --touched $(ECO_DIR)/touched_nets.txt --lef $(TECH_LEF) --layers M1,V1,M2,V2,M3 --out $(ECO_SELFTEST)/narrow.txt
 	grep "outside the ECO's layers" $(ECO_SELFTEST)/narrow.txt
+	sed 's/^register spare_38_ring_0 .*/register spare_38_ring_0 u_ring.no_such_register/' $(ECO_SOURCE)/connections.txt \
+	  > $(ECO_SELFTEST)/bad_register.txt
+	! $(PYTHON) scripts/eco_register_names.py --netlist $(ECO_SYNTH_DIR)/rsse.v --connections $(ECO_SELFTEST)/bad_register.txt \
+	  --out $(ECO_SELFTEST)/bad_register.v > $(ECO_SELFTEST)/bad_register.log
+	grep "names 0 instances" $(ECO_SELFTEST)/bad_register.log

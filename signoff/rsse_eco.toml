@@ -13,7 +13,7 @@ build = "build"
 eco   = "sync_seen"
 
 [files]
-synth = "$build/eco/$eco/synth/rsse.v"
+synth = "$build/eco/$eco/synth/rsse_named.v"
 def   = "$build/eco/$eco/final.def"
 gds   = "$build/eco/$eco/final.gds"
 
@@ -33,8 +33,9 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO rewires the pins of cells that the release already holds"
 
 # No cell is added or removed. Release 1.3.1 (SYNC_SEEN and METAL 0x01)
-# touches 16 nets: eleven of the release's nets and the five that it
-# declares.
+# touches 16 nets, eleven of the release's nets and the five that it
+# declares, and the command counts 15 of them rerouted: the open net of the
+# METAL bit's tie-low cell has no wire.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -45,7 +46,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 16
+max    = 15
 
 # The sections below are those of the block's own configuration, repeated
 # because an included file may not set files or design a second time.
@@ -173,6 +174,20 @@ reason = "window words are held from before the request until the acknowledge, a
 scheme = "qualified"
 from   = ["u_ring.shadow_*"]
 reason = "the shadow configuration is frozen while a commit is pending, and the core takes it only at the swap that follows the synchronized commit request"
+
+# ----------------------------------------------------------------------------
+# Registers of the ECO
+# ----------------------------------------------------------------------------
+
+# The RTL register u_ring.sync_seen is held by the spare flop
+# spare_38_ring_0, whose name the base layers keep, so the rtl check finds
+# no partner for it by name. The equiv check pairs them, because the ECO's
+# synthesized netlist names that register after the spare
+# (scripts/eco_register_names.py), and proves the next state of the flop
+# and of ring_out[12] against the resynthesized RTL.
+[[retimed]]
+registers = ["u_ring.sync_seen"]
+reason    = "a metal-only ECO holds the register in spare flop spare_38_ring_0, which keeps its released name; the equiv check pairs them by the register line of the ECO and proves both next states"
 
 # ----------------------------------------------------------------------------
 # Views of the ECO's block

@@ -7,10 +7,12 @@ Metal revision 1
 ====================
 
 This ECO sets the METAL field of REVISION from 0x00 to 0x01 on the layout
-of release 1.3, so REVISION reads ``0x0000_1301``. It is the trial of the
-ECO stage and is not released. It changes no file of the design. ``make
-metal-eco ECO=metal_revision_1`` applies it to a copy, and the
-specification (section 17.3) describes the stage.
+of release 1.3, so REVISION reads ``0x0000_1301``. It was the trial of the
+ECO stage in release 1.3 (run 20) and is not released. Release 1.3.1
+(``eco/sync_seen``) carries METAL 0x01 with its own tie swap, so this
+trial is retired: ``make signoff`` and CI no longer make it, and it stays
+only as the record of the stage's first trial. ``make metal-eco
+ECO=metal_revision_1`` still applies it to a copy.
 
 The ECO consists of the files below.
 
