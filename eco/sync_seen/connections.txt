@@ -29,7 +29,11 @@ spare_34_buffer/A              _2492_
 spare_34_buffer/Y              eco_sync_reg_n
 
 # Next state: clear or hold (AO22), then set by the registered sync and
-# cleared by the ring reset (AOI21)
+# cleared by the ring reset (AOI21). The ring reset is taken from net1410,
+# a buffer of the reset synchronizer's output alone. Buffers nearer to the
+# group (net2944 among them) also carry a term of the commit handshake that
+# synthesis folded into the shadow registers' reset, so they are not the
+# reset.
 spare_38_ao22/A1               u_ring._0867_
 spare_38_ao22/A2               net9732
 spare_38_ao22/B1               scan_spare_38_ring_0_QN
@@ -37,7 +41,7 @@ spare_38_ao22/B2               scan_spare_38_ring_0_QN
 spare_38_ao22/Y                eco_sync_seen_hold
 spare_38_aoi21/A1              eco_sync_reg_n
 spare_38_aoi21/A2              eco_sync_seen_hold
-spare_38_aoi21/B               net2944
+spare_38_aoi21/B               net1410
 spare_38_aoi21/Y               eco_sync_seen_next
 spare_38_ring_0/D              eco_sync_seen_next
 
