@@ -92,7 +92,43 @@ The METAL bit's tie swap was added after run 9, so the ECO of 1.3.1
 touches 16 nets (``make metal-eco`` of commit be58ccc: 0 of 114,066
 untouched nets moved, shapes on M1 V1 M2 V2 M3 V3 M4).
 
-4. Not checked
+4. Register pairing and the reset tap
+=====================================
+
+A whole run of ``signoff/rsse_eco.toml`` on the layout of commit 2193a49
+(build folder of the integration, ``-D build`` set to it) passed 29
+checks and failed equiv and rtl: the command pairs registers by name,
+found no partner for ``u_ring.sync_seen`` (synthesis) and
+``spare_38_ring_0`` (layout), and so failed ``u_ring.ring_out[12]``,
+which reads the flag. The ECO's synthesized netlist is now given to the
+command with that register named after its spare
+(``scripts/eco_register_names.py``, from the ``register`` line), and the
+rtl check lists ``u_ring.sync_seen`` under ``[[retimed]]``. With those,
+``--only rtl`` passed (7 of 7, 3,205 of 66,013 points on random cycles),
+and ``--only equiv`` failed on the spare flop alone:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1396 s
+           fail registers: 1 of 21285 registers' next states differ from the synthesised netlist: spare_38_ring_0
+
+The reset tap was the cause. ``net2944``, the buffer of the ring reset
+nearest to group 38, had matched the reset on 512 random vectors, but its
+cone also holds ``u_cdc.u_commit.req``, ``u_cdc.u_commit.want`` and 16
+ring input bits: synthesis folded a term of the commit handshake into the
+reset of the shadow registers that the buffer drives. Of the 26 buffers
+and gates that carry the reset near the ring node, only three have the
+reset synchronizer alone in their cone (``_1438_``, ``net1410``,
+``net1412``, all on M1 to M4). The AOI21 now takes ``net1410``
+(commit be51d93), 16.6 um from the gate. A simulation of the two netlists
+with every register of the same name given the same value, made by hand
+outside the project, then found the flop's next state equal over all
+2^20 values of its 20 sources, and ``ring_out[12]``'s over 2^20 vectors
+of its 36 sources with the 16 address and control bits taken
+exhaustively. The stage's rerun touched the same 16 nets and moved no
+untouched wire.
+
+5. Not checked
 ==============
 
 The runs' own parasitics and timing were read only for the kept run. No

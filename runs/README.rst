@@ -398,3 +398,13 @@ first column.
      - 
      - 0
      - 104,458 cells
+   * - ``23_eco_1_3_1_routing.rst``
+     - routing of the 1.3.1 ECO on the 1.3 layout, nine trials, and its
+       reset tap
+     - ECO stage
+     - +33.3
+     - 0.0
+     - +10.0 (FF)
+     - 
+     - 0
+     - 221,061 instances, 0 added
