@@ -21,7 +21,7 @@ BASE_VERSIONS   = --version synthesis "$(SYNTHESIS_VERSION)" --version layout "$
 # RTL of the patched copy, read from its own design.json once the copy exists
 ECO_RTL         = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)/design.json"))["files"]))')
 
-.PHONY: base-layers base-layers-view metal-eco metal-eco-paths eco-picture metal-eco-frozen metal-eco-selftest
+.PHONY: base-layers base-layers-view metal-eco metal-eco-paths eco-picture eco-views-compare metal-eco-frozen metal-eco-selftest
 
 # ----------------------------------------------------------------------------
 # Base layers
@@ -140,6 +140,13 @@ eco-picture: $(ECO_DIR)/final.def
 	  --touched $(ECO_DIR)/touched_nets.txt --connections $(ECO_SOURCE)/connections.txt \
 	  --lef $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --window $(ECO_WINDOW) --width 2400 --out $(ECO_PICTURE_OUT)/eco_$(ECO).png --title "ECO $(ECO), new wires on the released layout"
+
+# Arcs of the ECO's committed timing models that differ from the release's
+# by 2 ps or more, for the release note
+eco-views-compare:
+	$(foreach corner,SS TT FF,echo "eco-views-compare: $(corner)" && \
+	  $(PYTHON) scripts/compare_liberty.py --before views/rsse_$(corner).lib --after $(ECO_SOURCE)/views/rsse_$(corner).lib --threshold 2 &&) true
+	cmp views/rsse.lef $(ECO_SOURCE)/views/rsse.lef && echo "eco-views-compare: the abstract equals the release's"
 
 # The frozen check of the sign-off command on the ECO's layout against the
 # released one
