@@ -183,5 +183,5 @@ metal-eco-selftest: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(ECO_SYNTH_DIR)/
 	sed 's/^register spare_38_ring_0 .*/register spare_38_ring_0 u_ring.no_such_register/' $(ECO_SOURCE)/connections.txt \
 	  > $(ECO_SELFTEST)/bad_register.txt
 	! $(PYTHON) scripts/eco_register_names.py --netlist $(ECO_SYNTH_DIR)/rsse.v --connections $(ECO_SELFTEST)/bad_register.txt \
-	  --out $(ECO_SELFTEST)/bad_register.v > $(ECO_SELFTEST)/bad_register.log
+	  --out $(ECO_SELFTEST)/bad_register.v > $(ECO_SELFTEST)/bad_register.log 2>&1
 	grep "names 0 instances" $(ECO_SELFTEST)/bad_register.log
