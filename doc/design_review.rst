@@ -562,7 +562,12 @@ rule).
      - The bad input is built at run time from the ECO netlist with one
        pin moved and run through the project's own equivalence target
        only. The trial ECO leaves CI.
-     - ``make equiv-eco-selftest`` in CI
+     - ``make equiv-eco-selftest``, which caught the moved pin on the
+       trial's netlist. On 1.3.1 the project's equivalence gives no
+       answer on the ECO netlist itself, so the self-test is left out of
+       CI and the item stays open (``signoff/pending``). The sign-off
+       command's equiv check of 1.3.1 pairs the spare flop by the ECO's
+       register line.
    * - F4
      - major
      - The stage deletes every wire of a net that gains a pin. SYNC_SEEN
@@ -604,9 +609,10 @@ and the test that covers it.
        from spare group 38 and the spare buffer of group 34
      - An ARMED commit that never fires cannot be told from a sync line
        that never reaches the copy.
-     - The SYNC_SEEN cases of both benches on 1.3's RTL (failing) and on
-       the patched RTL (passing), equivalence of the ECO layout with the
-       patched RTL, and the whole run of ``signoff/rsse_eco.toml``
+     - ``make eco-evidence`` (6 of 6 cases fail on 1.3's RTL and pass on
+       the patched RTL), the equiv and rtl checks and the whole run of
+       ``signoff/rsse_eco.toml`` (run 24: 29 checks passed, equiv left 88
+       trellis bits undecided and stands in ``signoff/pending``)
    * - METAL_REVISION 0x01
      - REVISION does not tell 1.3.1 from 1.3.
      - ``make check-revision`` on the ECO layout, the REVISION cases of

@@ -489,11 +489,18 @@ equivalence check, and its testbench runs on the ECO's netlist.
 No tool derives the layout change from the new RTL. The pin connections
 (``connections.txt``) are written by hand from the patched RTL and the
 release's netlist, one pin a line, and each pin is moved to the net named
-after it (``-`` leaves the pin open). The trial ECO of release 1.3 swaps
-the nets of the two ties of METAL bit 0:
+after it (``-`` leaves the pin open). A net that the ECO adds is declared
+on a line ``net NAME``, and a spare flop that becomes an RTL register is
+named on a line ``register INSTANCE NAME``. Release 1.3.1, for example,
+takes the registered sync into spare group 38 by the spare buffer of
+group 34 and swaps the nets of the two ties of METAL bit 0:
 
 .. code-block:: text
 
+   net eco_sync_reg_n
+   register spare_38_ring_0 u_ring.sync_seen
+   spare_34_buffer/A                                  _2492_
+   spare_34_buffer/Y                                  eco_sync_reg_n
    u_ring.u_metal_revision.g_bit[0].g_tie.u_low/L     u_ring.u_metal_revision._05_
    u_ring.u_metal_revision.g_bit[0].g_tie.u_high/H    u_ring._0447_
 
@@ -502,7 +509,9 @@ that synthesis makes up change whenever other design files are
 synthesized, so a list holds only for the release that it was written
 for. A cell whose only pin is left open has no net at all, which the
 sign-off command's frozen check counts as a removed cell, so such a pin
-is moved to an open net instead, as the tie-low cell above is.
+is moved to an open net instead, as the tie-low cell above is. A net to
+be tapped must have its own wires on M1 to M4 (section 10.2), so the
+tap is taken where the net runs low, at its driver if need be.
 
 10.2 Routing and checks
 -----------------------
@@ -515,14 +524,28 @@ the masters and rows that differ. The digest is renewed only at a release
 (``make base-layers-view``), and the sign-off command's rebuilt check
 holds every whole run of the block to it.
 
-The stage then moves the listed pins on the routed database, removes the
-wires of every net that gained or lost a pin, and routes those nets
-again. Every other wire stays where it is. The stage fails on a router
-marker, on a metal revision other than the patched RTL's, and on any
-moved wire of a net that the list does not touch, and its report
+The stage then declares the ECO's nets and moves the listed pins on the
+routed database. A net that loses a pin, and a declared net, loses its
+wires and is routed again. A net that only gains pins keeps its wires,
+and the router adds the new branch. The ECO's nets are held to M1 to M4
+by the router's own per-net layer range, which routes anew any net whose
+wires lie above it, so a tapped net with wires on M5 or above cannot be
+used (run 23). Every other wire stays where it is. The stage fails on a
+router marker, on an open or dead end of wire, on a metal revision other
+than the patched RTL's, on any moved wire of a net that the list does not
+touch, and on any changed shape above M4. Its report
 (``build/eco/NAME/routing_changes.txt``) names the touched nets and the
-layers whose shapes changed. ``make signoff`` makes the trial ECO after
-the block's own checks and runs the ECO's configuration on it.
+layers whose shapes changed, and ``make metal-eco-paths`` lists the
+setup and hold slack of every path through every pin of every touched
+net, old loads included. ``make signoff`` makes release 1.3.1 after the
+block's own checks, runs the ECO's configuration, and signs off a
+harness of two 1.3.1 copies with ``signoff/rsse_pair_eco.toml``.
+
+The spares that an ECO uses are read from its layout and listed per group
+with those left (``make eco-spares``, ``eco/NAME/spares_consumed.txt``).
+The spare-distance check of the ECO's layout counts only unused spares.
+The views of the ECO's block are written to ``eco/NAME/views``, and the
+release's ``views/`` stay as they were.
 
 10.3 Reach
 ----------

@@ -29,10 +29,10 @@ rsse_eco,hold_slack_ns,0.009566
 rsse_eco,max_delays_ns,0.851
 rsse_eco,period_ns,0.851
 rsse_eco,power_mw,102.921
-rsse_eco,setup_slack_ns,0.041681
-rsse_eco,synth_cells,95518
-rsse_eco,timed_endpoints,88290
-rsse_eco,wire_length_um,533621
+rsse_eco,setup_slack_ns,0.041677
+rsse_eco,synth_cells,96652
+rsse_eco,timed_endpoints,88292
+rsse_eco,wire_length_um,533849
 rsse_pair,bench_cycles,5229
 rsse_pair,cell_area_um2,26.0399
 rsse_pair,core_area_um2,132532
@@ -47,3 +47,17 @@ rsse_pair,setup_slack_ns,0.129574
 rsse_pair,synth_cells,0
 rsse_pair,timed_endpoints,608
 rsse_pair,wire_length_um,5525.45
+rsse_pair_eco,bench_cycles,5229
+rsse_pair_eco,cell_area_um2,26.0399
+rsse_pair_eco,core_area_um2,132532
+rsse_pair_eco,die_area_um2,133324
+rsse_pair_eco,excepted_endpoints,24
+rsse_pair_eco,exceptions,14
+rsse_pair_eco,hold_slack_ns,0.035911
+rsse_pair_eco,max_delays_ns,0.851
+rsse_pair_eco,period_ns,0.851
+rsse_pair_eco,power_mw,205.871
+rsse_pair_eco,setup_slack_ns,0.129574
+rsse_pair_eco,synth_cells,0
+rsse_pair_eco,timed_endpoints,608
+rsse_pair_eco,wire_length_um,5525.45
