@@ -408,3 +408,12 @@ first column.
      - 
      - 0
      - 221,061 instances, 0 added
+   * - ``24_closing_1_3_1.rst``
+     - closing runs of release 1.3.1, clean clone at 5cd86de
+     - sign-off, 1.3, the 1.3.1 ECO and both harnesses
+     - +41.7 (func)
+     - 0.0
+     - +9.6 (FF)
+     - 
+     - 0
+     - 104,458 cells, 6 spares used
