@@ -3,6 +3,7 @@
   "files": [
     "rtl/rsse_pkg.sv",
     "rtl/rsse_acs.sv",
+    "rtl/rsse_bias_rom.sv",
     "rtl/rsse_blockbuf.sv",
     "rtl/rsse_bmu.sv",
     "rtl/rsse_cdc.sv",

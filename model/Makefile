@@ -3,10 +3,12 @@
 # ============================================================================
 
 CC          ?= cc
+PYTHON      ?= python3
 CFLAGS      ?= -std=c99 -O2 -Wall -Wextra -pedantic -ffp-contract=off
 BUILD       ?= ../build/model
 CASES       ?= ../tests/cases
-CASE_NAMES  := basic workload commit framing qam16 qam64 grid7 noisy stress init clamp
+CASE_NAMES  := basic workload commit framing qam16 qam64 grid7 noisy stress init clamp \
+               clean1024 clean1024m clean256 clean64 clean16
 STATE_COUNTS := 2 8 4
 
 .PHONY: all check cases sweep clean
@@ -16,22 +18,29 @@ all: $(BUILD)/rsse_gen $(BUILD)/rsse_sweep
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/rsse_gen: rsse_gen.c rsse_model.c rsse_model.h | $(BUILD)
+$(BUILD)/rsse_gen: rsse_gen.c rsse_model.c rsse_model.h rsse_bias.h | $(BUILD)
 	$(CC) $(CFLAGS) -o $@ rsse_gen.c rsse_model.c -lm
 
-$(BUILD)/rsse_sweep: rsse_sweep.c rsse_model.c rsse_model.h | $(BUILD)
+$(BUILD)/rsse_sweep: rsse_sweep.c rsse_model.c rsse_model.h rsse_bias.h | $(BUILD)
 	$(CC) $(CFLAGS) -o $@ rsse_sweep.c rsse_model.c -lm
 
 # ----------------------------------------------------------------------------
 # Self-check
 # ----------------------------------------------------------------------------
 
-# The second run negates one twiddle and must fail, so a check that passes on
-# anything is caught here.
+# The bias tables must match their generator. The second run negates one
+# twiddle and must fail, so a check that passes on anything is caught here,
+# and the third, without the bias tables, must fail the clean channel at
+# every state count.
 check: $(BUILD)/rsse_gen
+	timeout 60 $(PYTHON) ../scripts/gen_bias.py $(BUILD)/rsse_bias_rom.sv $(BUILD)/rsse_bias.h
+	cmp $(BUILD)/rsse_bias_rom.sv $(RTL_DIR)/rsse_bias_rom.sv
+	cmp $(BUILD)/rsse_bias.h rsse_bias.h
 	timeout 60 $(BUILD)/rsse_gen --self-check
 	! timeout 60 $(BUILD)/rsse_gen --self-check --flip-twiddle 37 > $(BUILD)/flipped.log
 	grep -q '^FAIL  forward transform' $(BUILD)/flipped.log
+	! timeout 60 $(BUILD)/rsse_gen --self-check --no-bias-tables > $(BUILD)/no_bias.log
+	test $$(grep -c '^FAIL  clean channel' $(BUILD)/no_bias.log) -eq 3
 	timeout 60 $(BUILD)/rsse_gen --revision $$($(RTL_REVISION) $(RTL_DIR)/rsse_pkg.sv $(RTL_DIR)/rsse_ring.sv)
 	sed "s/\(METAL_REVISION *= *8'h\)[0-9A-Fa-f]*/\15A/" $(RTL_DIR)/rsse_pkg.sv > $(BUILD)/metal_5a_pkg.sv
 	! timeout 60 $(BUILD)/rsse_gen --revision $$($(RTL_REVISION) $(BUILD)/metal_5a_pkg.sv $(RTL_DIR)/rsse_ring.sv) \

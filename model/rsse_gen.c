@@ -35,6 +35,7 @@ typedef struct {
     scenario    cfg1;
     uint64_t    seed;
     int         pattern;
+    int         sent;
 } case_def;
 
 /* Received samples that a case overwrites after the channel */
@@ -44,18 +45,23 @@ typedef struct {
 #define PATTERN_CLAMP   3
 
 static const case_def cases[] = {
-    /* name        decided commit cut lost  cfg0                     cfg1                     seed  pattern */
-    { "basic",     6,      -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  101,  PATTERN_NONE },
-    { "workload",  24,     -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  102,  PATTERN_NONE },
-    { "commit",    8,      4,     -1, -1,  { 3, 0, 11, 4, 40.0 },  { 2, 1, 12, 4, 40.0 },  103,  PATTERN_NONE },
-    { "framing",   6,      -1,    2,  6,   { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  104,  PATTERN_NONE },
-    { "qam16",     4,      -1,    -1, -1,  { 0, 0, 13, 4, 17.0 },  { 0, 0, 13, 4, 17.0 },  105,  PATTERN_NONE },
-    { "qam64",     4,      -1,    -1, -1,  { 1, 1, 14, 4, 30.0 },  { 1, 1, 14, 4, 30.0 },  106,  PATTERN_NONE },
-    { "grid7",     4,      -1,    -1, -1,  { 0, 1, 15, 5, 22.0 },  { 0, 1, 15, 5, 22.0 },  107,  PATTERN_NONE },
-    { "noisy",     16,     -1,    -1, -1,  { 3, 0, 16, 4, 28.0 },  { 3, 0, 16, 4, 28.0 },  108,  PATTERN_NONE },
-    { "stress",    4,      -1,    -1, -1,  { 3, 1, 17, 4, 40.0 },  { 3, 1, 17, 4, 40.0 },  109,  PATTERN_STRESS },
-    { "init",      8,      -1,    -1, -1,  { 3, 0, 18, 4, 40.0 },  { 3, 0, 18, 4, 40.0 },  110,  PATTERN_INIT },
-    { "clamp",     4,      -1,    -1, -1,  { 3, 0, 57, 4, 40.0 },  { 3, 0, 57, 4, 40.0 },  111,  PATTERN_CLAMP },
+    /* name        decided commit cut lost  cfg0                     cfg1                     seed  pattern        sent */
+    { "basic",     6,      -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  101,  PATTERN_NONE,  0 },
+    { "workload",  24,     -1,    -1, -1,  { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  102,  PATTERN_NONE,  0 },
+    { "commit",    8,      4,     -1, -1,  { 3, 0, 11, 4, 40.0 },  { 2, 1, 12, 4, 40.0 },  103,  PATTERN_NONE,  0 },
+    { "framing",   6,      -1,    2,  6,   { 3, 0, 11, 4, 40.0 },  { 3, 0, 11, 4, 40.0 },  104,  PATTERN_NONE,  0 },
+    { "qam16",     4,      -1,    -1, -1,  { 0, 0, 13, 4, 17.0 },  { 0, 0, 13, 4, 17.0 },  105,  PATTERN_NONE,  0 },
+    { "qam64",     4,      -1,    -1, -1,  { 1, 1, 14, 4, 30.0 },  { 1, 1, 14, 4, 30.0 },  106,  PATTERN_NONE,  0 },
+    { "grid7",     4,      -1,    -1, -1,  { 0, 1, 15, 5, 22.0 },  { 0, 1, 15, 5, 22.0 },  107,  PATTERN_NONE,  0 },
+    { "noisy",     16,     -1,    -1, -1,  { 3, 0, 16, 4, 28.0 },  { 3, 0, 16, 4, 28.0 },  108,  PATTERN_NONE,  0 },
+    { "stress",    4,      -1,    -1, -1,  { 3, 1, 17, 4, 40.0 },  { 3, 1, 17, 4, 40.0 },  109,  PATTERN_STRESS, 0 },
+    { "init",      8,      -1,    -1, -1,  { 3, 0, 18, 4, 40.0 },  { 3, 0, 18, 4, 40.0 },  110,  PATTERN_INIT,   0 },
+    { "clamp",     4,      -1,    -1, -1,  { 3, 0, 57, 4, 40.0 },  { 3, 0, 57, 4, 40.0 },  113,  PATTERN_CLAMP,  0 },
+    { "clean1024", 8,      -1,    -1, -1,  { 3, 2, 19, 4, 200.0 }, { 3, 2, 19, 4, 200.0 }, 112,  PATTERN_NONE,  1 },
+    { "clean1024m", 8,      -1,    -1, -1,  { 3, 3, 20, 4, 200.0 }, { 3, 3, 20, 4, 200.0 }, 113,  PATTERN_NONE,  1 },
+    { "clean256",  6,      -1,    -1, -1,  { 2, 3, 21, 4, 200.0 }, { 2, 3, 21, 4, 200.0 }, 114,  PATTERN_NONE,  1 },
+    { "clean64",   6,      -1,    -1, -1,  { 1, 2, 22, 4, 200.0 }, { 1, 2, 22, 4, 200.0 }, 115,  PATTERN_NONE,  1 },
+    { "clean16",   6,      -1,    -1, -1,  { 0, 3, 23, 4, 200.0 }, { 0, 3, 23, 4, 200.0 }, 116,  PATTERN_NONE,  1 },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -83,7 +89,11 @@ static int input_step(int qam)
 
 static const rsse_double *channel_taps(int channel)
 {
-    return channel ? rsse_channel_b : rsse_channel_a;
+    static const rsse_double *const table[] = {
+        rsse_channel_a, rsse_channel_b, rsse_channel_unit, rsse_channel_exact,
+    };
+
+    return table[channel];
 }
 
 /* Grid step of the prefiltered 16-bit sample with unit coefficient scale */
@@ -920,7 +930,7 @@ static void generate_case(const case_def *cd, int states, const char *dir,
     static rsse_block_result res;
     const scenario *sc[2];
     rsse_ingress ing;
-    FILE *samples, *expect, *info;
+    FILE *samples, *expect, *info, *sent = 0;
     FILE *fft_out = 0, *pre_out = 0, *ifft_out = 0, *entries = 0;
     int flush_start, total_emitted, emitted, c;
     long t, dropped_blocks;
@@ -958,6 +968,8 @@ static void generate_case(const case_def *cd, int states, const char *dir,
         entries = open_file(dir, "tb_entries.hex");
     }
     expect = open_file(dir, "expect.hex");
+    if (cd->sent)
+        sent = open_file(dir, "sent.hex");
 
     /* model chain */
     emitted = 0;
@@ -986,6 +998,8 @@ static void generate_case(const case_def *cd, int states, const char *dir,
                                              ((uint64_t)(res.z12[k].i & 0xfff) << 12) |
                                              (uint64_t)(res.z12[k].q & 0xfff)));
                 cr->errors += res.decision[k] != st.tx[tx].symbol[k];
+                if (sent)
+                    fprintf(sent, "%03x\n", st.tx[tx].symbol[k]);
             }
             cr->decisions += RSSE_N;
             if (dumps)
@@ -998,6 +1012,8 @@ static void generate_case(const case_def *cd, int states, const char *dir,
     cr->emitted = emitted;
     cr->framing_events = ing.framing_events;
     close_file(expect);
+    if (sent)
+        close_file(sent);
     if (dumps) {
         close_file(fft_out);
         close_file(pre_out);
@@ -1126,7 +1142,11 @@ static int check_known_answers(void)
     for (n = 0; n < RSSE_N; n++)
         wrong += y[n].i != 1 || y[n].q != 0;
 
-    /* prefilter rounding and saturation */
+    /* prefilter rounding, bias tables and saturation: at position 0 the
+     * tables hold 80 and 544, so Y = ((64 * 3 - 80) * 512 - 557056 + 32768)
+     * >>> 16 = -8 and ((64 * -5 - 80) * 512 - 557056 + 32768) >>> 16 = -12;
+     * at position 1 (16 and 448) the Q part is
+     * (-16 * 2047 * 512 - 458752 + 32768) >>> 16 = -263 */
     memset(coef, 0, sizeof coef);
     coef[0].i = 1;
     coef[rsse_bitrev9(1)].i = 2047;
@@ -1135,7 +1155,7 @@ static int check_known_answers(void)
     x[1].i = 32767;
     x[1].q = 0;
     rsse_prefilter(x, coef, 9, y, 0);
-    wrong += y[0].i != 2 || y[0].q != -2 || y[1].i != 32767 || y[1].q != 0;
+    wrong += y[0].i != -8 || y[0].q != -12 || y[1].i != 32767 || y[1].q != -263;
 
     /* trellis sample scaling and rounding */
     wrong += rsse_trellis_sample(3, 7, 0) != 2 || rsse_trellis_sample(-3, 7, 0) != -1;
@@ -1205,8 +1225,8 @@ static int check_known_answers(void)
 
 /* Unit prefilter: the output is the input scaled by 2^(G-9). The limits are
  * in output LSB. The forward transform's rounding noise, about 0.4 LSB rms,
- * reaches the output scaled by 2^G / 22.6, and its round-half-up bias, about
- * 0.5 LSB per bin, adds up to some 2^(G-1) at sample 0. */
+ * reaches the output scaled by 2^G / 22.6. Its round-half-up bias would add
+ * some 2^(G-1) at sample 0 without the prefilter's bias tables. */
 static int check_round_trip(rsse_rng *rng, int gain, int amplitude)
 {
     char what[64], detail[192];
@@ -1215,7 +1235,7 @@ static int check_round_trip(rsse_rng *rng, int gain, int amplitude)
     rsse_sat_count sat;
     double scale = 16.0 * ldexp(1.0, gain - 9);
     double rms_limit = ldexp(1.0, gain - 5) + 1.0;
-    double peak_limit = 0.75 * ldexp(1.0, gain) + 4.0;
+    double peak_limit = ldexp(1.0, gain - 3) + 4.0;
     double power = 0.0;
     double worst = 0.0;
     double edge = 0.0;
@@ -1452,6 +1472,88 @@ static int check_chain(int states)
     return check(what, errors == 0 && decisions > 0, detail);
 }
 
+/* Clean channel at the nominal settings: unit coefficients, and taps that are
+ * zero or the post-cursors of a minimum-phase channel exact in 9 fraction
+ * bits, so the prefilter passes the channel as the target response. */
+static int check_clean(rsse_rng *rng, int states)
+{
+    static const int taps[2][6] = {
+        { 0, 0, 0, 0, 0, 0 },
+        { 154, 51, -61, 26, 20, -13 },
+    };
+    static rsse_config cfg;
+    static rsse_block_result res;
+    char what[64], detail[160];
+    long errors = 0;
+    long first = 0;
+    long decisions = 0;
+    int qam, t, gain, b, k, j;
+
+    memset(&cfg, 0, sizeof cfg);
+    for (k = 0; k < RSSE_N; k++)
+        cfg.coef[k].i = 1024;
+
+    for (qam = 0; qam < 4; qam++) {
+        int m = rsse_levels(qam);
+        int step = input_step(qam);
+
+        for (t = 0; t < 2; t++) {
+            for (gain = 3; gain <= 4; gain++) {
+                cfg.gain = gain;
+                cfg.rec.qam = qam;
+                cfg.rec.grid = gain + 2 - qam;
+                for (j = 0; j < 3; j++) {
+                    cfg.rec.h_i[j] = taps[t][2 * j];
+                    cfg.rec.h_q[j] = taps[t][2 * j + 1];
+                }
+                for (k = 0; k < RSSE_UW_LEN; k++)
+                    cfg.rec.uw[k] = (uint16_t)((rsse_rng_below(rng, m) << 5) | rsse_rng_below(rng, m));
+
+                for (b = 0; b < 12; b++) {
+                    uint16_t symbol[RSSE_N];
+                    rsse_cplx smp[RSSE_N];
+
+                    for (k = 0; k < RSSE_DATA_LEN; k++)
+                        symbol[k] = (uint16_t)((rsse_rng_below(rng, m) << 5) | rsse_rng_below(rng, m));
+                    for (k = 0; k < RSSE_UW_LEN; k++)
+                        symbol[RSSE_DATA_LEN + k] = cfg.rec.uw[k];
+
+                    /* the UW ahead of the block makes the channel circular */
+                    for (k = 0; k < RSSE_N; k++) {
+                        int64_t s_i = 512 * (2 * (symbol[k] >> 5) - (m - 1));
+                        int64_t s_q = 512 * (2 * (symbol[k] & 31) - (m - 1));
+
+                        for (j = 0; j < 3; j++) {
+                            uint16_t past = symbol[(k - 1 - j + RSSE_N) % RSSE_N];
+                            int p_i = 2 * (past >> 5) - (m - 1);
+                            int p_q = 2 * (past & 31) - (m - 1);
+
+                            s_i += cfg.rec.h_i[j] * p_i - cfg.rec.h_q[j] * p_q;
+                            s_q += cfg.rec.h_i[j] * p_q + cfg.rec.h_q[j] * p_i;
+                        }
+                        smp[k].i = (int32_t)rsse_asr(step * s_i + 256, 9);
+                        smp[k].q = (int32_t)rsse_asr(step * s_q + 256, 9);
+                    }
+
+                    rsse_filter_block(smp, &cfg, &res, 0);
+                    rsse_decide_block(&cfg.rec, states, &res, 0);
+                    for (k = 0; k < RSSE_DATA_LEN; k++) {
+                        errors += res.decision[k] != symbol[k];
+                        first += k == 0 && res.decision[k] != symbol[k];
+                    }
+                    decisions += RSSE_DATA_LEN;
+                }
+            }
+        }
+    }
+
+    snprintf(what, sizeof what, "clean channel, unit coefficients, STATES = %d", states);
+    snprintf(detail, sizeof detail,
+             "%ld symbol errors (%ld at symbol 0) in %ld data decisions, 16- to 1024-QAM, G = 3 and 4",
+             errors, first, decisions);
+    return check(what, errors == 0 && decisions > 0, detail);
+}
+
 static int self_check(int flip_twiddle)
 {
     rsse_rng rng;
@@ -1475,8 +1577,10 @@ static int self_check(int flip_twiddle)
         failed += check_trellis(&rng, states);
     for (states = 2; states <= 8; states *= 2)
         failed += check_chain(states);
+    for (states = 2; states <= 8; states *= 2)
+        failed += check_clean(&rng, states);
 
-    printf("%d passed, %d failed\n", 13 - failed, failed);
+    printf("%d passed, %d failed\n", 16 - failed, failed);
     return failed ? 1 : 0;
 }
 
@@ -1503,7 +1607,7 @@ static void usage(void)
 {
     fprintf(stderr,
             "usage: rsse_gen --case NAME --states 2|4|8 --out DIR [--dumps]\n"
-            "       rsse_gen --self-check [--flip-twiddle M]\n"
+            "       rsse_gen --self-check [--flip-twiddle M] [--no-bias-tables]\n"
             "       rsse_gen --revision HEX\n"
             "cases:");
     {
@@ -1533,6 +1637,8 @@ int main(int argc, char **argv)
             dumps = 1;
         else if (!strcmp(argv[a], "--self-check"))
             self = 1;
+        else if (!strcmp(argv[a], "--no-bias-tables"))
+            rsse_bias_tables = 0;
         else if (a + 1 >= argc)
             usage();
         else if (!strcmp(argv[a], "--case"))

@@ -3,6 +3,7 @@
  * ============================================================================ */
 
 #include "rsse_model.h"
+#include "rsse_bias.h"
 
 #include <math.h>
 #include <string.h>
@@ -55,6 +56,7 @@ int rsse_bitrev9(int n)
 
 int32_t rsse_tc[256];
 int32_t rsse_ts[256];
+int rsse_bias_tables = 1;
 static int twiddle_ready;
 
 void rsse_twiddle_init(void)
@@ -175,11 +177,15 @@ void rsse_prefilter(const rsse_cplx in[RSSE_N], const rsse_cplx coef[RSSE_N],
 
     for (n = 0; n < RSSE_N; n++) {
         rsse_cplx c = coef[rsse_bitrev9(n)];
+        int64_t forward = rsse_bias_tables ? rsse_bias[n][0] : 0;
+        int64_t inverse = rsse_bias_tables ? rsse_bias[n][1] : 0;
         int64_t pr = (int64_t)in[n].i * c.i - (int64_t)in[n].q * c.q;
         int64_t pi = (int64_t)in[n].i * c.q + (int64_t)in[n].q * c.i;
+        int64_t qr = 64 * pr - forward * ((int64_t)c.i - c.q);
+        int64_t qi = 64 * pi - forward * ((int64_t)c.i + c.q);
 
-        out[n].i = rsse_sat(rsse_asr(pr * ((int64_t)1 << gain) + 512, 10), 16, count);
-        out[n].q = rsse_sat(rsse_asr(pi * ((int64_t)1 << gain) + 512, 10), 16, count);
+        out[n].i = rsse_sat(rsse_asr(qr * ((int64_t)1 << gain) - 1024 * inverse + 32768, 16), 16, count);
+        out[n].q = rsse_sat(rsse_asr(qi * ((int64_t)1 << gain) - 1024 * inverse + 32768, 16), 16, count);
     }
 }
 
@@ -624,6 +630,22 @@ const rsse_double rsse_channel_a[RSSE_CHANNEL_TAPS] = {
     { 0.919601,  0.000000 },
     { 0.275880, -0.137940 },
     { 0.091960,  0.091960 },
+};
+
+/* Clean channels: no ISI, and a minimum-phase channel whose post-cursors
+ * are exact in 9 fraction bits, so both take unit coefficients */
+const rsse_double rsse_channel_unit[RSSE_CHANNEL_TAPS] = {
+    { 1.0,            0.0           },
+    { 0.0,            0.0           },
+    { 0.0,            0.0           },
+    { 0.0,            0.0           },
+};
+
+const rsse_double rsse_channel_exact[RSSE_CHANNEL_TAPS] = {
+    { 1.0,            0.0           },
+    { 154.0 / 512.0,  51.0 / 512.0  },
+    { -61.0 / 512.0,  26.0 / 512.0  },
+    { 20.0 / 512.0,   -13.0 / 512.0 },
 };
 
 const rsse_double rsse_channel_b[RSSE_CHANNEL_TAPS] = {

@@ -23,7 +23,7 @@
  * ------------------------------------------------------------------------- */
 
 #define RSSE_ID            0x52535345u
-#define RSSE_REVISION      0x00001300u
+#define RSSE_REVISION      0x00001400u
 
 /* ----------------------------------------------------------------------------
  * Types
@@ -85,6 +85,10 @@ int     rsse_bitrev9(int n);
 /* The table is built on first use. Tests may overwrite an entry afterwards. */
 extern int32_t rsse_tc[256];
 extern int32_t rsse_ts[256];
+
+/* Zero turns off the prefilter's bias tables, for the check's own test */
+extern int rsse_bias_tables;
+
 void rsse_twiddle_init(void);
 
 /* ----------------------------------------------------------------------------
@@ -223,6 +227,8 @@ void rsse_channel_response(const rsse_double *h, int taps, rsse_double out[RSSE_
 #define RSSE_CHANNEL_TAPS 4
 extern const rsse_double rsse_channel_a[RSSE_CHANNEL_TAPS];
 extern const rsse_double rsse_channel_b[RSSE_CHANNEL_TAPS];
+extern const rsse_double rsse_channel_unit[RSSE_CHANNEL_TAPS];
+extern const rsse_double rsse_channel_exact[RSSE_CHANNEL_TAPS];
 
 /* Minimum-phase equivalent of the channel, leading tap one, first 4 taps */
 void rsse_minimum_phase(const rsse_double *h, int taps, rsse_double target[4]);

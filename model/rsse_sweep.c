@@ -20,6 +20,7 @@ typedef struct {
     int      states;
     int      qam;
     int      input_step;
+    int      unit;
 } sweep_settings;
 
 typedef struct {
@@ -35,6 +36,10 @@ typedef struct {
     long   errors_spec;
     long   errors_prescaled;
     long   decisions;
+    double offset_peak;
+    int    offset_position;
+    double offset_first[2];
+    double offset_last[2];
 } sweep_result;
 
 enum { ALIGN_TOP, ALIGN_SIGN_EXTENDED };
@@ -161,11 +166,13 @@ static void sweep_point(const sweep_settings *set, int align, int gain,
     int m = rsse_levels(set->qam);
     double es = 2.0 * (m * m - 1) / 3.0;
     double noise_sigma = set->input_step * sqrt(es / 2.0 / pow(10.0, set->snr_db / 10.0));
+    static double offset[RSSE_N][2];
     rsse_double target[4];
     rsse_rng rng;
     int b, n, j;
 
     memset(res, 0, sizeof *res);
+    memset(offset, 0, sizeof offset);
     rsse_rng_seed(&rng, set->seed);
     target[0].re = 1.0;
     target[0].im = 0.0;
@@ -201,6 +208,8 @@ static void sweep_point(const sweep_settings *set, int align, int gain,
             im *= grid16;
             e_re = y16[n].i - re;
             e_im = y16[n].q - im;
+            offset[n][0] += e_re;
+            offset[n][1] += e_im;
             res->signal += re * re + im * im;
             res->error += e_re * e_re + e_im * e_im;
             e_peak = fmax(fabs(e_re), fabs(e_im)) / grid16;
@@ -234,6 +243,25 @@ static void sweep_point(const sweep_settings *set, int align, int gain,
         }
         res->decisions += RSSE_N;
     }
+
+    /* mean error of each position over the blocks, in grid steps */
+    for (n = 0; n < RSSE_N; n++) {
+        double e_re = offset[n][0] / set->blocks / grid16;
+        double e_im = offset[n][1] / set->blocks / grid16;
+
+        if (fmax(fabs(e_re), fabs(e_im)) > res->offset_peak) {
+            res->offset_peak = fmax(fabs(e_re), fabs(e_im));
+            res->offset_position = n;
+        }
+        if (n == 0) {
+            res->offset_first[0] = e_re;
+            res->offset_first[1] = e_im;
+        }
+        if (n == RSSE_N - 1) {
+            res->offset_last[0] = e_re;
+            res->offset_last[1] = e_im;
+        }
+    }
 }
 
 /* ----------------------------------------------------------------------------
@@ -250,8 +278,9 @@ static void print_rate(long errors, long decisions, int valid)
 
 static void sweep_alignment(const sweep_settings *set, int align)
 {
-    const rsse_double *h = rsse_channel_a;
-    int taps = RSSE_CHANNEL_TAPS;
+    static const rsse_double unit_tap[1] = { { 1.0, 0.0 } };
+    const rsse_double *h = set->unit ? unit_tap : rsse_channel_a;
+    int taps = set->unit ? 1 : RSSE_CHANNEL_TAPS;
     rsse_double target[4];
     rsse_record rec;
     rsse_cplx coef[RSSE_N];
@@ -276,9 +305,10 @@ static void sweep_alignment(const sweep_settings *set, int align)
     printf("\nalignment %s (x16 = %s)\n",
            align == ALIGN_TOP ? "top of word" : "sign-extended",
            align == ALIGN_TOP ? "smp * 16" : "smp");
-    printf("%4s %8s %5s %5s %9s %8s %7s %7s %7s %7s %7s %8s %5s %9s %9s\n",
+    printf("%4s %8s %5s %5s %9s %8s %7s %7s %7s %7s %7s %8s %5s %9s %9s %8s %5s %15s %15s\n",
            "G", "step16", "S", "S8", "spec_rms", "clip_sig", "room_dB", "sat_fft",
-           "sat_pre", "sat_ift", "snr_dB", "peak_err", "at", "ser_S", "ser_S8");
+           "sat_pre", "sat_ift", "snr_dB", "peak_err", "at", "ser_S", "ser_S8",
+           "offset", "at", "offset_0", "offset_511");
 
     for (gain = 0; gain <= 9; gain++) {
         double grid16 = set->input_step * ldexp(1.0, gain - 9) *
@@ -310,7 +340,8 @@ static void sweep_alignment(const sweep_settings *set, int align)
                res.peak_error, res.peak_position);
         print_rate(res.errors_spec, res.decisions, shift_spec >= 0);
         print_rate(res.errors_prescaled, res.decisions, shift_prescaled >= 0);
-        printf("\n");
+        printf(" %8.3f %5d %7.3f/%-7.3f %7.3f/%-7.3f\n", res.offset_peak, res.offset_position,
+               res.offset_first[0], res.offset_first[1], res.offset_last[0], res.offset_last[1]);
         if (res.input_saturated)
             printf("     input saturated %ld times\n", res.input_saturated);
     }
@@ -323,7 +354,7 @@ static void sweep_alignment(const sweep_settings *set, int align)
 static void usage(void)
 {
     fprintf(stderr, "usage: rsse_sweep [--blocks N] [--seed N] [--snr DB] "
-                    "[--states 2|4|8] [--qam 0..3] [--input-step D]\n");
+                    "[--states 2|4|8] [--qam 0..3] [--input-step D] [--unit] [--no-bias-tables]\n");
     exit(2);
 }
 
@@ -338,8 +369,17 @@ int main(int argc, char **argv)
     set.states = 8;
     set.qam = 3;
     set.input_step = 16;
+    set.unit = 0;
 
     for (a = 1; a < argc; a++) {
+        if (!strcmp(argv[a], "--unit")) {
+            set.unit = 1;
+            continue;
+        }
+        if (!strcmp(argv[a], "--no-bias-tables")) {
+            rsse_bias_tables = 0;
+            continue;
+        }
         if (a + 1 >= argc)
             usage();
         if (!strcmp(argv[a], "--blocks"))
@@ -361,16 +401,19 @@ int main(int argc, char **argv)
         set.qam < 0 || set.qam > 3 || set.input_step < 1)
         usage();
 
-    printf("rsse_sweep: %d blocks of %d-QAM, channel A, input step %d LSB, "
+    printf("rsse_sweep: %d blocks of %d-QAM, %s, input step %d LSB, "
            "seed %llu, SNR %.1f dB for the symbol error rates, STATES = %d\n",
-           set.blocks, rsse_levels(set.qam) * rsse_levels(set.qam), set.input_step,
+           set.blocks, rsse_levels(set.qam) * rsse_levels(set.qam),
+           set.unit ? "clean channel with unit coefficients" : "channel A", set.input_step,
            (unsigned long long)set.seed, set.snr_db, set.states);
     printf("step16: grid step of the prefiltered sample; S: grid shift to a trellis "
            "step of 64 (- where none exists); S8: the same with the sample times 8 "
            "first\nspec_rms, clip_sig, room_dB: spectrum rms per part, full scale in "
            "rms, peak below full scale; snr_dB, peak_err (grid steps) and at "
            "(position): noise-free output against the ideal prefiltered signal; "
-           "ser_S, ser_S8: symbol error rate after the trellis\n");
+           "ser_S, ser_S8: symbol error rate after the trellis; offset and at, "
+           "offset_0, offset_511 (I/Q): mean noise-free error of a position over "
+           "the blocks, in grid steps\n");
     sweep_alignment(&set, ALIGN_TOP);
     sweep_alignment(&set, ALIGN_SIGN_EXTENDED);
     return 0;

@@ -201,6 +201,16 @@ module rsse_prefilter
   logic signed [15:0] x_q;
   logic signed [11:0] c_i;
   logic signed [11:0] c_q;
+  logic [7:0]         forward_bias1;
+  logic [9:0]         inverse_bias1;
+  logic [7:0]         forward_bias2;
+  logic [9:0]         inverse_bias2;
+
+  rsse_bias_rom u_bias (
+    .position (p1),
+    .forward  (forward_bias1),
+    .inverse  (inverse_bias1)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,6 +222,8 @@ module rsse_prefilter
     g2  <= g1;
     x_i <= i1;
     x_q <= q1;
+    forward_bias2 <= forward_bias1;
+    inverse_bias2 <= inverse_bias1;
     if (p1[0]) begin
       c_i <= coef_high[11:0];
       c_q <= coef_high[23:12];
@@ -242,6 +254,16 @@ module rsse_prefilter
   logic signed [21:0] iq_low;
   logic signed [21:0] qi_high;
   logic signed [21:0] qi_low;
+  logic signed [20:0] bias_re;
+  logic signed [20:0] bias_im;
+  logic [9:0]         inverse_bias3;
+  logic signed [8:0]  forward_signed;
+  logic signed [12:0] coef_difference;
+  logic signed [12:0] coef_sum;
+
+  assign forward_signed  = $signed({1'b0, forward_bias2});
+  assign coef_difference = 13'(c_i) - 13'(c_q);
+  assign coef_sum        = 13'(c_i) + 13'(c_q);
 
   assign c_i_high = c_i[11:6];
   assign c_q_high = c_q[11:6];
@@ -264,17 +286,23 @@ module rsse_prefilter
     iq_low  <= x_i * c_q_low;
     qi_high <= x_q * c_i_high;
     qi_low  <= x_q * c_i_low;
+    bias_re <= 21'(forward_signed) * 21'(coef_difference);
+    bias_im <= 21'(forward_signed) * 21'(coef_sum);
+    inverse_bias3 <= inverse_bias2;
   end
 
   // --------------------------------------------------------------------------
   // Stage 4: complex product
   // --------------------------------------------------------------------------
 
+  // The product carries six more fraction bits, in which the forward
+  // transform's expected rounding error, times the coefficient, is taken off.
   logic               v4;
   logic               f4;
   logic [3:0]         g4;
-  logic signed [28:0] prod_re;
-  logic signed [28:0] prod_im;
+  logic signed [34:0] prod_re;
+  logic signed [34:0] prod_im;
+  logic signed [20:0] round_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -282,25 +310,29 @@ module rsse_prefilter
     end else begin
       v4 <= v3;
     end
-    f4      <= f3;
-    g4      <= g3;
-    prod_re <= ((29'(ii_high) - 29'(qq_high)) <<< 6) + 29'(ii_low) - 29'(qq_low);
-    prod_im <= ((29'(iq_high) + 29'(qi_high)) <<< 6) + 29'(iq_low) + 29'(qi_low);
+    f4           <= f3;
+    g4           <= g3;
+    prod_re      <= ((35'(ii_high) - 35'(qq_high)) <<< 12) + ((35'(ii_low) - 35'(qq_low)) <<< 6) - 35'(bias_re);
+    prod_im      <= ((35'(iq_high) + 35'(qi_high)) <<< 12) + ((35'(iq_low) + 35'(qi_low)) <<< 6) - 35'(bias_im);
+    round_offset <= 21'sd32768 - $signed({1'b0, inverse_bias3, 10'd0});
   end
 
   // --------------------------------------------------------------------------
   // Stage 5: gain, rounding and saturation
   // --------------------------------------------------------------------------
 
-  function automatic logic [15:0] scale(input logic signed [28:0] product, input logic [3:0] gain);
-    logic signed [43:0] shifted;
-    logic signed [33:0] rounded;
-    shifted = 44'(product) <<< gain;
-    shifted = shifted + 44'sd512;
-    rounded = 34'(shifted >>> 10);
-    if (rounded > 34'sd32767) begin
+  // The round offset holds the half LSB less the inverse transform's
+  // expected rounding error, so the output is rounded half up.
+  function automatic logic [15:0] scale(input logic signed [34:0] product, input logic [3:0] gain,
+                                        input logic signed [20:0] offset);
+    logic signed [44:0] shifted;
+    logic signed [28:0] rounded;
+    shifted = 45'(product) <<< gain;
+    shifted = shifted + 45'(offset);
+    rounded = 29'(shifted >>> 16);
+    if (rounded > 29'sd32767) begin
       scale = 16'h7fff;
-    end else if (rounded < -34'sd32768) begin
+    end else if (rounded < -29'sd32768) begin
       scale = 16'h8000;
     end else begin
       scale = rounded[15:0];
@@ -314,8 +346,8 @@ module rsse_prefilter
       out_valid <= v4;
     end
     out_first <= f4;
-    out_i     <= scale(prod_re, g4);
-    out_q     <= scale(prod_im, g4);
+    out_i     <= scale(prod_re, g4, round_offset);
+    out_q     <= scale(prod_im, g4, round_offset);
   end
 
   // --------------------------------------------------------------------------

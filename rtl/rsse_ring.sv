@@ -58,7 +58,7 @@ module rsse_ring
   localparam logic [8:0] ADDR_CAPTURE_DATA1 = 9'h026;
 
   localparam logic [31:0] ID_VALUE      = 32'h5253_5345;
-  localparam logic [7:0]  BASE_REVISION = 8'h13;
+  localparam logic [7:0]  BASE_REVISION = 8'h14;
   localparam logic [3:0]  GAIN_MAX      = 4'd9;
 
   // ---------------------------------------------------------------------------

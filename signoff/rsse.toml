@@ -185,4 +185,4 @@ fails = "bench"
 name    = "metal_rtl_only"
 patch   = "tests/cases/faults_revision/metal_rtl_only.patch"
 command = "make -C model check"
-says    = "model 0x00001300, RTL 0x00001301"
+says    = "model 0x00001400, RTL 0x00001401"

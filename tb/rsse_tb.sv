@@ -56,7 +56,7 @@ module rsse_tb;
   localparam logic [8:0] REG_CAPTURE_DATA1 = 9'h026;
 
   localparam logic [31:0] ID_VALUE       = 32'h5253_5345;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1300;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1400;
   localparam logic [31:0] CONFIG_RESET   = 32'h0000_0433;
 
   localparam logic [31:0] CTRL_COMMIT  = 32'h1;

@@ -433,11 +433,11 @@ module rsse_ring_tb;
     for (int copy = 0; copy < 2; copy++) begin
       wr(copy, A_TAP3, 32'h0123_0321);
       wr(copy, A_UW0, 32'h5A5A_A5A5);
-      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION");
+      expect_reg(copy, A_REVISION, 32'h0000_1400, "REVISION");
       wr(copy, A_REVISION, 32'hFFFF_FFFF);
-      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION ignores writes");
+      expect_reg(copy, A_REVISION, 32'h0000_1400, "REVISION ignores writes");
       wr(copy, A_REVISION, 32'h0000_0000);
-      expect_reg(copy, A_REVISION, 32'h0000_1300, "REVISION ignores writes");
+      expect_reg(copy, A_REVISION, 32'h0000_1400, "REVISION ignores writes");
       expect_reg(copy, A_TAP3, 32'h0123_0321, "TAP3 beside REVISION");
       expect_reg(copy, A_UW0, 32'h5A5A_A5A5, "UW0 beside REVISION");
       expect_reg(copy, 9'h023, 32'h0, "0x023 still unmapped");
