@@ -342,11 +342,13 @@ copy by its hop count (section 7).
    until WINDOW_BUSY in STATUS is clear, or for 9 ring cycles after the
    address write without polling. A bank then takes 2,816 ring cycles
    (28.2 us), and the four copies can be loaded side by side.
-6. Commit, by a write of COMMIT to CONTROL, and wait until
-   COMMIT_PENDING in STATUS is clear. ACTIVE_BANK then toggles.
+6. Commit, by a write of COMMIT to CONTROL.
 7. Start the sample stream, one UW first and then the blocks marked by
    ``smp_first``. Samples are accepted from the 4th ``core_clk`` edge
-   after ``core_rst_n`` rises.
+   after ``core_rst_n`` rises. COMMIT_PENDING in STATUS clears and
+   ACTIVE_BANK toggles once the first block's first bin reaches the
+   prefilter, and the host waits for that before its next write of the
+   shadow configuration or COEF_ADDR, or its next commit.
 
 The coefficient banks hold no defined contents after power-up, so the
 first commit must come before the first block. The block whose first bin
