@@ -92,7 +92,8 @@ set_output_delay {*}$core_outside -min 0 $dec_ports
 # ----------------------------------------------------------------------------
 
 # The copy below launches on a ring clock edge that is early by this copy's
-# ring clock feedthrough, taken and checked as in functional mode.
+# ring clock feedthrough. The values of release 1.1 and the 15 ps allowance
+# are those of functional mode, and are checked as there.
 set ring_feedthrough [dict get {slow 223 typical 163 fast 127} $role]
 set ring_min_input [expr {-$ring_feedthrough - 15}]
 
