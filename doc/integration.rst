@@ -359,16 +359,17 @@ new configuration.
 -----------------
 
 A new configuration is written and committed in the same way while
-samples flow. Shadow writes and commits are dropped with ERROR while
-COMMIT_PENDING is set, so the host waits for it to clear first. To
-commit several copies together, the host writes ARM to each and then
-sends one ``sync_in`` pulse. The pulse is registered once in every copy,
-so each copy sees it one ring cycle after the copy below, and each
-commits at its own next block boundary. A shadow or coefficient write
-that reaches a copy in the cycle of its pulse, or one cycle later, is
-still part of the commit, and one that reaches it later is dropped with
-ERROR. Since a ring word and the pulse both move up one copy per ring
-cycle, a write sent with the pulse keeps that relation at every copy.
+samples flow. Writes of the shadow configuration or COEF_ADDR and commits
+are dropped with ERROR while COMMIT_PENDING is set, so the host waits for
+it to clear first. To commit several copies together, the host writes ARM
+to each and then sends one ``sync_in`` pulse. The pulse is registered
+once in every copy, so each copy sees it one ring cycle after the copy
+below, and each commits at its own next block boundary. A write of the
+shadow configuration or COEF_ADDR that reaches a copy in the cycle of its
+pulse, or one cycle later, is still part of the commit, and one that
+reaches it later is dropped with ERROR. Since a ring word and the pulse
+both move up one copy per ring cycle, a write sent with the pulse keeps
+that relation at every copy.
 
 6.3 Resets in operation
 -----------------------

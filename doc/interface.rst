@@ -224,12 +224,12 @@ The registers are in the ring domain. Reset values apply at ring reset.
      - R/W
      - 0x0000_0433
      - [1:0] QAM code, [6:4] GRID exponent, [11:8] GAIN (a written value
-       above 9 is stored as 9)
+       above 9 is stored as 9); other bits read as zero
    * - 0x004 to 0x006
      - TAP1 to TAP3
      - R/W
      - 0
-     - [9:0] I, [25:16] Q
+     - [9:0] I, [25:16] Q; other bits read as zero
    * - 0x007
      - REVISION
      - R
@@ -240,7 +240,8 @@ The registers are in the ring domain. Reset values apply at ring reset.
      - R/W
      - 0
      - bits ``32w + 31`` to ``32w`` of the 320-bit UW, symbol ``k`` in
-       bits ``10k + 9`` to ``10k``
+       bits ``10k + 9`` to ``10k`` as ``{u[4:0], v[4:0]}``, like
+       ``dec_symbol``
    * - 0x020, 0x021
      - COEF_DATA0, COEF_DATA1
      - R/W
@@ -296,11 +297,12 @@ then belongs to the capture.
 A write of COMMIT sets COMMIT_PENDING. A write of ARM sets ARMED, and the
 next ``sync_in`` pulse then clears ARMED and sets COMMIT_PENDING. DISARM
 clears ARMED. COMMIT while ARMED commits at once and clears ARMED.
-COMMIT, ARM or a shadow write while COMMIT_PENDING is set is dropped and
-sets ERROR. A window transfer in progress when COMMIT_PENDING is set
-completes first, and only then is the commit request raised into the core,
-so an accepted coefficient write always lands in the bank that the commit
-makes active.
+COMMIT, ARM, or a write of CONFIG, TAP1 to TAP3, UW0 to UW9 or COEF_ADDR
+while COMMIT_PENDING is set is dropped and sets ERROR. COEF_DATA0 and
+COEF_DATA1 are still written. A window transfer in progress when
+COMMIT_PENDING is set completes first, and only then is the commit
+request raised into the core, so an accepted coefficient write always
+lands in the bank that the commit makes active.
 
 The core takes the frozen shadow configuration at the next block boundary
 of the prefilter after the request arrives, swaps the coefficient banks,
@@ -353,5 +355,7 @@ clock cycles (80 ns).
 
 While ``core_rst_n`` is in effect, STATUS shows CORE_IN_RESET, the
 ingress accepts no samples and the ring drops COEF_ADDR, CAPTURE_ADDR,
-COMMIT, ARM and CAPTURE with ERROR. While ``ring_rst_n`` is in effect the
-node answers nothing.
+COMMIT, ARM and CAPTURE with ERROR. A window transfer, commit or capture
+whose acknowledge returns at the ring edge at which a core reset cuts it
+either completes or is cut with RESET_DROP. While ``ring_rst_n`` is in
+effect the node answers nothing.

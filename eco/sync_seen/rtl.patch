@@ -18,7 +18,7 @@
       - [7:0] METAL, [15:8] BASE; bits 31:16 read as zero
     * - 0x008 to 0x011
       - UW0 to UW9
-@@ -269,9 +269,9 @@
+@@ -270,9 +270,9 @@
  REVISION tells which mask set a copy was made from, and is the same in
  every copy of a column. BASE is the all-layer revision, 0x13 from release
  1.3, and changes only with a release of all layers. METAL is the metal
@@ -31,7 +31,7 @@
  ERROR. The METAL value of a layout is the wiring of its tie cells, which
  the project's structure check compares with the RTL (Feltre-RSSE block
  specification, section 7.7).
-@@ -324,7 +324,10 @@
+@@ -326,7 +326,10 @@
  
  OVERRUN sets when a block finds no free buffer and is dropped. FRAMING
  sets for a missing or early ``smp_first`` (section 4.1 of the
@@ -45,7 +45,7 @@
  =========
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -715,16 +715,23 @@
+@@ -719,16 +719,23 @@
    outside a reset, but pulses closer together than one handshake (about
    6 ring cycles) are merged into one report. A sticky flag sets 4 to 5
    ring cycles after its core pulse.
