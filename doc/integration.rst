@@ -342,11 +342,13 @@ copy by its hop count (section 7).
    until WINDOW_BUSY in STATUS is clear, or for 9 ring cycles after the
    address write without polling. A bank then takes 2,816 ring cycles
    (28.2 us), and the four copies can be loaded side by side.
-6. Commit, by a write of COMMIT to CONTROL, and wait until
-   COMMIT_PENDING in STATUS is clear. ACTIVE_BANK then toggles.
+6. Commit, by a write of COMMIT to CONTROL.
 7. Start the sample stream, one UW first and then the blocks marked by
    ``smp_first``. Samples are accepted from the 4th ``core_clk`` edge
-   after ``core_rst_n`` rises.
+   after ``core_rst_n`` rises. COMMIT_PENDING in STATUS clears and
+   ACTIVE_BANK toggles once the first block's first bin reaches the
+   prefilter, and the host waits for that before its next write of the
+   shadow configuration or COEF_ADDR, or its next commit.
 
 The coefficient banks hold no defined contents after power-up, so the
 first commit must come before the first block. The block whose first bin
@@ -357,16 +359,17 @@ new configuration.
 -----------------
 
 A new configuration is written and committed in the same way while
-samples flow. Shadow writes and commits are dropped with ERROR while
-COMMIT_PENDING is set, so the host waits for it to clear first. To
-commit several copies together, the host writes ARM to each and then
-sends one ``sync_in`` pulse. The pulse is registered once in every copy,
-so each copy sees it one ring cycle after the copy below, and each
-commits at its own next block boundary. A shadow or coefficient write
-that reaches a copy in the cycle of its pulse, or one cycle later, is
-still part of the commit, and one that reaches it later is dropped with
-ERROR. Since a ring word and the pulse both move up one copy per ring
-cycle, a write sent with the pulse keeps that relation at every copy.
+samples flow. Writes of the shadow configuration or COEF_ADDR and commits
+are dropped with ERROR while COMMIT_PENDING is set, so the host waits for
+it to clear first. To commit several copies together, the host writes ARM
+to each and then sends one ``sync_in`` pulse. The pulse is registered
+once in every copy, so each copy sees it one ring cycle after the copy
+below, and each commits at its own next block boundary. A write of the
+shadow configuration or COEF_ADDR that reaches a copy in the cycle of its
+pulse, or one cycle later, is still part of the commit, and one that
+reaches it later is dropped with ERROR. Since a ring word and the pulse
+both move up one copy per ring cycle, a write sent with the pulse keeps
+that relation at every copy.
 
 6.3 Resets in operation
 -----------------------
