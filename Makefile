@@ -257,23 +257,14 @@ $(BUILD)/bench/Vrsse_tb: $(RTL) $(BENCH_FILES) $(MODELS)
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each in turn, then the
-# project's own checks. Release 1.3.1 is the metal-only ECO $(ECO) on the
-# block's layout: it is made after the block's checks, signed off with its
-# own configuration, and its harness of two copies and its column follow.
-# The harness of release 1.3 follows. The project's own equivalence of the
-# ECO's netlist, a listed miss (signoff/pending), comes last, so that its
-# failure stops nothing. A step that fails stops the rest.
-# SIGNOFF_FLAGS passes --record or --release to every run.
+# project's own checks and the column of four from the block's views. A step
+# that fails stops the rest. SIGNOFF_FLAGS passes --record or --release to
+# every run.
 SIGNOFF_FLAGS ?=
 signoff: gds views base-layers
 	timeout 7200 signoff run signoff/rsse.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse
 	$(MAKE) checks check-revision gate xcheck scan-capture scan-capture-sdf
-	$(MAKE) metal-eco eco-views eco-evidence spare-distance-eco scan-shift-eco scan-capture-eco scan-capture-sdf-eco
-	timeout 7200 signoff run signoff/rsse_eco.toml -D build=$(BUILD) -D eco=$(ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsse_eco
-	$(MAKE) metal-eco-paths eco-picture
-	$(MAKE) eco-pair-config eco-pair-signoff eco-pair-checks column-timing-eco
-	$(MAKE) pair-signoff pair-checks
-	$(MAKE) equiv-eco
+	$(MAKE) pair-signoff pair-checks column-timing
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -289,11 +280,7 @@ model-check:
 # Every step runs, and the summary line counts them.
 CI_STEPS := model-check function gds gate early check-floorplan floorplan-selftest gate-selftest xcheck xcheck-selftest \
             equiv equiv-selftest checks checks-selftest check-revision revision-selftest scan-capture scan-capture-selftest pair-route check-views check-views-selftest \
-            pair-checks pair-faults pair-early column-timing column-faults \
-            metal-eco metal-eco-frozen metal-eco-selftest eco-config eco-config-selftest eco-evidence eco-evidence-selftest \
-            spare-distance-eco spare-distance-eco-selftest scan-shift-eco scan-capture-eco scan-capture-eco-selftest \
-            eco-views eco-check-views eco-pair-gds eco-pair-checks eco-pair-faults column-timing-eco \
-            eco-pair-config eco-pair-config-selftest eco-pair-design-selftest
+            pair-checks pair-faults pair-early column-timing column-faults
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -315,6 +302,3 @@ include flow/pair/pair.mk
 include flow/handoff.mk
 include flow/column/column.mk
 include scripts/pictures.mk
-include flow/eco_metal.mk
-include flow/eco_pair.mk
-include flow/eco_evidence.mk

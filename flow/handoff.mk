@@ -126,3 +126,24 @@ check-views-selftest: $(HANDOFF_VIEWS)/rsse.lef $(HANDOFF_VIEWS)/rsse.v $(HANDOF
 	$(call view_expect,built_missing_latency,fail,^check_views: FAIL TT: latency arc max_clock_tree_path of ring_clk is missing,$(HANDOFF_VIEWS)/rsse.lef $(HANDOFF_VIEWS)/rsse.v $(HANDOFF_VIEWS)/rsse_SS.lib $(VIEW_SELFTEST)/built/missing_latency_TT.lib $(HANDOFF_VIEWS)/rsse_FF.lib)
 	$(call view_expect,built_slow_fast,fail,^check_views: FAIL dec_valid rising_edge from core_clk (late) cell_rise: FF is not below SS,$(HANDOFF_VIEWS)/rsse.lef $(HANDOFF_VIEWS)/rsse.v $(HANDOFF_VIEWS)/rsse_SS.lib $(HANDOFF_VIEWS)/rsse_TT.lib $(VIEW_SELFTEST)/built/slow_fast_FF.lib)
 	@echo "check-views-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Base layers
+# ----------------------------------------------------------------------------
+
+# The digest of the released layout's base layers, which a metal-only ECO
+# holds its rebuilt start to. base-layers-view copies it to views/ for a
+# commit at a release, and the sign-off command's rebuilt check then holds
+# every later build to it.
+BASE_DIGEST   := views/rsse_base_layers.txt
+BASE_VERSIONS  = --version synthesis "$(SYNTHESIS_VERSION)" --version layout "$(LAYOUT_VERSION)"
+
+.PHONY: base-layers base-layers-view
+
+base-layers: $(FLOW_DIR)/rsse_base_layers.txt
+
+$(FLOW_DIR)/rsse_base_layers.txt: $(FLOW_DIR)/final.def scripts/base_digest.py
+	$(PYTHON) scripts/base_digest.py --def $< $(BASE_VERSIONS) --title "Base layers of the released layout" --out $@
+
+base-layers-view: $(FLOW_DIR)/rsse_base_layers.txt
+	install -m 644 $< $(BASE_DIGEST)
