@@ -12,7 +12,7 @@ module rsse_bias_rom (
   logic [17:0] word;
 
   always_comb begin
-    unique case (position)
+    case (position)
       9'd0  : word = {8'd80 , 10'd544};
       9'd1  : word = {8'd16 , 10'd448};
       9'd2  : word = {8'd32 , 10'd416};

@@ -164,7 +164,7 @@ def render_rtl(rows, command):
         "  logic [17:0] word;",
         "",
         "  always_comb begin",
-        "    unique case (position)",
+        "    case (position)",
     ]
     for n, (forward, inverse) in enumerate(rows):
         lines.append(f"      9'd{n:<3d}: word = {{8'd{forward:<3d}, 10'd{inverse:<3d}}};")
