@@ -28,7 +28,8 @@ its severity, the fix and the test or run that covers it.
      - critical
      - A synchronous reset with ``smp_valid`` low leaves the valid clock
        gates closed, so transform counters keep their power-up X.
-     - Every clock gate's enable includes its domain's reset.
+     - Every clock gate in front of a register with a reset includes its
+       domain's reset in its enable.
      - Four-state run from all-X (``xcheck``), bench run ``resets_min``
    * - D2
      - major
@@ -617,3 +618,38 @@ and the test that covers it.
      - REVISION does not tell 1.3.1 from 1.3.
      - ``make check-revision`` on the ECO layout, the REVISION cases of
        both benches
+
+7. Changes of release 1.4
+=========================
+
+Release 1.4 repairs one defect of the arithmetic of 1.3 on all layers. It
+is listed below with its failing case, the fix and the tests that cover
+it. The function is otherwise that of 1.3, and the metal-only ECO of 1.3.1
+is not carried into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - critical
+     - On a clean channel at the nominal settings (1024-QAM, ``G = 4``,
+       ``E = 3``, unit coefficients, zero or minimum-phase taps) symbol 0
+       of nearly every block is decided wrong. The transforms' round-half-up
+       bias reaches ``y16`` of sample 0 as +8.96 LSB (1.12 grid steps),
+       and the RTL is bit-exact with the model, so no comparison with the
+       model shows it.
+     - The prefilter takes the transforms' expected rounding error off
+       every bin before the coefficient and at its own rounding
+       (specification, section 3.4). Every stage still rounds half up.
+     - Clean-channel check of ``make -C model check`` at 2, 4 and 8
+       states, which fails at each without the tables; bench run
+       ``clean``, which compares every data decision with the symbol sent
+       and fails on the RTL of 1.3; offset columns of the model sweep
+       (specification, section 3.13)
+
