@@ -92,6 +92,7 @@
       "+test=ring_reset",
       "+test=resets_min",
       "+test=cases",
+      "+test=clean",
       "+test=ring"
     ]
   },

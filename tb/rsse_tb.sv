@@ -16,6 +16,7 @@ module rsse_tb;
 
   localparam int BLOCK       = 512;
   localparam int UW_LENGTH   = 32;
+  localparam int DATA_LENGTH = BLOCK - UW_LENGTH;
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_EXPECT  = 32768;
   localparam int MAX_FFT     = 32768;
@@ -311,12 +312,20 @@ module rsse_tb;
   logic [27:0] samples[MAX_SAMPLES];
   logic [39:0] expect_mem[MAX_EXPECT];
   logic [35:0] fft_mem[MAX_FFT];
+  logic [15:0] sent_mem[MAX_EXPECT];
 
+  string case_name = "";
   int    sample_count = 0;
   int    decided_count = 0;
   int    commit_block = -1;
   int    flush_count = 0;
   int    block_start[$];
+
+  // Data decisions of a clean case against the transmitted symbols
+  bit    sent_on = 1'b0;
+  int    sent_compared = 0;
+  int    sent_wrong = 0;
+  int    sent_wrong_at[DATA_LENGTH];
 
   function automatic bit file_exists(string path);
     int handle;
@@ -327,10 +336,11 @@ module rsse_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(string name, bit with_fft);
+  task automatic load_case(string name, bit with_fft, bit with_sent = 1'b0);
     string folder;
     bit complete;
     folder = $sformatf("tests/cases/states%0d/%s", STATES, name);
+    case_name = name;
     complete = 1'b1;
     foreach (case_info[k])
       case_info[k] = '1;
@@ -414,6 +424,32 @@ module rsse_tb;
         finish_bench();
       end
     end
+
+    sent_on = with_sent;
+    sent_compared = 0;
+    sent_wrong = 0;
+    foreach (sent_wrong_at[k])
+      sent_wrong_at[k] = 0;
+    if (with_sent && !file_exists({folder, "/sent.hex"})) begin
+      error($sformatf("case %s has no sent.hex to check the data decisions against", name));
+      finish_bench();
+    end else if (with_sent) begin
+      foreach (sent_mem[k])
+        sent_mem[k] = '1;
+      $readmemh({folder, "/sent.hex"}, sent_mem);
+      complete = decided_count > 0;
+      for (int k = 0; k < decided_count * BLOCK; k++)
+        if (sent_mem[k][15:10] != 6'd0)
+          complete = 1'b0;
+      if (decided_count * BLOCK < MAX_EXPECT && sent_mem[decided_count * BLOCK][15:12] == 4'd0)
+        complete = 1'b0;
+      if (!complete) begin
+        error($sformatf("sent.hex of case %s does not hold the %0d symbols of %0d decided blocks",
+                        name, decided_count * BLOCK, decided_count));
+        finish_bench();
+      end
+    end
+
     note($sformatf("case %s: %0d samples, %0d blocks started, %0d decided, commit block %0d, %0d flush",
                    name, sample_count, block_start.size(), decided_count, commit_block, flush_count));
   endtask
@@ -714,6 +750,15 @@ module rsse_tb;
                           n, block, tag, step, line[33:24], line[23:12], line[11:0],
                           dec_symbol, dec_zi, dec_zq));
       end
+      if (sent_on && step < DATA_LENGTH) begin
+        sent_compared++;
+        if (dec_symbol !== sent_mem[block * BLOCK + step][9:0]) begin
+          sent_wrong++;
+          sent_wrong_at[step]++;
+          error($sformatf("case %s block %0d position %0d: sent symbol %03h, decided %03h",
+                          case_name, block, step, sent_mem[block * BLOCK + step][9:0], dec_symbol));
+        end
+      end
     end
     if (step == 0)
       block_first_cycle[n] = core_cycle;
@@ -826,6 +871,28 @@ module rsse_tb;
         optional_done++;
     note($sformatf("%0d decisions, %0d wrong, %0d blocks complete, %0d of them after the last required block",
                    decisions, decision_errors, blocks_done, optional_done));
+  endfunction
+
+  // Notes, so that the counts are printed past the error limit
+  function automatic void report_sent();
+    string positions;
+    string separator;
+    positions = "";
+    separator = " ";
+    note($sformatf("case %s: %0d of %0d data decisions compared with sent.hex, %0d differ",
+                   case_name, sent_compared, decided_count * DATA_LENGTH, sent_wrong));
+    if (sent_compared != decided_count * DATA_LENGTH)
+      error($sformatf("case %s: %0d data decisions compared with sent.hex, expected %0d",
+                      case_name, sent_compared, decided_count * DATA_LENGTH));
+    if (sent_wrong > 0) begin
+      for (int k = 0; k < DATA_LENGTH; k++)
+        if (sent_wrong_at[k] > 0) begin
+          positions = {positions, separator, $sformatf("%0d (%0d of %0d blocks)", k, sent_wrong_at[k], decided_count)};
+          separator = ", ";
+        end
+      note($sformatf("case %s, wrong data decisions by position:%s", case_name, positions));
+    end
+    sent_on = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -2113,9 +2180,9 @@ module rsse_tb;
   // Each case runs alone after a minimum core reset, which empties the
   // transforms and slots of the case before. The ring registers and banks
   // are kept, so every case loads and commits its own configuration.
-  task automatic run_case(string name, int qam, int grid, int gain, bit first);
+  task automatic run_case(string name, int qam, int grid, int gain, bit first, bit with_sent = 1'b0);
     logic [31:0] config_value;
-    load_case(name, 1'b0);
+    load_case(name, 1'b0, with_sent);
     config_value = cfg0_regs[0][31:0];
     if (config_value[1:0] != 2'(qam) || config_value[6:4] != 3'(grid) || config_value[11:8] != 4'(gain))
       error($sformatf("case %s has CONFIG %08h, expected QAM code %0d, grid exponent %0d, gain %0d",
@@ -2135,6 +2202,8 @@ module rsse_tb;
     wait_commit(200, name);
     wait_decided(decided_count * BLOCK * 2 + 20000);
     report_decisions();
+    if (with_sent)
+      report_sent();
     final_status(32'h0000_0F31, {26'd0, active_bank, 5'd0});
   endtask
 
@@ -2146,6 +2215,18 @@ module rsse_tb;
     run_case("stress", 3, 3, 4, 1'b0);
     run_case("init", 3, 3, 4, 1'b0);
     run_case("clamp", 3, 3, 4, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: clean
+  // ==========================================================================
+
+  task automatic test_clean();
+    run_case("clean1024", 3, 3, 4, 1'b1, 1'b1);
+    run_case("clean1024m", 3, 3, 4, 1'b0, 1'b1);
+    run_case("clean256", 2, 4, 4, 1'b0, 1'b1);
+    run_case("clean64", 1, 5, 4, 1'b0, 1'b1);
+    run_case("clean16", 0, 6, 4, 1'b0, 1'b1);
   endtask
 
   // ==========================================================================
@@ -2421,7 +2502,7 @@ module rsse_tb;
       return 400000.0;
     if (name == "pauses" || name == "capture" || name == "resets_min" || name == "commit")
       return 250000.0;
-    if (name == "cases")
+    if (name == "cases" || name == "clean")
       return 400000.0;
     if (name == "ring" || name == "xcheck")
       return 80000.0;
@@ -2472,6 +2553,8 @@ module rsse_tb;
       test_resets_min();
     else if (test_name == "cases")
       test_cases();
+    else if (test_name == "clean")
+      test_clean();
     else if (test_name == "ring")
       test_ring();
     else if (test_name == "xcheck")
