@@ -45,7 +45,7 @@ check: $(BUILD)/rsse_gen
 	sed "s/\(METAL_REVISION *= *8'h\)[0-9A-Fa-f]*/\15A/" $(RTL_DIR)/rsse_pkg.sv > $(BUILD)/metal_5a_pkg.sv
 	! timeout 60 $(BUILD)/rsse_gen --revision $$($(RTL_REVISION) $(BUILD)/metal_5a_pkg.sv $(RTL_DIR)/rsse_ring.sv) \
 	  > $(BUILD)/metal_5a.log
-	grep -q '^FAIL  REVISION of the model and the RTL .* RTL 0x0000135A' $(BUILD)/metal_5a.log
+	grep -q '^FAIL  REVISION of the model and the RTL .* RTL 0x0000145A' $(BUILD)/metal_5a.log
 
 # REVISION from the RTL: BASE from the ring, METAL from the package. The
 # second run above uses a copy of the package with METAL set to 0x5A.

@@ -33,7 +33,7 @@ build() {
 }
 
 build ingress rtl/rsse_ingress.sv $HERE/tb_ingress.sv
-build prefilter $COMMON $MODELS rtl/rsse_prefilter.sv rtl/rsse_blockbuf.sv rtl/rsse_ctrl.sv \
+build prefilter $COMMON $MODELS rtl/rsse_bias_rom.sv rtl/rsse_prefilter.sv rtl/rsse_blockbuf.sv rtl/rsse_ctrl.sv \
   $HERE/tb_prefilter.sv $DPI
 build sched $COMMON $MODELS rtl/rsse_blockbuf.sv rtl/rsse_ctrl.sv $HERE/tb_sched.sv $DPI
 
