@@ -8,28 +8,28 @@
 # block is rebuilt. Times in ps.
 
 set copy_clock_arrivals {
-  slow     {core_clk_c0_io 283.2 ring_clk_c0_io 289.1 core_clk_c1_io 498.0 ring_clk_c1_io 505.1}
-  typical  {core_clk_c0_io 210.7 ring_clk_c0_io 216.7 core_clk_c1_io 366.2 ring_clk_c1_io 373.3}
-  fast     {core_clk_c0_io 170.1 ring_clk_c0_io 175.7 core_clk_c1_io 291.2 ring_clk_c1_io 297.6}
+  slow     {core_clk_c0_io 264.1 ring_clk_c0_io 256.8 core_clk_c1_io 471.4 ring_clk_c1_io 467.4}
+  typical  {core_clk_c0_io 197.4 ring_clk_c0_io 192.2 core_clk_c1_io 347.9 ring_clk_c1_io 345.3}
+  fast     {core_clk_c0_io 160.4 ring_clk_c0_io 155.6 core_clk_c1_io 277.8 ring_clk_c1_io 275.0}
 }
 
 set copy_feedthroughs {
   slow {
-    u_copy0/core_clk  {rise 216.2 fall 235.2}
-    u_copy0/ring_clk  {rise 216.6 fall 235.6}
-    u_copy1/core_clk  {rise 251.9 fall 274.6}
-    u_copy1/ring_clk  {rise 253.6 fall 276.5}
+    u_copy0/core_clk  {rise 208.6 fall 228.4}
+    u_copy0/ring_clk  {rise 211.3 fall 231.0}
+    u_copy1/core_clk  {rise 244.3 fall 267.9}
+    u_copy1/ring_clk  {rise 248.3 fall 271.9}
   }
   typical {
-    u_copy0/core_clk  {rise 157.1 fall 164.7}
-    u_copy0/ring_clk  {rise 157.2 fall 165.0}
-    u_copy1/core_clk  {rise 182.3 fall 191.3}
-    u_copy1/ring_clk  {rise 183.7 fall 192.8}
+    u_copy0/core_clk  {rise 151.9 fall 159.8}
+    u_copy0/ring_clk  {rise 153.8 fall 161.7}
+    u_copy1/core_clk  {rise 177.2 fall 186.4}
+    u_copy1/ring_clk  {rise 180.2 fall 189.5}
   }
   fast {
-    u_copy0/core_clk  {rise 122.7 fall 125.5}
-    u_copy0/ring_clk  {rise 122.6 fall 125.7}
-    u_copy1/core_clk  {rise 141.8 fall 145.0}
-    u_copy1/ring_clk  {rise 142.9 fall 146.4}
+    u_copy0/core_clk  {rise 119.0 fall 121.7}
+    u_copy0/ring_clk  {rise 120.2 fall 123.2}
+    u_copy1/core_clk  {rise 138.1 fall 141.2}
+    u_copy1/ring_clk  {rise 140.5 fall 144.0}
   }
 }

@@ -303,9 +303,28 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# A shift-mode difference that signoff/pending lists under flat_timing_shift
+# is reported as listed, not as a miss, while the views are pessimistic and
+# within the listed figure (ps, the first word after the key).
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
+set listed_limit 0.0
+if {$mode eq "shift" && [file exists $pending_file]} {
+  set handle [open $pending_file r]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "flat_timing_shift"} {
+      if {![string is double -strict [lindex $line 1]]} {
+        error "flat_timing: the pending row flat_timing_shift has no figure in ps"
+      }
+      set listed_limit [lindex $line 1]
+    }
+  }
+  close $handle
+}
+
 set report_file $out_dir/flat_timing_$run_name.txt
 set report [open $report_file w]
 set misses 0
+set listed 0
 set compared 0
 set untimed 0
 set worst 0.0
@@ -334,11 +353,16 @@ foreach row $rows {
     set worst $difference
   }
   set verdict [expr {abs($difference) <= $tolerance ? "" : "MISS"}]
+  if {$verdict eq "MISS" && $difference < 0 && -$difference <= $listed_limit} {
+    set verdict LISTED
+  }
   if {$verdict ne "" || $kind in {latency_min latency_max outside forwarded feedthrough_rise feedthrough_fall}} {
     lappend lines [format "%-12s %-28s %10.2f %10.2f %8.2f  %s" $kind $object $flat_value $view_value $difference $verdict]
   }
-  if {$verdict ne ""} {
+  if {$verdict eq "MISS"} {
     incr misses
+  } elseif {$verdict eq "LISTED"} {
+    incr listed
   }
 }
 foreach key [dict keys $flat_rows] {
@@ -351,8 +375,8 @@ puts $report [format "%-12s %-28s %10s %10s %8s  %s" kind object flat view view-
 foreach line $lines {
   puts $report $line
 }
-puts $report [format "flat_timing: %s %s: %d rows compared, %d untimed on both sides, %d misses, worst difference %.2f ps" \
-  $mode $role $compared $untimed $misses $worst]
+puts $report [format "flat_timing: %s %s: %d rows compared, %d untimed on both sides, %d misses, %d listed in %s, worst difference %.2f ps" \
+  $mode $role $compared $untimed $misses $listed $pending_file $worst]
 close $report
 
 set handle [open $report_file r]

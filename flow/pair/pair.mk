@@ -253,6 +253,11 @@ pair-faults: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES) 
 	! FLAT_MODE=func FLAT_ROLE=slow FLAT_SIDE=views FLAT_OUT=$(FAULT_DIR) FLAT_BLOCK_LIB=$(FAULT_DIR)/ideal_clocks_SS.lib \
 	  $(call layout,scripts/flat_timing.tcl,$(FAULT_DIR)/flat_timing_views.log)
 	grep -c " MISS$$" $(FAULT_DIR)/flat_timing_func_slow.txt
+	FLAT_MODE=shift FLAT_ROLE=slow FLAT_SIDE=flat FLAT_OUT=$(FAULT_DIR) \
+	  $(call layout,scripts/flat_timing.tcl,$(FAULT_DIR)/flat_timing_shift_flat.log)
+	! FLAT_MODE=shift FLAT_ROLE=slow FLAT_SIDE=views FLAT_OUT=$(FAULT_DIR) FLAT_PENDING=$(PAIR_CASES)/pending_short \
+	  $(call layout,scripts/flat_timing.tcl,$(FAULT_DIR)/flat_timing_shift_views.log)
+	grep -c " MISS$$" $(FAULT_DIR)/flat_timing_shift_slow.txt
 	! FLAT_MODE=func FLAT_ROLE=fast FLAT_OUT=$(FAULT_DIR) FLAT_NORTH_SPEF_EXTRA=$(PAIR_CASES)/heavy_north_ring_clock.spef \
 	  $(call layout,scripts/abutment_hold.tcl,$(FAULT_DIR)/abutment_hold.log)
 	grep -c " MISS$$" $(FAULT_DIR)/abutment_hold_func_fast.txt
