@@ -92,10 +92,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # routed feedthrough from ring_clk to ring_clk_out of the copy below, as flat
 # timing of the harness measured it into the next copy's clock pin on release
 # 1.1, with the 5% late derate and rounded up to the ps. The minimum input
-# delay takes 15 ps more off for the drift of a rebuild. Release 1.3 measures
-# up to 4.4 ps more, which leaves 10.6 ps of that allowance at SS and about
-# 13 ps at TT and FF. make check-arrivals fails once a fresh measurement is
-# more than 5 ps from the value here.
+# delay takes 15 ps more off for the drift of a rebuild. Release 1.4 measures
+# 221.9, 161.5 and 126.2 ps, inside the values here, so the whole allowance
+# is left. make check-arrivals fails once a fresh measurement is more than
+# 5 ps from the value here.
 set ring_feedthrough [dict get {slow 223 typical 163 fast 127} $role]
 set ring_min_input [expr {-$ring_feedthrough - 15}]
 

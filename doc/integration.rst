@@ -470,6 +470,13 @@ sign-off command judges the result with the ECO's own configuration,
 ``signoff/rsse_eco.toml``, which includes the block's limits. The
 specification (section 17.3) gives the steps and bounds of the stage.
 
+The stage, its make rules (``flow/eco_metal.mk``, ``flow/eco_pair.mk``,
+``flow/eco_evidence.mk``) and the ECOs in ``eco/`` were made on the base
+layers of release 1.3 and name nets of its netlist. Release 1.4 has new
+base layers, so they run at commit 3a65895 and are not part of the build
+of 1.4. An ECO on 1.4 includes the rules again and writes its pin list
+against the 1.4 netlist.
+
 The base layers carry 63 groups of spare cells, one near each node of a
 30 um grid over the L, moved to free rows beside the memories where a node
 falls on one. Each group holds two scan flops on ``core_clk`` and two on
@@ -540,9 +547,9 @@ touch, and on any changed shape above M4. Its report
 (``build/eco/NAME/routing_changes.txt``) names the touched nets and the
 layers whose shapes changed, and ``make metal-eco-paths`` lists the
 setup and hold slack of every path through every pin of every touched
-net, old loads included. ``make signoff`` makes release 1.3.1 after the
-block's own checks, runs the ECO's configuration, and signs off a
-harness of two 1.3.1 copies with ``signoff/rsse_pair_eco.toml``.
+net, old loads included. At commit 3a65895 ``make signoff`` makes release
+1.3.1 after the block's own checks, runs the ECO's configuration, and
+runs a harness of two 1.3.1 copies with ``signoff/rsse_pair_eco.toml``.
 
 The spares that an ECO uses are read from its layout and listed per group
 with those left (``make eco-spares``, ``eco/NAME/spares_consumed.txt``).
