@@ -19,7 +19,7 @@ failed=0
 # Lint
 for unit in ingress prefilter blockbuf ctrl; do
   timeout 300 verilator --lint-only -Wall $HERE/lint.vlt $COMMON $MODELS \
-    rtl/rsse_$unit.sv --top-module rsse_$unit
+    rtl/rsse_bias_rom.sv rtl/rsse_$unit.sv --top-module rsse_$unit
   echo "lint rsse_$unit clean"
 done
 
