@@ -92,7 +92,6 @@
       "+test=ring_reset",
       "+test=resets_min",
       "+test=cases",
-      "+test=clean",
       "+test=ring"
     ]
   },

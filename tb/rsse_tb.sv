@@ -2215,14 +2215,9 @@ module rsse_tb;
     run_case("stress", 3, 3, 4, 1'b0);
     run_case("init", 3, 3, 4, 1'b0);
     run_case("clamp", 3, 3, 4, 1'b0);
-  endtask
 
-  // ==========================================================================
-  // Test: clean
-  // ==========================================================================
-
-  task automatic test_clean();
-    run_case("clean1024", 3, 3, 4, 1'b1, 1'b1);
+    // Clean channels, every data decision against the symbol sent
+    run_case("clean1024", 3, 3, 4, 1'b0, 1'b1);
     run_case("clean1024m", 3, 3, 4, 1'b0, 1'b1);
     run_case("clean256", 2, 4, 4, 1'b0, 1'b1);
     run_case("clean64", 1, 5, 4, 1'b0, 1'b1);
@@ -2502,8 +2497,8 @@ module rsse_tb;
       return 400000.0;
     if (name == "pauses" || name == "capture" || name == "resets_min" || name == "commit")
       return 250000.0;
-    if (name == "cases" || name == "clean")
-      return 400000.0;
+    if (name == "cases")
+      return 700000.0;
     if (name == "ring" || name == "xcheck")
       return 80000.0;
     return 150000.0;
@@ -2553,8 +2548,6 @@ module rsse_tb;
       test_resets_min();
     else if (test_name == "cases")
       test_cases();
-    else if (test_name == "clean")
-      test_clean();
     else if (test_name == "ring")
       test_ring();
     else if (test_name == "xcheck")
