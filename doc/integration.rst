@@ -57,21 +57,21 @@ feedthroughs into the next copy's clock pin are listed below, from flat
 timing of the two-copy harness (``make pair-arrivals``, which writes them
 with each copy's mean clock arrival into
 ``constraints/rsse_pair_clocks.tcl``). They are taken without derates, on
-the harness built on the views of release 1.3 (commit 25bc581), run 22.
+the harness built on the views of release 1.4 (commit 9de8366), run 26.
 
 ==========  ==============  ==============  ==============  ==============
 Corner      ``core_clk``    ``core_clk``    ``ring_clk``    ``ring_clk``
             rise (ps)       fall (ps)       rise (ps)       fall (ps)
 ==========  ==============  ==============  ==============  ==============
-SS          216.2           235.2           216.6           235.6
-TT          157.1           164.7           157.2           165.0
-FF          122.7           125.5           122.6           125.7
+SS          208.6           228.4           211.3           231.0
+TT          151.9           159.8           153.8           161.7
+FF          119.0           121.7           120.2           123.2
 ==========  ==============  ==============  ==============  ==============
 
 Across the column of four, copy 3's clocks lag copy 0's by three
-feedthroughs, 649 ps of rising edge at SS for ``core_clk``. The falling
+feedthroughs, 626 ps of rising edge at SS for ``core_clk``. The falling
 edge is slower than the rising one in each copy, so the high phase of
-``core_clk`` grows by about 19 ps per copy at SS.
+``core_clk`` grows by about 20 ps per copy at SS.
 
 2.2 Abutment timing
 -------------------
@@ -90,16 +90,18 @@ on these nets, which are joined by abutment alone. The scan chains end in
 lockup latches for the same reason, and their shift timing leaves 40% of
 the 10 ns period on either side of the abutment.
 
-On the views of release 1.3 (commit 25bc581), run 22, the derated
-feedthrough is 227.4, 165.1 and 128.8 ps (228, 166 and 129 ps rounded
-up), within the bound but only 0.6 ps short of it at SS. Flat timing of
-the two-copy harness built on them gives +144.8 ps of hold across the
-abutment at FF (``ring_in[35]``) and +357.2 ps at SS, against +222.2 and
-+515.5 ps in release 1.2 (run 19). The margin is smaller because the
-layout flow of 1.3 repairs hold at FF against FF's own minimum input
-delay (-142 ps), where that of 1.2 used the SS value (-238 ps) at every
-corner. The ring inputs therefore carry 81 port delay cells instead of
-196, and ``ring_in[35]`` passes three of them where it passed five.
+On the views of release 1.4 (commit 9de8366), run 26, the derated
+feedthrough is 221.9, 161.5 and 126.2 ps (222, 162 and 127 ps rounded
+up), within the bound and below the values that the constraints hold, so
+the whole 15 ps allowance is left (227.4, 165.1 and 128.8 ps in 1.3,
+run 22). The hold across the abutment in flat timing of the harness was
+not measured again on 1.4. On the harness of 1.3 it was +144.8 ps at FF
+(``ring_in[35]``) and +357.2 ps at SS, against +222.2 and +515.5 ps in
+release 1.2 (run 19). That margin is smaller because the layout flow of
+1.3 repairs hold at FF against FF's own minimum input delay (-142 ps),
+where that of 1.2 used the SS value (-238 ps) at every corner. The ring
+inputs of 1.3 therefore carry 81 port delay cells instead of 196, and
+``ring_in[35]`` passes three of them where it passed five.
 
 2.3 Seam nets
 -------------
@@ -125,72 +127,76 @@ parasitics, and the pin check of ``make check-pins`` stand in for it.
 The column of four is timed from the block's abstract and Liberty views
 alone (``make column-timing``), with each seam's 61 pins joined by
 abutment and no wire, and copy 0 driven by ``BUFx2_ASAP7_75t_R``. The
-results below come from the views of release 1.3 (commit 25bc581), run
-22. Release 1.2's figures (run 18) stand in brackets. Every ring, sync
+results below come from the views of release 1.4 (commit 9de8366), run
+26. Release 1.3's figures (run 22) stand in brackets. Every ring, sync
 and scan seam met setup and hold in both modes at SS, TT and FF.
 
 =========  ===========  ==========  ===========  ==========
 Corner     func setup   func hold   shift setup  shift hold
 =========  ===========  ==========  ===========  ==========
-SS         +113.8 ps    +26.5 ps    +761.0 ps    +26.5 ps
-           (+108.3)     (+23.5)     (+744.2)     (+23.5)
-TT         +191.8 ps    +13.8 ps    +809.1 ps    +13.8 ps
-           (+188.6)     (+12.6)     (+798.2)     (+12.6)
-FF         +230.3 ps    +5.1 ps     +831.1 ps    +5.1 ps
-           (+228.2)     (+5.1)      (+824.9)     (+5.1)
+SS         +111.6 ps    +30.9 ps    +708.5 ps    +30.9 ps
+           (+113.8)     (+26.5)     (+761.0)     (+26.5)
+TT         +193.3 ps    +16.9 ps    +780.6 ps    +16.9 ps
+           (+191.8)     (+13.8)     (+809.1)     (+13.8)
+FF         +233.0 ps    +7.7 ps     +815.7 ps    +7.7 ps
+           (+230.3)     (+5.1)      (+831.1)     (+5.1)
 =========  ===========  ==========  ===========  ==========
 
-The worst hold slack of the column, the same in both modes, is on the
-decision outputs of copy 3 against the top's registers, +5.1 ps at FF and
-+26.5 ps at SS on ``c3_dec_first`` (copy 0 +25.4 ps at FF, traced in
-functional mode). These outputs lose about 7 ps of hold per copy at FF.
-Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
+The worst hold slack of the column, the same in both modes, is +7.7 ps
+at FF and +30.9 ps at SS, on a pin that was not traced on 1.4. In 1.3 the
+worst hold lay on the decision outputs of copy 3 against the top's
+registers, on ``c3_dec_first`` (copy 0 +25.4 ps at FF, traced in
+functional mode), and these outputs lost about 7 ps of hold per copy at
+FF. Copy ``k`` launches them on a clock that has passed ``k`` feedthroughs
 under the 5% early derate, while the top's clock for that copy is taken at
 the copy's mean arrival, so the top must keep that much margin or balance
-its registers per copy against the early arrival. The views of release 1.2
-give the same pin at +5.1 ps. The worst ring hold across a seam is
-+144.0 ps at FF and +355.1 ps at SS (+221.4 and +513.4 ps in 1.2), lower
-for the reason given in section 2.2. The clock latency of each copy from
-the column's clock ports at SS, with no derate, is listed below. The
-earliest pins are the memories' clock pins, which are clocked inside the
-60 ps skew window (specification, section 8.2).
+its registers per copy against the early arrival. The worst ring hold
+across a seam is +139.9 ps at FF and +341.0 ps at SS (+144.0 and
++355.1 ps in 1.3). The fall from 1.3 was not traced. The clock latency of
+each copy from the column's clock ports at SS, with no derate, is listed
+below. The earliest pins are the memories' clock pins, which are clocked
+inside the 60 ps skew window (specification, section 8.2).
 
 =======  =======================  =======================
 Copy     ``core_clk`` sinks       ``ring_clk`` registers
 =======  =======================  =======================
-0        225 to 280 ps            254 to 275 ps
-1        438 to 497 ps            469 to 492 ps
-2        651 to 714 ps            683 to 710 ps
-3        864 to 931 ps            898 to 928 ps
+0        201 to 266 ps            221 to 245 ps
+1        406 to 476 ps            430 to 458 ps
+2        611 to 685 ps            639 to 670 ps
+3        817 to 895 ps            848 to 882 ps
 =======  =======================  =======================
 
-The ``core_clk`` feedthrough falls about 19 ps later than it rises, so
-over three copies the high phase of the clock grows by 55.9 ps at SS
-(6.6% of the period). At copy 3's registers the low phase is 364.1 ps,
+The ``core_clk`` feedthrough falls about 20 ps later than it rises, so
+over three copies the high phase of the clock grows by 58.4 ps at SS
+(6.9% of the period). At copy 3's registers the low phase is 362.1 ps,
 against at most 57.9 ps that any sequential cell of the kit needs at a
 40 ps clock slew (``ICGx2_ASAP7_75t_R``), and the memories' views give a
 minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
-least +4,775 ps of setup and +4,892 ps of hold on every seam link at SS.
+least +4,747 ps of setup and +4,903 ps of hold on every seam link at SS.
 
-Seam 1 of the column is the abutment of the two-copy harness. Its slack
-agrees with flat timing of the harness, which reads each copy's own
+Seam 1 of the column is the abutment of the two-copy harness. Its
+comparison with flat timing of the harness (``make column-compare``) was
+not measured again on 1.4, and the figures of 1.3 follow. On the views of
+release 1.3 (commit 25bc581) and the harness built on them, run 22, its
+slack agreed with flat timing of the harness, which reads each copy's own
 netlist and parasitics, within -0.62 to +3.83 ps at every corner and in
-both modes, and stays up to 3.7 ps below the harness's abutment hold,
+both modes, and stayed up to 3.7 ps below the harness's abutment hold,
 which credits the shared clock up to its split inside the lower copy where
-the views credit it only up to that copy's clock pin (``make
-column-compare`` on the views of release 1.3 (commit 25bc581) and the
-harness built on them, run 22). The column's clock latencies are shorter
-than the harness's, whose copy 0 is fed through its own port buffers, by
-12 to 15 ps at FF and 20 to 26 ps at SS.
+the views credit it only up to that copy's clock pin. The column's clock
+latencies were shorter than the harness's, whose copy 0 is fed through its
+own port buffers, by 12 to 15 ps at FF and 20 to 26 ps at SS.
 
 Flat timing of the harness agrees with the same harness timed on the
-views within 1.05 ps in functional mode and within 9.97 ps in shift mode,
-inside the 10 ps of section 4 but close to it (1.04 and 0.75 ps in
-release 1.2, run 19). In shift mode the views are pessimistic by 4 to
-10 ps on the setup of the scan inputs and outputs of chains 0, 3 and 4,
-worst on ``scan_out[4]`` of copy 0 into copy 1 at SS, a path with 4.9 ns
-of slack. The cause was not traced.
+views within 1.04 ps in functional mode. In shift mode the two differ by
+up to 14.15 ps, beyond the 10 ps of section 4 (1.05 and 9.97 ps in
+release 1.3, run 22), and the sign-off's pending list holds that miss as
+``flat_timing_shift``. The views are pessimistic by 3 to 14 ps on the
+setup of the scan inputs and outputs of chains 0, 3 and 4, worst on
+``scan_out[4]`` of copy 0 into copy 1 at SS, a path with 4.9 ns of slack.
+The views are written with scan enable free, so the setup of a scan input
+takes the worse of its scan flop's two scan enable conditions, which
+accounts for part of the difference. The rest was not traced.
 
 3. Pins
 =======
@@ -294,29 +300,30 @@ section 5.1.
 
 The power of one copy at TT on the testbench's workload (a continuous
 stream at one symbol per cycle) is listed below, from the whole sign-off
-run of a clean checkout of commit e64ee2e (release 1.3, run 22), with
-release 1.2's (commit 80c8678, run 19) beside it. The memories' power is
+run of release 1.4 (design files of commit fc23fcd, run 26), with release
+1.3's (commit e64ee2e, run 22) beside it. The memories' power is
 what their Liberty and the planning figures above give, so it is an
 estimate, and glitch power is left out because the activity comes from a
 simulation without cell delays.
 
 ========================  ========  ========
-Group                     1.3       1.2
+Group                     1.4       1.3
 ========================  ========  ========
 Memories (estimate)       74.7 mW   74.7 mW
-Registers                 15.1 mW   15.0 mW
-Combinational cells       7.4 mW    7.4 mW
-Clock network             5.7 mW    5.6 mW
-Total                     102.9 mW  102.7 mW
+Registers                 15.3 mW   15.1 mW
+Combinational cells       7.8 mW    7.4 mW
+Clock network             5.7 mW    5.7 mW
+Total                     103.4 mW  102.9 mW
 ========================  ========  ========
 
-The spare cells take 0.33 mW of the total, almost all of it in the clock
-pins of their flops (``make spare-power``, an estimate at the timing
-engine's default activity). Leakage at TT is 2.3 mW of the total. The
-block's own static drop is 0.26% (1.85 mV; 0.33% in 1.2), with its M7
-straps held at the supply. Over two copies, with the chip grid above,
-the harness's drop is 1.49% (whole sign-off run of e64ee2e), within the
-chip grid's 2% share.
+The spare cells were not measured again on 1.4. In 1.3 they took
+0.33 mW of the total, almost all of it in the clock pins of their flops
+(``make spare-power``, an estimate at the timing engine's default
+activity). Leakage at TT is 2.3 mW of the total. The block's own static
+drop is 0.26% (1.85 mV, the same as in 1.3), with its M7 straps held at
+the supply. The drop over two copies, with the chip grid above, was not
+measured again on 1.4. On the harness of 1.3 it was 1.49% (whole
+sign-off run of e64ee2e), within the chip grid's 2% share.
 
 6. Reset and bring-up
 =====================
@@ -415,11 +422,12 @@ Feltre-RSSE interface document, sections 2 and 3.
 The eight scan chains of each copy run from ``scan_in[i]`` on its south
 edge to ``scan_out[i]`` on its north edge, so the column has eight chains
 through four copies, each four times as long as a copy's. In the layout of
-release 1.3 (views of commit 25bc581, run 22) each chain of a copy holds
-2,682 or 2,683 elements, 21,460 in all, of which 252 are the spare flops
+release 1.4 (views of commit 9de8366, run 26) each chain of a copy holds
+2,695 or 2,696 elements, 21,563 in all, of which 252 are the spare flops
 of section 10, 126 on each clock. The column's chains therefore hold
-10,728 or 10,732 elements. In releases 1.1 and 1.2 (commits 37ba040 and
-80c8678) each chain of a copy held 2,651. Chain 0 starts with 737 flops on
+10,780 or 10,784 elements. In release 1.3 (commit 25bc581) each chain of
+a copy held 2,682 or 2,683, and in releases 1.1 and 1.2 (commits 37ba040
+and 80c8678) 2,651. Chain 0 starts with 737 flops on
 ``ring_clk`` (611 registers and the 126 spare flops of that clock) and has
 a lockup latch where it changes to ``core_clk``, and every chain ends on a
 lockup latch (``DLLx1_ASAP7_75t_L``) that holds its last bit for the low
