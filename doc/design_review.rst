@@ -566,7 +566,7 @@ rule).
      - ``make equiv-eco-selftest``, which caught the moved pin on the
        trial's netlist. On 1.3.1 the project's equivalence gives no
        answer on the ECO netlist itself, so the self-test is left out of
-       CI and the item stays open (``signoff/pending``). The sign-off
+       CI and the item stays open (``signoff/pending`` of commit 3a65895). The sign-off
        command's equiv check of 1.3.1 pairs the spare flop by the ECO's
        register line.
    * - F4
@@ -613,7 +613,7 @@ and the test that covers it.
      - ``make eco-evidence`` (6 of 6 cases fail on 1.3's RTL and pass on
        the patched RTL), the equiv and rtl checks and the whole run of
        ``signoff/rsse_eco.toml`` (run 24: 29 checks passed, equiv left 88
-       trellis bits undecided and stands in ``signoff/pending``)
+       trellis bits undecided and stands in ``signoff/pending`` of commit 3a65895)
    * - METAL_REVISION 0x01
      - REVISION does not tell 1.3.1 from 1.3.
      - ``make check-revision`` on the ECO layout, the REVISION cases of

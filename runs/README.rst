@@ -417,3 +417,24 @@ first column.
      - 
      - 0
      - 104,458 cells, 6 spares used
+   * - ``25_prefilter_bias.rst``
+     - block with the prefilter's bias tables, first whole run (commit
+       e7eb058, design, bench and gatesim in ERROR on the parse of the
+       RTL)
+     - sign-off
+     - +44.4 (func)
+     - 0.0
+     - +9.4 (FF)
+     - 
+     - 0
+     - 106,237 cells
+   * - ``26_closing_1_4.rst``
+     - closing runs of release 1.4, clean clone of 467e31c (the first, of
+       fc23fcd, failed on 13 bench runs)
+     - sign-off, both levels and the column
+     - +44.4 (func)
+     - 0.0
+     - +9.4 (FF)
+     - 
+     - 0
+     - 106,237 cells
