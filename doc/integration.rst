@@ -94,14 +94,10 @@ On the views of release 1.4 (commit 9de8366), run 26, the derated
 feedthrough is 221.9, 161.5 and 126.2 ps (222, 162 and 127 ps rounded
 up), within the bound and below the values that the constraints hold, so
 the whole 15 ps allowance is left (227.4, 165.1 and 128.8 ps in 1.3,
-run 22). The hold across the abutment in flat timing of the harness was
-not measured again on 1.4. On the harness of 1.3 it was +144.8 ps at FF
-(``ring_in[35]``) and +357.2 ps at SS, against +222.2 and +515.5 ps in
-release 1.2 (run 19). That margin is smaller because the layout flow of
-1.3 repairs hold at FF against FF's own minimum input delay (-142 ps),
-where that of 1.2 used the SS value (-238 ps) at every corner. The ring
-inputs of 1.3 therefore carry 81 port delay cells instead of 196, and
-``ring_in[35]`` passes three of them where it passed five.
+run 22). The hold across the abutment in flat timing of the harness is
++140.7 ps at FF in functional mode (run 26), worst at ``ring_in[46]`` of
+the upper copy. The layout flow repairs hold at FF against FF's own
+minimum input delay (-142 ps).
 
 2.3 Seam nets
 -------------
@@ -321,9 +317,9 @@ The spare cells were not measured again on 1.4. In 1.3 they took
 (``make spare-power``, an estimate at the timing engine's default
 activity). Leakage at TT is 2.3 mW of the total. The block's own static
 drop is 0.26% (1.85 mV, the same as in 1.3), with its M7 straps held at
-the supply. The drop over two copies, with the chip grid above, was not
-measured again on 1.4. On the harness of 1.3 it was 1.49% (whole
-sign-off run of e64ee2e), within the chip grid's 2% share.
+the supply. The drop over two copies, with the chip grid above, is 1.50%
+(whole sign-off run of the harness of release 1.4, run 26), within the
+chip grid's 2% share.
 
 6. Reset and bring-up
 =====================

@@ -233,7 +233,7 @@ The registers are in the ring domain. Reset values apply at ring reset.
    * - 0x007
      - REVISION
      - R
-     - 0x0000_1300
+     - 0x0000_1400
      - [7:0] METAL, [15:8] BASE; bits 31:16 read as zero
    * - 0x008 to 0x011
      - UW0 to UW9
@@ -268,9 +268,9 @@ CONFIG, TAP1 to TAP3 and UW0 to UW9 are the shadow configuration. The
 core applies them at a commit, together with the shadow coefficient bank.
 
 REVISION tells which mask set a copy was made from, and is the same in
-every copy of a column. BASE is the all-layer revision, 0x13 from release
-1.3, and changes only with a release of all layers. METAL is the metal
-revision, 0 at release 1.3, and changes only by a metal-only ECO, which
+every copy of a column. BASE is the all-layer revision (0x14 in release
+1.4) and changes only with a release of all layers. METAL is the metal
+revision (0 in release 1.4) and changes only by a metal-only ECO, which
 rewires tie cells and leaves the base layers as they are. Release 1.2 and
 earlier read zero at 0x007. Writes to REVISION are ignored and do not set
 ERROR. The METAL value of a layout is the wiring of its tie cells, which
