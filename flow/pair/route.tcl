@@ -108,6 +108,53 @@ if {$wired > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Abutment patches
+# ----------------------------------------------------------------------------
+
+# Each abutment net gets a patch: a wire on its pins' layer and at their
+# width, from the middle of one pin to the middle of the other. With the
+# wire's end extension it stays inside the two pins, so it adds no metal
+# outside them, but it gives the harness's extraction the metal that joins
+# the net, which otherwise lies only in the copies' own pins. Two pins that
+# do not touch end to end on one layer and one track stop the run.
+set patched 0
+foreach net $abutted {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {[llength [lsort -unique $layers]] != 1} {
+      error "route: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies on [llength [lsort -unique $layers]] layers"
+    }
+    set box [$iterm getBBox]
+    lappend pins [list [lindex $layers 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [lsort -integer -index 2 $pins] south north
+  lassign $south layer sx0 sy0 sx1 sy1
+  lassign $north north_layer nx0 ny0 nx1 ny1
+  if {$layer ne $north_layer || $sx0 != $nx0 || $sx1 != $nx1 || $sy1 != $ny0} {
+    error "route: the pins of abutment net [$net getName] do not meet end to end: $south and $north"
+  }
+  set tech_layer [$tech findLayer $layer]
+  if {$sx1 - $sx0 != [$tech_layer getWidth] || [$tech_layer getDirection] ne "VERTICAL"} {
+    error "route: the pins of abutment net [$net getName] are not vertical wires of $layer's width"
+  }
+  set x [expr {($sx0 + $sx1) / 2}]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $tech_layer ROUTED
+  $encoder addPoint $x [expr {($sy0 + $sy1) / 2}]
+  $encoder addPoint $x [expr {($ny0 + $ny1) / 2}]
+  $encoder end
+  incr patched
+}
+puts "route: $patched abutment nets patched"
+
+# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 
