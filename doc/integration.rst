@@ -104,18 +104,19 @@ minimum input delay (-142 ps).
 
 The 61 nets between two copies (``ring_*``, ``sync_*``, ``scan_*``,
 ``scan_en``, ``ring_rst_n`` and the two clocks) join a north pin of one
-copy to the south pin of the next that it touches, and carry no wire of
-the top. The top's extraction therefore finds no parasitics on them, and
-its netlist must still hold each as a net between the two pins, so that
-the timing run joins the copies' arcs across the seam. The load on each
-seam net is then the receiving pin's capacitance from the Liberty view,
-and the driving copy's output arc carries the wire inside that copy up
-to its pin. The top adds no wire, buffer or via on these nets, and its
-router must treat them as routed. The two-copy harness joins its copies
-in the same way, so the sign-off command's parasitics check, which looks
-for wire on every net, cannot pass there and stays open as a fault of the
-command. Flat timing of the harness, which reads each copy's own
-parasitics, and the pin check of ``make check-pins`` stand in for it.
+copy to the south pin of the next that it touches. Each pin is an M5 wire
+of 24 nm, 0.192 um long, on the same track as its partner. The top's
+netlist must hold each as a net between the two pins, so that the timing
+run joins the copies' arcs across the seam, and the top adds no buffer on
+these nets. Its extraction finds no metal of its own on them unless it
+draws some: the two-copy harness draws a patch on each, an M5 wire of the
+pins' width from the middle of one pin to the middle of the other, which
+with its end extension stays inside the two pins. The harness's
+extraction then gives each seam net that metal, and the sign-off
+command's parasitics check passes there. The load on each seam net is
+otherwise the receiving pin's capacitance from the Liberty view, and the
+driving copy's output arc carries the wire inside that copy up to its
+pin. A top that draws no patch must treat these nets as routed.
 
 2.4 Timing of the column of four
 --------------------------------
