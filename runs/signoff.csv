@@ -39,14 +39,14 @@ rsse_pair,core_area_um2,132532
 rsse_pair,die_area_um2,133324
 rsse_pair,excepted_endpoints,24
 rsse_pair,exceptions,14
-rsse_pair,hold_slack_ns,0.037189
+rsse_pair,hold_slack_ns,0.037219
 rsse_pair,max_delays_ns,0.851
 rsse_pair,period_ns,0.851
 rsse_pair,power_mw,206.869
-rsse_pair,setup_slack_ns,0.127839
+rsse_pair,setup_slack_ns,0.12807
 rsse_pair,synth_cells,0
 rsse_pair,timed_endpoints,608
-rsse_pair,wire_length_um,5524.73
+rsse_pair,wire_length_um,5536.44
 rsse_pair_eco,bench_cycles,5229
 rsse_pair_eco,cell_area_um2,26.0399
 rsse_pair_eco,core_area_um2,132532
