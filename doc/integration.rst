@@ -172,17 +172,16 @@ minimum period of 157 ps only, half of which was taken as their pulse
 width (an estimate). The scan chains shift through the four copies with at
 least +4,747 ps of setup and +4,903 ps of hold on every seam link at SS.
 
-Seam 1 of the column is the abutment of the two-copy harness. Its
-comparison with flat timing of the harness (``make column-compare``) was
-not measured again on 1.4, and the figures of 1.3 follow. On the views of
-release 1.3 (commit 25bc581) and the harness built on them, run 22, its
-slack agreed with flat timing of the harness, which reads each copy's own
-netlist and parasitics, within -0.62 to +3.83 ps at every corner and in
-both modes, and stayed up to 3.7 ps below the harness's abutment hold,
-which credits the shared clock up to its split inside the lower copy where
-the views credit it only up to that copy's clock pin. The column's clock
-latencies were shorter than the harness's, whose copy 0 is fed through its
-own port buffers, by 12 to 15 ps at FF and 20 to 26 ps at SS.
+Seam 1 of the column is the abutment of the two-copy harness. On the
+views of release 1.4 and the harness built on them (commit 2cdc18a, run
+27, ``make column-compare``), its slack agrees with flat timing of the
+harness, which reads each copy's own netlist and parasitics, within -0.18
+to +3.82 ps at every corner and in both modes, and stays up to 3.3 ps
+below the harness's abutment hold, which credits the shared clock up to
+its split inside the lower copy where the views credit it only up to
+that copy's clock pin. The column's clock latencies are shorter than the
+harness's, whose copy 0 is fed through its own port buffers, by 12.2 to
+14.7 ps at FF and 19.7 to 25.9 ps at SS.
 
 Flat timing of the harness agrees with the same harness timed on the
 views within 1.04 ps in functional mode. In shift mode the two differ by
@@ -313,10 +312,9 @@ Clock network             5.7 mW    5.7 mW
 Total                     103.4 mW  102.9 mW
 ========================  ========  ========
 
-The spare cells were not measured again on 1.4. In 1.3 they took
-0.33 mW of the total, almost all of it in the clock pins of their flops
-(``make spare-power``, an estimate at the timing engine's default
-activity). Leakage at TT is 2.3 mW of the total. The block's own static
+The spare cells take 0.32 mW of the total, almost all of it in the clock
+pins of their flops (``make spare-power`` on the layout of release 1.4,
+run 27, an estimate at the timing engine's default activity). Leakage at TT is 2.3 mW of the total. The block's own static
 drop is 0.26% (1.85 mV, the same as in 1.3), with its M7 straps held at
 the supply. The drop over two copies, with the chip grid above, is 1.50%
 (whole sign-off run of the harness of release 1.4, run 26), within the

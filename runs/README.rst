@@ -438,3 +438,13 @@ first column.
      - 
      - 0
      - 106,237 cells
+   * - ``27_harness_patches.rst``
+     - abutment patches of the harness, closing runs of 2cdc18a in a clean
+       clone (both levels SIGNOFF PASS)
+     - sign-off, both levels and the column
+     - +44.4 (func); harness +128.1
+     - 0.0
+     - +9.4 (FF); harness +37.2 (FF)
+     - 
+     - 0
+     - 106,237 cells
