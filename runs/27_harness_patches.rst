@@ -143,6 +143,9 @@ closing run with its build, each with its own ``--out``:
 
 They took 1,796 s and 968 s.
 
+CI (``.ci/run`` in a clean clone of commit 879484e, empty ``HOME``, six
+threads), after the release runs, passed all 26 steps in 2,068 s.
+
 A count of the port delay cells in the block's final DEF, by a scratch
 script (not committed) that follows each input pin's net through the
 ``hold_port_*`` cells, found 66: 65 on 36 of the ``ring_in`` pins (two or
