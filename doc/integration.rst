@@ -185,14 +185,19 @@ harness's, whose copy 0 is fed through its own port buffers, by 12.2 to
 
 Flat timing of the harness agrees with the same harness timed on the
 views within 1.04 ps in functional mode. In shift mode the two differ by
-up to 14.15 ps, beyond the 10 ps of section 4 (1.05 and 9.97 ps in
-release 1.3, run 22), and the sign-off's pending list holds that miss as
-``flat_timing_shift``. The views are pessimistic by 3 to 14 ps on the
-setup of the scan inputs and outputs of chains 0, 3 and 4, worst on
-``scan_out[4]`` of copy 0 into copy 1 at SS, a path with 4.9 ns of slack.
-The views are written with scan enable free, so the setup of a scan input
-takes the worse of its scan flop's two scan enable conditions, which
-accounts for part of the difference. The rest was not traced.
+up to 14.15 ps, beyond the 10 ps of section 4, and the sign-off's pending
+list holds that miss as ``flat_timing_shift``. The views are pessimistic
+by 3 to 14 ps on the setup of the scan inputs and outputs of chains 0, 3
+and 4, worst on ``scan_out[4]`` of copy 0 into copy 1 at SS, a path with
+4.9 ns of slack. On ``scan_in[4]`` of copy 0 at SS (13.06 ps,
+``make flat-path``, run 27), 6.93 ps come from the views being written
+with scan enable free, so that the scan flop's setup is the worse of its
+two scan enable conditions; 4.28 ps from the harness's input buffer, which
+on the views drives the copy's pin as one lumped capacitance, without the
+resistance of the copy's wire behind it; and 1.85 ps from the model's
+setup arc of the pin. On the path from ``scan_out[4]`` of copy 0 into
+copy 1, scan enable makes no difference, and the shares of the output arc
+and the setup arc were not separated.
 
 3. Pins
 =======
@@ -256,7 +261,11 @@ Port timing and clock latency in the views must agree with flat timing
 of the routed macro within 10 ps. That agreement and the coincidence of
 abutting pins are checked in the two-copy harness ``rsse_pair``, where
 ``u_copy1`` is placed directly on ``u_copy0`` (north of it) in the same
-orientation. The SRAM macros have typical-only timing views, so every
+orientation, and timed with the block's 5% early and late derates. The
+views are written under those derates too. With no derate in the pair's
+session, a scratch probe read the views 74 ps pessimistic against flat
+timing on one functional path (``ring_in[46]`` of copy 1 at SS, run 27),
+so a top times the views with the block's derates. The SRAM macros have typical-only timing views, so every
 arc through an SRAM is an estimate, derated by 10% in the block's
 constraints.
 

@@ -151,7 +151,38 @@ script (not committed) that follows each input pin's net through the
 ``hold_port_*`` cells, found 66: 65 on 36 of the ``ring_in`` pins (two or
 three each, two on ``ring_in[46]``) and one on ``sync_in``.
 
-6. Not run
+6. Shift-mode difference of the views
+=====================================
+
+``make flat-path PATH_PIN=PIN PATH_MODE=shift PATH_ROLE=slow`` (new, in
+``flow/pair/pair.mk``; ``PATH_SCAN_EN_FREE=1`` takes scan enable out of
+case analysis in flat timing, as the views are written) prints the worst
+setup path through one pin, flat and on the views. On the build of
+2cdc18a, at SS:
+
+.. code-block:: text
+
+   pin                      flat      flat, SE free  views     views-flat
+   u_copy0/scan_in[4]       5786.37   5779.44        5773.31   -13.06
+   u_copy1/scan_in[4]       4890.11   4890.11        4875.96   -14.15
+
+On ``u_copy0/scan_in[4]`` the 13.06 ps fall into three parts: 6.93 ps
+from scan enable (the flat path becomes the falling one, with the scan
+flop's setup of -14.29 ps in place of -17.73 ps on the rising one);
+4.28 ps in the harness's input buffer ``input108``, whose falling delay
+is 45.17 ps on the views against 40.89 ps flat at the same 12.40 fF,
+since the views give the copy's pin and its wire as one lumped
+capacitance; and 1.85 ps in the model's setup arc of the pin. On
+``u_copy1/scan_in[4]``, fed from copy 0's lockup latch through
+``scan_out[4]``, scan enable makes no difference; copy 0's output arc
+(361.92 ps from its clock pin) and copy 1's setup arc (-75.50 ps) were
+not separated from the flat path. A scratch probe with all derates at
+1.0 in the pair's session gave the views 31 ps (shift) and 74 ps
+(functional, ``ring_in[46]`` of copy 1) pessimistic: the views are
+written with the block's derates, and agree with flat timing only where
+the pair's session applies its own.
+
+7. Not run
 ==========
 
 The rule deck ran on

@@ -100,6 +100,22 @@ read_spef $pair_spef
 # abutment_hold.tcl times those paths flat with it.
 set sta_crpr_enabled 0
 
+# FLAT_PATH names one pin: the session then prints the worst setup path
+# through it in full and ends, to trace a difference that the comparison
+# reports; it compares nothing. FLAT_SCAN_EN_FREE=1 first takes scan enable
+# out of case analysis, as the views are written.
+if {[info exists ::env(FLAT_PATH)]} {
+  if {[info exists ::env(FLAT_SCAN_EN_FREE)] && $::env(FLAT_SCAN_EN_FREE) eq "1"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set pins [get_pins $::env(FLAT_PATH)]
+  if {[llength $pins] != 1} {
+    error "flat_timing: FLAT_PATH $::env(FLAT_PATH) names [llength $pins] pins"
+  }
+  report_checks -through $pins -path_delay max -format full_clock_expanded -fields {slew cap} -digits 2
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Port timing of each copy
 # ----------------------------------------------------------------------------

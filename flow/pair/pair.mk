@@ -198,6 +198,22 @@ flat-timing: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES)
 	@grep -h "^flat_timing:" $(foreach mode,func shift,$(foreach role,slow typical fast,$(FLAT_DIR)/flat_timing_$(mode)_$(role).txt))
 	@test ! -f $(FLAT_DIR)/flat_timing.failed
 
+# The worst setup path through one pin, flat and on the views, to trace a
+# difference of flat-timing: make flat-path PATH_PIN='u_copy0/scan_in[4]'
+# PATH_MODE=shift PATH_ROLE=slow, and PATH_SCAN_EN_FREE=1 for flat timing
+# with scan enable free, as the views are written.
+PATH_MODE ?= shift
+PATH_ROLE ?= slow
+PATH_SCAN_EN_FREE ?= 0
+flat-path: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES)
+	@test -n "$(PATH_PIN)" || { echo "flat-path: set PATH_PIN"; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	$(foreach side,flat views, \
+	  FLAT_PATH='$(PATH_PIN)' FLAT_SCAN_EN_FREE=$(if $(filter flat,$(side)),$(PATH_SCAN_EN_FREE),0) \
+	    FLAT_MODE=$(PATH_MODE) FLAT_ROLE=$(PATH_ROLE) FLAT_SIDE=$(side) FLAT_OUT=$(FLAT_DIR) \
+	    $(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_path_$(side).log) &&) true
+	@for side in flat views; do echo "flat-path: $$side"; sed -n '/^Startpoint/,/slack (/p' $(FLAT_DIR)/flat_path_$$side.log; done
+
 abutment-hold: $(PAIR_FLOW_DIR)/final.v $(PAIR_FLOW_DIR)/final.spef $(VIEW_FILES)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/abutment_hold_* $(FLAT_DIR)/abutment_hold.failed
