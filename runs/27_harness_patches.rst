@@ -143,8 +143,10 @@ closing run with its build, each with its own ``--out``:
 
 They took 1,796 s and 968 s.
 
-CI (``.ci/run`` in a clean clone of commit 879484e, empty ``HOME``, six
-threads), after the release runs, passed all 26 steps in 2,068 s.
+CI (``.ci/run`` in a clean clone, empty ``HOME``, six threads) passed all
+26 steps on commit 879484e in 2,068 s after the release runs, and again on
+commit 164fa96, which adds ``make flat-path`` and the new text of the
+pending row ``flat_timing_shift``, in 2,271 s.
 
 A count of the port delay cells in the block's final DEF, by a scratch
 script (not committed) that follows each input pin's net through the
